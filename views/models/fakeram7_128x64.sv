@@ -1,0 +1,29 @@
+// ============================================================================
+// fakeram7_128x64.sv
+// Simulation model of the 128x64 SRAM macro
+// ============================================================================
+
+module fakeram7_128x64 (
+  output logic [63:0] rd_out,
+  input  logic [6:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] mem [0:127];
+
+  // As in the kit's model, the output is unknown after a cycle without
+  // enable, so the design must not rely on it holding.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

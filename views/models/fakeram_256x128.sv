@@ -1,0 +1,30 @@
+// ============================================================================
+// fakeram_256x128.sv
+// Simulation model of the 256x128 SRAM macro
+// ============================================================================
+
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] mem [0:255];
+
+  // A write replaces the word and the read port shows the old word that
+  // cycle. As in the kit's model, the output is unknown after a cycle
+  // without enable, so the design must not rely on it holding.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
