@@ -1,0 +1,136 @@
+=====================================
+Kilikpass-ATC design review findings
+=====================================
+
+The architecture plan was reviewed before design work by reviewers who had no
+part in it and worked from the requirements and the plan alone. A second
+review of the plan followed. Each finding below gives the failing case, its
+severity, the change made and the test or run that covers it. Findings R1 to
+R9 come from the first review and S1 to S5 from the second.
+
+1 Findings
+==========
+
+The findings and their disposition are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Under full-rate lookups every array cycle goes to a lookup, so a single
+       invalidation or fill below the half-full threshold is never applied and
+       its Invalidate Completion is never sent.
+     - high
+     - The fill engine also wins when its head is an invalidation or has waited
+       16 cycles, and a walk takes at most one array cycle in two while lookups
+       wait. The plan states the lookup loss and the longest invalidation time.
+     - bench ``test=invalidate``; pipeline model
+   * - R2
+     - A 2 MB completion for page 5 races an invalidation of page 9 of the same
+       region. Page-based stale marking misses it, and page 9 is cached with
+       its old address.
+     - high
+     - A chain whose page overlaps is stale (dropped and requested again). A
+       chain whose region overlaps is no-fill (answered, not cached). Fills are
+       clipped to the requested region.
+     - message model; bench ``test=invalidate``
+   * - R3
+     - After a core reset alone, an old completion matches a reused tag, an
+       accepted invalidation is never completed, and a cut message is parsed
+       from its middle.
+     - high
+     - Epoch bit in every request tag. Accepted invalidations are completed
+       after the clear. The parser discards a cut message up to its last beat.
+       These registers are cleared only when both resets are asserted.
+     - bench ``test=core_reset``; message model
+   * - R4
+     - A fabric reset during an AHB-Lite write clears the data register while
+       the core samples it.
+     - medium
+     - The configuration lives in the core domain only. The handshake's data
+       registers have no reset. HREADYOUT stays low after a fabric reset until
+       the handshake is idle.
+     - bench ``test=fabric_reset``
+   * - R5
+     - Counters on the fabric clock see about one event in twenty at the rated
+       lookup rate.
+     - medium
+     - Each slice counts in the core domain. The top sums the slices into
+       snapshot registers that AHB-Lite reads through the handshake.
+     - bench ``test=workload`` compares every counter with the model
+   * - R6
+     - Region-only indexing holds at most four runs of one region in the
+       cache, so a loop over five scattered pages of a region always misses.
+     - medium
+     - Ways 2 and 3 are indexed by the 32 KB block and hold runs inside one
+       block. A run that grows past its block moves to way 0 or 1.
+     - bench ``test=scatter`` (16 scattered pages of one region)
+   * - R7
+     - A 12 um north band cannot hold the crossbars (67% of its area) or
+       route their east-west wires (578 tracks for 592 wires of the west ports
+       alone).
+     - high
+     - The crossbars move into the spine above the sensor. The north band is
+       24 um and holds the port registers only. The south band is 12 um.
+     - top placement and global route, floorplan check
+   * - R8
+     - The spine above the sensor is a 42 um plain channel, over the 12 um
+       limit.
+     - high
+     - The crossbars fill it, so it is a logic region.
+     - floorplan check (plain channels at most 12 um)
+   * - R9
+     - The 2.0% top share of the IR-drop limit would be exceeded (about 2.4%)
+       if each bump fed the grid at one point.
+     - medium
+     - No change. Feed points spread under each bump's pad give about 1.3%.
+       The bump model is stated in the integration notes.
+     - IR-drop check of both levels at sign-off
+   * - S1
+     - An invalidation walks the miss table one entry per cycle. The page's
+       completion, next on the inbound stream, is looked up before the walk
+       reaches its entry, so the old translation is cached after the
+       invalidation has been applied.
+     - high
+     - Request slots are held in flip-flops and are all marked in one cycle.
+       No completion behind an Invalidate Request is processed until that
+       marking has finished.
+     - bench ``test=ordering``; message model
+   * - S2
+     - A refill after a partial invalidation overlaps the remaining entry. A
+       lookup hits two ways, and an AND-OR way select mixes their fields.
+     - high
+     - Several ways may hit, and a fixed way priority selects one complete
+       entry. An invalidation cuts every overlapping entry that it reads.
+     - bench ``test=ordering``
+   * - S3
+     - After a core reset the parser discards a whole message that the reset
+       did not cut, and a cut Invalidate Request is never completed.
+     - high
+     - An in-message flag and the accepted ITags survive a core-only reset.
+       Beats are discarded only when the flag is set. An Invalidate Request is
+       accepted at its header beat.
+     - bench ``test=core_reset``
+   * - S4
+     - The rule for the Invalidate Completion is unclear for missed lookups.
+       Waiting for hits only lets queued old answers follow it. Waiting for all
+       misses can deadlock against stalled completions.
+     - high
+     - It waits for earlier hits and for every answer of completions received
+       before the invalidation, not for outstanding requests. No lookup joins
+       a chain once its completion has arrived.
+     - bench ``test=ordering``; message model
+   * - S5
+     - Two core resets toggle the epoch bit back, so an old completion matches
+       a new request with the same tag.
+     - high
+     - Each request slot has an orphan bit that survives a core-only reset. An
+       orphaned slot is not reused until its old completion has arrived and
+       been discarded.
+     - bench ``test=core_reset``; message model

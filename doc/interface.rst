@@ -1,0 +1,375 @@
+==========================================
+Kilikpass-ATC interface specification
+==========================================
+
+Kilikpass-ATC is the device-side ATS translation cache of a data-center
+accelerator. Eight client ports from the GPU's MMU look up translations of
+4 KB pages. Hits are answered from four translation slices. Misses are sent to
+the host as Translation Requests over a 128-bit stream to the PCIe controller,
+and the answers come back as Translation Completions on the inbound stream,
+together with the host's Invalidate Requests. An AHB-Lite slave on the fabric
+clock holds the sensor registers and reaches the configuration and the event
+counters in the core domain.
+
+This document gives everything that is seen at the ports and registers of
+``atc_top``. The internal structure is in the Kilikpass-ATC design plan.
+
+1 Clocks and resets
+===================
+
+1.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other.
+
+============== ========== ==================================================
+Clock          Period     Logic
+============== ========== ==================================================
+``core_clk``   1.0 ns     client ports, slices, miss table, ATS streams,
+                          configuration and counters
+``fabric_clk`` 2.5 ns     AHB-Lite slave, sensor interface and sensor
+============== ========== ==================================================
+
+In the scan modes both clocks run at 100 MHz.
+
+1.2 Resets
+----------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous. Each is
+synchronized into its own domain, so a reset takes effect within two edges of
+its clock and releases two edges after the port rises. The clocks must run
+while a reset is asserted, for at least four edges of each clock.
+
+After the core reset releases, each slice clears its 256 rows. Until the clear
+has finished (272 ``core_clk`` cycles after the release), ``cl_req_ready``,
+``ats_in_ready``, ``cl_rsp_valid`` and ``ats_out_valid`` are 0.
+
+The following table lists what each reset does when it is asserted alone.
+"Both" means that both resets are asserted at the same time, which is the
+power-on case.
+
+=============================================== ============= ============= ======
+State                                           core alone    fabric alone  both
+=============================================== ============= ============= ======
+Cache contents                                  cleared       kept          cleared
+Waiting lookups and outstanding requests        lost          kept          lost
+Epoch bit of Translation Request tags           toggled       kept          cleared
+Orphan bits of request tags (section 4.4)       set for every kept          cleared
+                                                outstanding
+                                                request
+Accepted Invalidate Requests                    completed     kept          cleared
+                                                after the
+                                                clear
+Inbound message in progress                     discarded up  kept          cleared
+                                                to its last
+                                                beat
+CONFIG, counters, snapshot                      reset values  kept          reset values
+AHB-Lite slave, sensor registers, ``sns_alarm`` kept          reset         reset
+=============================================== ============= ============= ======
+
+A core reset alone does not interrupt the AHB-Lite slave. An access to a
+core-domain register during the core reset is held with HREADYOUT low until
+the core domain answers after its reset.
+
+A fabric reset alone does not interrupt translation. After it releases,
+HREADYOUT stays low until the register handshake reads idle. A write to a core
+register that was in progress when the fabric reset was asserted takes effect
+completely or not at all.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+The ports of ``atc_top`` are listed below. Every output is driven directly by
+a flip-flop.
+
+================== ===== ===== ============== ===========================================
+Port               Dir   Width Clock          Description
+================== ===== ===== ============== ===========================================
+``core_clk``       in    1                    core clock, north edge
+``core_rst_n``     in    1     async          core reset
+``fabric_clk``     in    1                    fabric clock, south edge
+``fabric_rst_n``   in    1     async          fabric reset, south edge
+``cl_req_valid``   in    8     core_clk       request valid, bit i for port i
+``cl_req_ready``   out   8     core_clk       request ready
+``cl_req_data``    in    640   core_clk       requests, port i in bits 80i+79 to 80i
+``cl_rsp_valid``   out   8     core_clk       response valid
+``cl_rsp_ready``   in    8     core_clk       response ready
+``cl_rsp_data``    out   512   core_clk       responses, port i in bits 64i+63 to 64i
+``ats_out_valid``  out   1     core_clk       outbound stream to the PCIe controller
+``ats_out_ready``  in    1     core_clk
+``ats_out_data``   out   128   core_clk
+``ats_out_last``   out   1     core_clk       always 1 (one-beat messages)
+``ats_in_valid``   in    1     core_clk       inbound stream from the PCIe controller
+``ats_in_ready``   out   1     core_clk
+``ats_in_data``    in    128   core_clk
+``ats_in_last``    in    1     core_clk
+``ahb_hsel``       in    1     fabric_clk     AHB-Lite slave select
+``ahb_haddr``      in    12    fabric_clk     byte address
+``ahb_htrans``     in    2     fabric_clk
+``ahb_hwrite``     in    1     fabric_clk
+``ahb_hsize``      in    3     fabric_clk     only word (3'b010) is supported
+``ahb_hwdata``     in    32    fabric_clk
+``ahb_hready``     in    1     fabric_clk
+``ahb_hrdata``     out   32    fabric_clk
+``ahb_hreadyout``  out   1     fabric_clk
+``ahb_hresp``      out   1     fabric_clk
+``sns_alarm``      out   1     fabric_clk     sensor alarm, east edge
+``test_mode``      in    1     static         1 in the scan modes
+``scan_en``        in    1     static         scan shift enable
+``scan_in``        in    12    scan           chains 0 to 7 through the slices (two each),
+                                              8 to 10 top ``core_clk``, 11 top
+                                              ``fabric_clk``
+``scan_out``       out   12    scan
+================== ===== ===== ============== ===========================================
+
+2.2 Streams
+-----------
+
+The client ports and the ATS streams are valid/ready links. A transfer takes
+place on a ``core_clk`` edge where valid and ready are both 1. Once valid is
+raised, the sender must hold valid and data stable until the transfer. Ready
+can fall and rise at any time and never depends on the same cycle's valid.
+
+2.3 Client request
+------------------
+
+Each client request is 80 bits, laid out as follows.
+
+========= ========= ==============================================
+Bits      Field     Description
+========= ========= ==============================================
+79:28     vpn       virtual page number, VA[63:12]
+27:8      pasid     process address space ID
+7:0       tag       transaction tag, returned in the response
+========= ========= ==============================================
+
+2.4 Client response
+-------------------
+
+Each client response is 64 bits, laid out as follows.
+
+========= ========= ==============================================
+Bits      Field     Description
+========= ========= ==============================================
+63:56     (zero)
+55:54     status    2'b00 success, 2'b01 fault
+53:48     perm      permissions of the translation
+47:8      ppn       physical page number, PA[51:12]
+7:0       tag       tag of the request
+========= ========= ==============================================
+
+A fault response carries ppn 0 and perm 0. It is given when the host's
+Translation Completion reports any status other than success. The permission
+bits are stored and returned unchanged (bit 0 read, 1 write, 2 execute,
+3 privileged, 4 global, 5 untranslated only). The client checks them against
+its access.
+
+Every accepted request is answered exactly once. Responses of one port can
+return in any order, and the tag tells them apart. The device does not look at
+the tag, so several requests may carry the same tag.
+
+2.5 Slice selection
+-------------------
+
+A request is served by the slice that a hash of its PASID and 2 MB region
+selects. The hash is the two low bits of an XOR fold of {pasid, vpn[51:9]} in
+which the eight-bit chunk number k is rotated left by 2k bits. Requests of one
+port to one slice are served in order. Requests to different slices can
+overtake each other.
+
+3 ATS messages
+==============
+
+3.1 Outbound (``ats_out_``)
+---------------------------
+
+Every outbound message is one beat with ``ats_out_last`` = 1. Bits [127:124]
+hold the message type, and every bit not listed is 0.
+
+=========================== ==== ============================================
+Message                     Type Fields
+=========================== ==== ============================================
+Translation Request         1    [119:112] rtag, [99:80] pasid, [51:0] vpn
+Invalidate Completion       2    [4:0] itag
+=========================== ==== ============================================
+
+The request tag rtag is {epoch, 2'b00, slot}, where slot (0 to 31) names the
+request slot of the miss table and epoch is the epoch bit of section 1.2.
+
+3.2 Inbound (``ats_in_``)
+-------------------------
+
+Every inbound message is two beats, and ``ats_in_last`` is 1 on the second.
+
+=========================== ==== ===================================== ==========================================
+Message                     Type Beat 0                                Beat 1
+=========================== ==== ===================================== ==========================================
+Translation Completion      3    [119:112] rtag, [109:108] status      [51:12] ppn base, [11:6] size, [5:0] perm
+Invalidate Request          4    [99:80] pasid, [4:0] itag             [51:0] vpn, [57:52] size
+=========================== ==== ===================================== ==========================================
+
+In both messages, size is the base-2 logarithm of a page count (0 to 52). The
+range is the naturally aligned block of 2^size pages that holds the vpn, which
+for a completion is the vpn of its request. For a completion, ppn base is the
+physical page of the first page of that range, so the requested page maps to
+ppn base + (vpn - range base), modulo 2^40. A completion with any status other
+than 2'b00 is a fault.
+
+The following inbound messages are discarded up to and including the next
+beat with last = 1, and are counted in CNT_UNEXPECTED: a header of any other
+type, a header with last = 1, a message of more than two beats, and a
+Translation Completion whose rtag names no open request slot of the current
+epoch.
+
+4 Behaviour where requests meet
+===============================
+
+4.1 Lookups
+-----------
+
+A hit is answered from a slice. A hit takes eight ``core_clk`` edges from the
+edge that accepts the request to the edge that presents the response, when
+neither the slice nor the response port is busy. Each slice accepts one lookup
+per cycle, so the block serves four lookups per cycle when requests spread
+over the slices.
+
+When several cached runs cover the requested page, the slice returns the run
+held in the lowest-numbered way. Every cached run was given by the host, so
+each is a valid answer until its Invalidate Completion.
+
+4.2 Two misses on one page
+--------------------------
+
+A miss opens a request slot and sends one Translation Request. Later misses on
+the same page and PASID join the slot's chain while no completion for it has
+arrived, and send nothing. All of them are answered by the one completion. A
+miss that arrives after the completion has no chain to join. It opens a new
+slot, unless the fill has reached the cache first, in which case it hits.
+
+4.3 Lookup against fill
+-----------------------
+
+The order of a lookup and a fill of the same page in one slice is free. A
+lookup that reads the array before the fill writes it misses and is answered
+from a new Translation Request. A later one hits.
+
+4.4 Completion against invalidation
+-----------------------------------
+
+An Invalidate Request is applied in the order it arrives on ``ats_in_``,
+relative to the completions around it.
+
+* A completion that arrives before the invalidation is used normally. Its
+  fill reaches each slice before the invalidation, which then removes it.
+* For a completion that arrives after an invalidation whose range holds the
+  requested page, the request was made before the invalidation. The
+  completion is dropped, counted in CNT_STALE, and the Translation Request is
+  sent again with the same rtag.
+* For a completion that arrives after an invalidation whose range misses the
+  requested page but touches its 2 MB region, the waiters are answered, but
+  the completion is not cached.
+
+The Invalidate Completion is sent when every slice has applied the
+invalidation, every completion that arrived before it has answered all its
+waiters, and every response that had been produced by then has left the
+client ports. Translation Requests still outstanding are not waited for.
+Invalidate Completions are sent in the order of their Invalidate Requests.
+
+A response that leaves before the Invalidate Completion can carry the old
+translation. No response that leaves after it does.
+
+4.5 Fill against invalidation
+-----------------------------
+
+Fills and invalidations reach each slice through one queue and are applied in
+arrival order. An invalidation cuts every cached run of the same PASID that it
+overlaps. A run that loses its middle is split in two when the second piece
+can be placed. Otherwise the second piece is dropped.
+
+4.6 Resets
+----------
+
+A Translation Request outstanding at a core reset leaves its request slot
+orphaned. An orphaned slot is not used again until the completion of its old
+request has arrived, and that completion is discarded whatever its epoch bit.
+A message on ``ats_in_`` that a core reset cut is discarded up to its last
+beat. A message that had not started is parsed normally. An Invalidate
+Request whose header had been accepted is completed after the clear, even when
+its second beat was cut.
+
+5 Registers
+===========
+
+5.1 Register map
+----------------
+
+The AHB-Lite slave decodes ``ahb_haddr[11:0]`` as listed below. Registers are
+32 bits wide. Unlisted addresses and accesses other than a word get a two-cycle
+ERROR response and have no effect.
+
+======= ================ ====== ======= ============= =========================================
+Address Name             Domain Access  Reset         Content
+======= ================ ====== ======= ============= =========================================
+0x000   ID               fabric RO      0x4154_4301   block identifier
+0x004   SNS_CTRL         fabric RW      0             [0] enable, [1] mode (0 droop,
+                                                      1 temperature), [15:8] threshold
+0x008   SNS_CODE         fabric RO      0             [9:0] last code, [16] a code has been
+                                                      captured since reset
+0x00C   SNS_ALARM        fabric RW1C    0             [0] alarm seen (sticky, write 1 to
+                                                      clear), [1] alarm now (read only)
+0x010   CONFIG           core   RW      0x3           [0] enable, [1] merge
+0x014   STATUS           core   RO                    [0] epoch, [1] clear done, [13:8]
+                                                      Invalidate Requests accepted and not
+                                                      yet completed
+0x018   SNAPSHOT         core   WO                    any write copies every counter into its
+                                                      snapshot register
+0x020   CNT_HIT          core   RO      0             lookups that hit
+0x024   CNT_MISS         core   RO      0             lookups that missed
+0x028   CNT_FILL         core   RO      0             fills installed as new entries
+0x02C   CNT_MERGE        core   RO      0             fills merged into an entry
+0x030   CNT_SPLIT        core   RO      0             entries split by an invalidation
+0x034   CNT_DROP         core   RO      0             fills already covered by an entry
+0x038   CNT_STALE        core   RO      0             completions dropped as stale
+0x03C   CNT_UNEXPECTED   core   RO      0             inbound messages discarded
+======= ================ ====== ======= ============= =========================================
+
+The counters are 32 bits and wrap. CNT_HIT to CNT_DROP are sums over the four
+slices. A counter register reads the value captured by the last SNAPSHOT
+write, so all eight are taken in the same core cycle.
+
+With CONFIG.enable = 0, every lookup misses and no fill is cached, while
+invalidations still apply. With CONFIG.merge = 0, fills are never merged.
+
+5.2 Core-domain access
+----------------------
+
+Accesses to the core-domain registers cross through one request and
+acknowledge handshake. Each such access inserts wait states (HREADYOUT low)
+until the core domain has answered. Fabric-domain registers answer with no
+wait state.
+
+6 Sensor
+========
+
+The droop and temperature sensor is a hard macro of 30 x 30 um. It is clocked
+by ``fabric_clk``. The sensor interface drives its control pins from SNS_CTRL
+and captures each code that the sensor marks valid into SNS_CODE. The sensor's
+alarm is registered and leaves on ``sns_alarm``, and sets SNS_ALARM[0].
+
+The sensor pin timing, from the analog team's figures, is listed below.
+
+=============================== ============ ======================
+Pin                             Direction    Timing
+=============================== ============ ======================
+``clk``                         in           ``fabric_clk``
+``enable``, ``mode``,           in           0.4 ns setup, 0.1 ns
+``threshold[7:0]``                           hold to ``clk`` rising
+``code[9:0]``, ``code_valid``,  out          valid 0.9 ns after
+``alarm``                                    ``clk`` rising
+=============================== ============ ======================
+
+With ``test_mode`` = 1, the sensor's outputs are replaced by 0 before any
+register or port sees them.

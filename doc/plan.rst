@@ -1,0 +1,407 @@
+================================
+Kilikpass-ATC design plan
+================================
+
+Kilikpass-ATC is the device-side ATS translation cache at the host interface
+of a data-center accelerator that shares the host's page tables over PCIe. It
+caches translations as runs of contiguous 4 KB pages inside one 2 MB region,
+so a single entry can stand for up to 512 pages. Eight client ports from the
+GPU's MMU reach four identical translation slices through a request and a
+response crossbar. Misses become ATS Translation Requests to the host, and the
+host's Invalidate Requests remove cached runs. The block is built on ASAP7 at
+1.0 GHz as one top level (``atc_top``) with four copies of one hardened
+partition (``atc_slice``).
+
+The ports, messages and registers are specified in the Kilikpass-ATC interface
+specification. This plan gives the structure behind them, the timing and size
+budgets and the floorplan.
+
+1 Performance
+=============
+
+The block meets the following figures by construction. The figures measured on
+the design are in the README's results table.
+
+====================================== =========================================
+Figure                                 Value
+====================================== =========================================
+Lookups                                4 per cycle, one per slice
+Hit latency                            8 edges from request to response (9 allowed)
+Cache capacity                         4 slices x 4 ways x 256 runs = 4,096 runs
+Outstanding Translation Requests       32
+Waiting lookups                        128
+Accepted Invalidate Requests           32
+Longest invalidation in one slice      1,024 array cycles (a walk under load)
+====================================== =========================================
+
+2 Clocks and resets
+===================
+
+2.1 Clock domains
+-----------------
+
+``core_clk`` (1.0 GHz) clocks the client ports, the crossbars, the slices, the
+miss table, the ATS streams, the configuration and the counters.
+``fabric_clk`` (400 MHz, asynchronous to ``core_clk``) clocks the AHB-Lite
+slave, the sensor registers, the sensor interface and the sensor itself.
+
+The only crossings are the request and acknowledge levels of the register
+handshake, each through an ``atc_sync`` two-flop synchronizer, and the
+handshake's two data registers. A data register is loaded before its control
+level changes and is held until the other side has answered, so it is stable
+whenever it is sampled. The fabric reset also crosses through ``atc_sync`` to
+form the core domain's both-resets signal.
+
+Clock gates (``atc_clock_gate``) enable the storage of the slice FIFOs and of
+the pending-fill buffer. Their test enable is ``test_mode``.
+
+2.2 Resets
+----------
+
+Each reset port is synchronized by ``atc_reset_sync``, which asserts
+asynchronously and releases after two edges of its clock. In the scan modes
+the synchronizer passes the port straight through, so the tester controls the
+reset. Every other flop uses a synchronous reset from the synchronized reset,
+because no ASAP7 scan flop has an asynchronous reset. The slices get the core
+reset through one flop each, placed beside the slice.
+
+A small set of core-domain registers is reset only when both resets are
+asserted together. They carry state that must outlive a core reset alone,
+because the host does not know that the core has been reset: the epoch bit of
+the request tags, the orphan bits of the request slots, the queue of accepted
+Invalidate Requests and the parser's in-message state. The both-resets signal
+is the synchronized core reset ANDed with the fabric reset synchronized into
+``core_clk``.
+
+After a core reset each slice clears its 256 rows in 256 cycles. The top keeps
+every ready low until 272 cycles after its reset releases, which covers the
+clear, the slice's reset flop and the pipeline.
+
+3 Slice
+=======
+
+3.1 Units
+---------
+
+A slice contains the following units.
+
+================ ==========================================================
+Unit             Function
+================ ==========================================================
+input stage      lookup FIFO (8 entries) and pending-fill buffer
+                 (``FILL_DEPTH`` entries), both credit counted
+way hash         four 8-bit index hashes
+way array        four ``fakeram_256x128`` SRAMs, one per way, single port
+hit compare      tag, PASID and range compare of each way in the read cycle
+address add      way select, PA = base + (page offset - start), response format
+fill engine      fill, merge, split, invalidation walk, array arbitration, clear
+event counters   hit, miss, fill, merge, split, drop
+================ ==========================================================
+
+3.2 Range entries and ways
+--------------------------
+
+An entry is exactly one 128-bit SRAM word: valid, PASID (20 bits), the region
+tag VA[63:21] (43 bits), start and end page offsets inside the region (9 bits
+each), the physical page of the start page (40 bits) and six permission bits.
+
+Ways 0 and 1 are indexed by a hash of the PASID and the 2 MB region and hold
+runs of any length. Ways 2 and 3 are indexed by a hash of the PASID and the
+32 KB block and hold only runs inside one block. A region of scattered pages
+therefore has up to 512 rows available in ways 2 and 3, instead of one row
+per way. Each hash is an XOR fold into eight bits in which chunk k is rotated
+left by k times a per-way skew (0 and 1 for ways 0 and 1, 0 and 3 for ways 2
+and 3), so two keys that collide in one way seldom collide in the other. The
+slice select uses a skew of 2, and its two bits are linearly independent of
+every way index, so each slice uses all 256 rows of every way.
+
+A lookup hits a way when the entry is valid, the PASID and region tag are
+equal and the page offset lies between start and end. Entries may overlap,
+for example after a refill of a page that an invalidation cut from a run. When
+several ways hit, the lowest-numbered way is selected as a whole entry. Every
+entry came from the host, so each is a correct answer.
+
+3.3 Lookup pipeline
+-------------------
+
+A hit passes through the following registers. Edge 0 is the edge that accepts
+the request at the client port.
+
+==== ================================================ ===========
+Edge Register loaded                                  Location
+==== ================================================ ===========
+0    client ingress register                          north band
+1    crossbar request register of the selected slice  spine
+2    slice input register                             slice
+3    SRAM address (after way hash and arbitration)    slice
+4    per-way hit and entry (SRAM read and compare)    slice
+5    slice response register (way select, address add) slice
+6    top response queue                               spine
+7    client egress register, drives ``cl_rsp_``       north band
+==== ================================================ ===========
+
+The hit latency is therefore eight edges against the nine allowed. The spare
+edge is kept for a wire stage if placed timing needs one.
+
+The compare of edge 4 is the tight path of the slice. The SRAM's read takes
+218 ps in its typical-only view, 240 ps with the 10% derate that such a view
+gets. A 63-bit equality and two 9-bit magnitude compares follow, then the hit
+and the entry are registered. With 30 ps uncertainty and 5% derate on the
+logic, about 600 ps are left for the compare and the setup of the hit flop.
+
+A lookup is issued to the array only while the slice holds a response credit
+and a miss credit for it, counting lookups still in the pipeline, so a result
+never waits inside the slice.
+
+3.4 Fill engine
+---------------
+
+Fills and invalidations enter one FIFO of ``FILL_DEPTH`` entries and are
+applied in arrival order. Each operation reads all four ways at its indices
+(cycle R), leaves one cycle free (the gap), and writes the ways that change
+(cycle W). All four ways can be written in the same cycle. The next operation
+reads only after the previous one has written, so no operation reads a row
+that an earlier one has yet to write. The gap cycle always goes to a waiting
+lookup.
+
+A waiting lookup wins the array, unless the fill engine has priority. The
+engine has priority when its FIFO holds more than ``FILL_DEPTH``/2 entries,
+when its head is an invalidation, or when its head has waited 16 cycles. This
+bounds the delay of a single fill or invalidation under full-rate lookups
+(design review R1).
+
+A fill is handled as follows.
+
+* A fill that an entry of the same PASID and region already covers is dropped.
+* A fill that continues an entry of the same PASID, region and permissions,
+  in both the virtual and the physical page numbers, is merged into it. A
+  merged run that leaves its 32 KB block moves from way 2 or 3 to way 0 or 1,
+  and its old slot is cleared.
+* Otherwise the fill takes a free way, ways 2, 3, 0, 1 in that order for a run
+  inside one block, or ways 0, 1 for a longer run. With no free way, the
+  victim is chosen by a round-robin counter.
+
+An invalidation of at most 32 KB is one operation at the indices of its block.
+A larger invalidation walks all 256 rows, one operation per row. Every entry
+of the same PASID that overlaps the range is cut. A run that loses its middle
+keeps its left piece in place, and the right piece is written to the partner
+way (0 and 1, or 2 and 3) at the row that was read, which is its own hashed
+row. If that row was itself cut by the same invalidation, or in a walk, the
+right piece is dropped. Dropping a piece loses only a cached translation,
+never correctness.
+
+The lookup loss follows from these rules. A fill or targeted invalidation
+takes two array cycles from lookups. A walk takes 512 array cycles (R and W
+for 256 rows) and, while lookups wait, alternates with them, so it lasts 1,024
+cycles at half the lookup rate. The longest invalidation time in one slice is
+the walk plus the operations ahead of it in the FIFO, at most
+``FILL_DEPTH`` x 1,024 cycles (8.2 us at 1 GHz for eight entries).
+
+After each invalidation the slice sends a done token down the lookup
+pipeline, behind every lookup that read the array before the invalidation's
+last write. The token leaves the slice as ``inv_done`` at the response stage.
+
+3.5 Counters
+------------
+
+Each slice counts hits, misses, fills, merges, splits and drops in 32-bit
+counters. The top reads them one at a time through ``cnt_sel`` and
+``cnt_value`` when a SNAPSHOT is written.
+
+4 Top
+=====
+
+4.1 Units
+---------
+
+The top contains the following units.
+
+============================ ====================================================
+Unit                         Function
+============================ ====================================================
+client port (8)              ingress register, virtual output queue of one entry
+                             per slice, egress register
+request crossbar             one round-robin arbiter per slice over the eight
+                             ports, lookup credits per slice
+response crossbar            a response queue of 8 per slice, one round-robin
+                             arbiter per port over the four queues and the
+                             miss-answer queue
+miss table                   miss FIFOs, 32 request slots in flip-flops, 128
+                             waiters in two ``fakeram7_128x64``, answer engine
+ATS request builder          Translation Requests and Invalidate Completions
+completion and invalidation  decodes ``ats_in_``, discards unexpected messages
+parser
+slice command queue          fills to one slice and invalidations to all four,
+                             with fill credits
+ordering unit                stale and no-fill marking, queue of accepted
+                             Invalidate Requests, Invalidate Completion
+                             sequencing
+AHB-Lite registers           slave on ``fabric_clk``, handshake to the core
+                             domain, configuration and counter snapshots
+sensor interface             sensor control, code capture, alarm, scan bypass
+============================ ====================================================
+
+4.2 Request and response paths
+------------------------------
+
+A client request is loaded into its port's ingress register. From there it
+goes straight to the crossbar register of its slice when that slice's arbiter
+grants it, or else into the port's virtual output queue entry for the slice.
+A port can therefore keep issuing to other slices while one slice is busy.
+Each slice arbiter grants one of the eight ports per cycle while it holds a
+lookup credit.
+
+Each slice's responses enter a queue of eight in the top, and each port's
+arbiter picks among the four queue heads and the miss-answer queue. A queue
+whose head waits for a stalled port blocks that queue, so a client that stops
+taking responses slows the slices that answer it.
+
+4.3 Miss table
+--------------
+
+A slice's misses enter a FIFO of four in the top. One miss per cycle is taken
+into the miss table. A miss on a page with an open request slot joins its
+chain. Otherwise it opens a free slot and a Translation Request is sent. The
+32 slots live in flip-flops, so the join compare, the marking by an
+invalidation and the completion lookup are all parallel. The 128 waiters live
+in the two SRAMs, each waiter holding its whole request and the pointer to the
+next waiter of its chain. The waiter holds the whole request because the chain
+is answered after its slot has closed, which is what lets a new miss open a
+new slot at once.
+
+A completion closes its slot and hands the chain to the answer engine, which
+reads one waiter every two cycles and writes its response into the
+miss-answer queue. Unless the slot is marked no-fill or the completion is a
+fault, one fill goes to the slice of the region, clipped to the requested
+2 MB region.
+
+4.4 Ordering
+------------
+
+The rule is that a completion requested before an overlapping invalidation is
+dropped and never merged. An Invalidate Request marks, in one cycle, every
+open slot of its PASID whose page lies in its range as stale and every slot
+whose region overlaps the range as no-fill. No completion behind the
+Invalidate Request is processed before that marking. A stale completion is
+dropped, and its request is sent again. A no-fill completion answers its
+waiters and is not cached.
+
+The invalidation then enters the slice command queue behind the fills that
+arrived before it, and goes to all four slices at once. Its Invalidate
+Completion is sent when every slice has returned ``inv_done``, the answer
+engine has finished every completion that arrived before it, and every
+response that was then in the queues or egress registers has left the client
+ports.
+
+A core reset alone orphans every outstanding request slot. An orphaned slot is
+not used until the completion of its old request has arrived and been
+discarded, because the epoch bit alone returns to its old value after two
+resets.
+
+4.5 Registers and sensor
+------------------------
+
+The configuration and the counters live in the core domain, and the AHB-Lite
+slave reaches them through one four-phase handshake whose data registers have
+no reset. A fabric reset therefore cannot change a core register partly. The
+sensor registers live in the fabric domain beside the sensor interface.
+
+The sensor's control pins are driven from fabric-clock flops, which meet its
+0.4 ns setup and 0.1 ns hold. Its code is valid 0.9 ns after its clock pin and
+is captured at the next fabric edge, 2.5 ns later. Its alarm is registered
+once and drives ``sns_alarm``. In the scan modes its outputs are replaced by 0
+before any flop sees them.
+
+5 Timing budgets
+================
+
+5.1 Clocks
+----------
+
+Every path is timed at the slow corner (SS, 0.63 V, 100 C) with 5% derate on
+cells and wires, and hold also at the fast corner. The uncertainty is 30 ps
+for setup on ``core_clk``, 75 ps on ``fabric_clk`` and 8 ps for hold.
+
+5.2 Ports
+---------
+
+The top's ports have the following external budgets, counted from the mean
+clock arrival at the registers.
+
+=================== ============== ==================================
+Ports               Input, output  Reason
+=================== ============== ==================================
+``cl_*``            400 ps         the MMU is adjacent
+``ats_*``           550 ps         the PCIe controller is across the die
+``ahb_*``           1,100 ps       fabric clock
+=================== ============== ==================================
+
+5.3 Slice boundary
+------------------
+
+Every signal across the slice boundary is registered on both sides, and no
+ready crosses it in the same cycle. The slice's port budgets give the top 55%
+of the period (550 ps) for its flop and the wire to the slice pin, in both
+directions, and leave the slice 450 ps for its pin-to-flop path.
+
+6 Floorplan
+===========
+
+6.1 Slice
+---------
+
+The slice is sized from the first synthesis at 54% starting utilization. The
+four way SRAMs (16.72 x 84 um each) stand in a row along the slice's outer
+edge in two facing pairs, so the compare logic of each pair sits in the
+channel between their pin edges. The signal pins are on the edge that faces
+the spine. The slice routes on M1 to M6 and has its supply pins on M6.
+
+6.2 Top
+-------
+
+The die is a rectangle of width to height 1 : 1.2. From north to south it
+holds a 24 um band for the client port registers, the NW and NE slices, a
+6 um channel, the SW and SE slices and a 12 um band for the ATS and AHB-Lite
+logic. The slices are placed R0 (NW), MY (NE), MX (SW) and R180 (SE), so that
+every slice's pin edge faces the 42 um spine between the slice columns. The
+spine above the sensor holds the request and response crossbars. The spine
+below it holds the miss table and its SRAMs, the ordering unit, the crossings
+and the sensor interface.
+
+The client pins are centered over the spine on the north edge. The ATS and
+AHB-Lite pins and ``fabric_clk`` are on the south edge, ``sns_alarm`` on the
+east edge, and the scan pins on the west edge.
+
+The sensor sits at the center of the die, where slice current peaks, with a
+4 um halo free of cells and no signal routing on M1 to M4 over it. About 720
+crossbar and fill wires cross its latitude, over it on M5 to M7 and beside it
+on M3 to M7.
+
+The top routes on M1 to M7 and keeps one M7 track in three free for chip
+buses. M8 and M9 carry power only.
+
+7 Power
+=======
+
+The static IR-drop limit of 3% on VDD and VSS is shared between the levels:
+2.0% for the top, from the bumps to the partition pins and the top's own
+cells, and 1.0% inside a slice. The sensor's quiet supply ``VDD_SNS`` comes
+from its own bump through M8 and M9 straps and is held to 2%. The macro
+powers used are 3.5 mW for each ``fakeram_256x128``, 1.5 mW for each
+``fakeram7_128x64`` and 1.5 mW for the sensor.
+
+8 Test
+======
+
+Scan replaces every flop except the reset synchronizers. Chains stay inside
+one clock domain, each slice has two chains of its own, the top has three
+``core_clk`` chains and one ``fabric_clk`` chain. ``scan_en`` is buffered as
+a tree.
+
+9 Verification
+==============
+
+The protocol of completions and invalidations was model-checked in Murphi
+before the ordering unit was written. The self-checking testbench of
+``atc_top`` was written from this plan and the interface specification, and a
+SystemVerilog reference model predicts every response.
