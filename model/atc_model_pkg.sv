@@ -30,8 +30,8 @@ package atc_model_pkg;
   localparam int TARGETED_BOUND    = INVALIDATE_MARGIN;
   localparam int WALK_BOUND        = WALK_CYCLES + INVALIDATE_MARGIN;
 
-  // A fill at the buffer head wins the array after HEAD_WAIT_LIMIT cycles
-  localparam int FILL_BOUND        = INVALIDATE_MARGIN;
+  // A fill can wait in the slice FIFO behind one walk
+  localparam int FILL_BOUND        = WALK_CYCLES + INVALIDATE_MARGIN;
 
   localparam real LOOKUPS_PER_CYCLE_MIN = 3.9;
 
@@ -116,14 +116,21 @@ package atc_model_pkg;
     return {3'd0, pasid, block};
   endfunction
 
+  // Two low bits of an XOR fold of eight-bit chunks, chunk k rotated left
+  // by 2k bits
   function automatic logic [1:0] slice_of(logic [19:0] pasid, logic [42:0] region);
-    logic [63:0] folded;
-    logic [1:0]  slice;
-    folded = {1'b0, pasid, region};
-    slice  = 2'b00;
-    for (int k = 0; k < 32; k++)
-      slice ^= folded[2*k +: 2];
-    return slice;
+    logic [63:0] key;
+    logic [7:0]  chunk;
+    logic [7:0]  folded;
+    int          amount;
+    key    = {1'b0, pasid, region};
+    folded = 8'h00;
+    for (int k = 0; k < 8; k++) begin
+      chunk  = key[8*k +: 8];
+      amount = (2 * k) % 8;
+      folded ^= (chunk << amount) | (chunk >> ((8 - amount) % 8));
+    end
+    return folded[1:0];
   endfunction
 
   function automatic logic [51:0] align_down(logic [51:0] vpn, int size_log2);
