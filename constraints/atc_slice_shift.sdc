@@ -1,0 +1,26 @@
+# ============================================================================
+# atc_slice_shift.sdc
+# Slice shift mode: test clock, scan enable high
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+# Held high in test, so every clock gate passes the clock and the reset
+# comes from the port.
+set_case_analysis 1 [get_ports test_mode]
+# Held high, so the chains shift from scan_in to scan_out.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+set_input_delay  -clock core_clk -max 3000 [get_ports scan_in*]
+set_input_delay  -clock core_clk -min 0    [get_ports scan_in*]
+set_output_delay -clock core_clk -max 3000 [get_ports scan_out*]
+set_output_delay -clock core_clk -min 0    [get_ports scan_out*]

@@ -1,0 +1,73 @@
+# ============================================================================
+# atc_slice.toml
+# Sign-off configuration of the slice partition
+# ============================================================================
+
+include = "signoff/atc_slice.limits.toml"
+design  = "designs/atc_slice.json"
+
+[files]
+synth = "build/atc_slice/synth.v"
+def   = "build/atc_slice/final.def"
+gds   = "build/atc_slice/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/atc_slice_func.sdc", "constraints/atc_slice_drivers.sdc", "constraints/atc_slice.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/atc_slice_capture.sdc", "constraints/atc_slice_drivers.sdc", "constraints/atc_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/atc_slice_shift.sdc", "constraints/atc_slice_drivers.sdc", "constraints/atc_slice.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The top takes 550 ps of the 1000 ps cycle at every slice pin, in both
+# directions, so the slice holds its side to the remaining 450 ps. Each pin
+# is driven and loaded as by the flop that the top places beside it.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 3
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The kit's model of this SRAM ORs a write into the old word, so the project's
+# own model replaces it.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["views/models/fakeram_256x128.sv"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "static"
+from   = ["test_mode", "scan_en"]
+reason = "test controls, held by case analysis in every mode and changed only between test patterns"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*", "scan_en"]
+stage  = "layout"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+mode     = "func"
+workload = "test=workload"

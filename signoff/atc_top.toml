@@ -1,0 +1,130 @@
+# ============================================================================
+# atc_top.toml
+# Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/atc_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/atc_top/synth.v"
+def   = "build/atc_top/final.def"
+gds   = "build/atc_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/atc_top_func.sdc", "constraints/atc_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/atc_top_capture.sdc", "constraints/atc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/atc_top_shift.sdc", "constraints/atc_top.sdc"]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+# The specification's budgets per interface are locked. This entry gives the
+# drivers and loads, and holds the ports that it leaves out (sensor alarm and
+# scan) to at least the client budget.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The kit's model of the way SRAM ORs a write into the old word, and the kit
+# ships no model of the miss table SRAM, so both use the project's own.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["views/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["views/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "droop_sensor"
+lef   = "views/droop_sensor/droop_sensor.lef"
+lib   = { slow = "views/droop_sensor/droop_sensor_ss.lib", typical = "views/droop_sensor/droop_sensor_tt.lib", fast = "views/droop_sensor/droop_sensor_ff.lib" }
+model = ["views/models/droop_sensor_stim_pkg.sv", "views/models/droop_sensor.sv"]
+
+[[macro]]
+name = "atc_slice"
+lef  = "build/atc_slice/atc_slice.lef"
+gds  = "build/atc_slice/final.gds"
+lib  = { slow = "build/atc_slice/atc_slice_ss.lib", typical = "build/atc_slice/atc_slice_tt.lib", fast = "build/atc_slice/atc_slice_ff.lib" }
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# A reset synchronizer passes its port straight through when test_mode is
+# high, so the test modes take the reset ports under an entry of their own.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["capture", "shift"]
+reason = "with test_mode high the reset synchronizers are bypassed and the tester drives the reset ports between patterns"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each released through its own reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode", "scan_en"]
+reason = "test controls, held by case analysis in every mode and changed only between test patterns"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*u_reg_bridge.req", "*u_reg_bridge.ack", "*u_fabric_reset.stage*"]
+reason = "handshake levels of the register bridge, and the released fabric reset seen in the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*u_reg_bridge.fabric_cmd*", "*u_reg_bridge.reply_data*"]
+reason = "request and reply data, held stable while the handshake level that qualifies them is synchronized"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*", "scan_en"]
+stage  = "layout"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+mode     = "func"
+workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# The sensor views are the project's own, so their QA test must catch a
+# broken abstract and a broken timing view.
+[[fault]]
+name    = "sensor_lef_broken"
+build   = "cp tests/cases/droop_sensor_bad.lef views/droop_sensor/droop_sensor.lef"
+command = "python3 tests/views/check_sensor_views.py"
+says    = "FAIL  droop_sensor.lef"
+
+[[fault]]
+name    = "sensor_lib_broken"
+build   = "cp tests/cases/droop_sensor_bad_ss.lib views/droop_sensor/droop_sensor_ss.lib"
+command = "python3 tests/views/check_sensor_views.py"
+says    = "FAIL  droop_sensor_ss.lib"
