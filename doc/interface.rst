@@ -36,9 +36,11 @@ In the scan modes both clocks run at 100 MHz.
 ----------
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous. Each is
-synchronized into its own domain, so a reset takes effect within two edges of
-its clock and releases two edges after the port rises. The clocks must run
-while a reset is asserted, for at least four edges of each clock.
+synchronized into its own domain. A reset takes effect at the first edge of its
+clock after the port falls, and a transfer on that edge is discarded with the
+rest of the state. The logic leaves reset two edges after the port rises. Both
+clocks must run while a reset is asserted, for at least four edges of each
+clock.
 
 After the core reset releases, each slice clears its 256 rows. Until the clear
 has finished (272 ``core_clk`` cycles after the release), ``cl_req_ready``,
@@ -71,10 +73,13 @@ A core reset alone does not interrupt the AHB-Lite slave. An access to a
 core-domain register during the core reset is held with HREADYOUT low until
 the core domain answers after its reset.
 
-A fabric reset alone does not interrupt translation. After it releases,
-HREADYOUT stays low until the register handshake reads idle. A write to a core
-register that was in progress when the fabric reset was asserted takes effect
-completely or not at all.
+A fabric reset alone does not interrupt translation. It resets the AHB-Lite
+slave and the sensor registers, but not the fabric half of the register
+handshake, which is reset only together with the core domain. A core-register
+access that had started therefore finishes in the core domain, and a write that
+was in progress when the fabric reset was asserted takes effect completely or
+not at all. After the fabric reset releases, HREADYOUT stays low until the
+handshake reads idle.
 
 2 Ports
 =======
@@ -83,7 +88,8 @@ completely or not at all.
 -------------
 
 The ports of ``atc_top`` are listed below. Every output is driven directly by
-a flip-flop.
+a flip-flop, except ``ats_out_last`` and ``scan_out``, which are constant in
+the RTL (the scan chains are stitched in the layout).
 
 ================== ===== ===== ============== ===========================================
 Port               Dir   Width Clock          Description
@@ -230,11 +236,13 @@ epoch.
 4.1 Lookups
 -----------
 
-A hit is answered from a slice. A hit takes eight ``core_clk`` edges from the
-edge that accepts the request to the edge that presents the response, when
-neither the slice nor the response port is busy. Each slice accepts one lookup
-per cycle, so the block serves four lookups per cycle when requests spread
-over the slices.
+A hit is answered from a slice. The response is presented 7 ``core_clk``
+cycles after the edge that accepts the request, when neither the slice nor the
+response port is busy. Each slice accepts one lookup per cycle, so the block
+serves four lookups per cycle when the requests of every port spread evenly
+over the slices. When each request's slice is independent and random, requests
+wait for their slice in the ports' queues, and the rate falls to about 3.35
+lookups per cycle (testbench run ``test=workload``, which measures both).
 
 When several cached runs cover the requested page, the slice returns the run
 held in the lowest-numbered way. Every cached run was given by the host, so
@@ -292,9 +300,14 @@ can be placed. Otherwise the second piece is dropped.
 4.6 Resets
 ----------
 
-A Translation Request outstanding at a core reset leaves its request slot
-orphaned. An orphaned slot is not used again until the completion of its old
-request has arrived, and that completion is discarded whatever its epoch bit.
+A Translation Request that has been sent on ``ats_out_``, and whose
+completion header has not been accepted, leaves its request slot orphaned at a
+core reset. An orphaned slot is not used again until the completion of its old
+request arrives. That completion is discarded whatever its epoch bit, and the
+orphan bit is cleared on its header beat. A slot whose request had not yet been
+sent is simply freed. An Invalidate Completion that a core reset takes out of
+the output register is sent after the clear, and Invalidate Completions keep
+the order of their requests across the reset.
 A message on ``ats_in_`` that a core reset cut is discarded up to its last
 beat. A message that had not started is parsed normally. An Invalidate
 Request whose header had been accepted is completed after the clear, even when
@@ -336,7 +349,9 @@ Address Name             Domain Access  Reset         Content
 0x03C   CNT_UNEXPECTED   core   RO      0             inbound messages discarded
 ======= ================ ====== ======= ============= =========================================
 
-The counters are 32 bits and wrap. CNT_HIT to CNT_DROP are sums over the four
+A read of SNAPSHOT returns 0, and writes to read-only registers are ignored.
+Fabric-domain registers answer a read after one wait state and a write with
+none. The counters are 32 bits and wrap. CNT_HIT to CNT_DROP are sums over the four
 slices. A counter register reads the value captured by the last SNAPSHOT
 write, so all eight are taken in the same core cycle.
 
@@ -348,8 +363,9 @@ invalidations still apply. With CONFIG.merge = 0, fills are never merged.
 
 Accesses to the core-domain registers cross through one request and
 acknowledge handshake. Each such access inserts wait states (HREADYOUT low)
-until the core domain has answered. Fabric-domain registers answer with no
-wait state.
+until the core domain has answered, eight fabric cycles for a read of CONFIG
+at the functional clocks. A SNAPSHOT write is answered once every counter has
+been captured, about 25 fabric cycles.
 
 6 Sensor
 ========

@@ -26,7 +26,7 @@ the design are in the README's results table.
 Figure                                 Value
 ====================================== =========================================
 Lookups                                4 per cycle, one per slice
-Hit latency                            8 edges from request to response (9 allowed)
+Hit latency                            7 cycles from request to response (9 allowed)
 Cache capacity                         4 slices x 4 ways x 256 runs = 4,096 runs
 Outstanding Translation Requests       32
 Waiting lookups                        128
@@ -88,7 +88,7 @@ A slice contains the following units.
 ================ ==========================================================
 Unit             Function
 ================ ==========================================================
-input stage      lookup FIFO (8 entries) and pending-fill buffer
+input stage      lookup FIFO (12 entries) and pending-fill buffer
                  (``FILL_DEPTH`` entries), both credit counted
 way hash         four 8-bit index hashes
 way array        four ``fakeram_256x128`` SRAMs, one per way, single port
@@ -127,21 +127,22 @@ entry came from the host, so each is a correct answer.
 A hit passes through the following registers. Edge 0 is the edge that accepts
 the request at the client port.
 
-==== ================================================ ===========
-Edge Register loaded                                  Location
-==== ================================================ ===========
-0    client ingress register                          north band
-1    crossbar request register of the selected slice  spine
-2    slice input register                             slice
-3    SRAM address (after way hash and arbitration)    slice
-4    per-way hit and entry (SRAM read and compare)    slice
-5    slice response register (way select, address add) slice
-6    top response queue                               spine
-7    client egress register, drives ``cl_rsp_``       north band
-==== ================================================ ===========
+==== ==================================================== ==========
+Edge Register loaded                                      Location
+==== ==================================================== ==========
+0    client ingress register                              north band
+1    crossbar request register of the selected slice      spine
+2    slice input register                                 slice
+3    SRAM address (after way hash and arbitration)        slice
+4    per-way hit and entry (SRAM read and compare)        slice
+5    slice response register (way select, address add)    slice
+6    top response queue                                   spine
+7    client egress register, drives ``cl_rsp_``           north band
+==== ==================================================== ==========
 
-The hit latency is therefore eight edges against the nine allowed. The spare
-edge is kept for a wire stage if placed timing needs one.
+A hit is therefore presented seven cycles after the edge that accepted it,
+against the nine allowed. The spare cycles are kept for a wire stage if placed
+timing needs one.
 
 The compare of edge 4 is the tight path of the slice. The SRAM's read takes
 218 ps in its typical-only view, 240 ps with the 10% derate that such a view
@@ -223,7 +224,7 @@ client port (8)              ingress register, virtual output queue of one entry
                              per slice, egress register
 request crossbar             one round-robin arbiter per slice over the eight
                              ports, lookup credits per slice
-response crossbar            a response queue of 8 per slice, one round-robin
+response crossbar            a response queue of 12 per slice, one round-robin
                              arbiter per port over the four queues and the
                              miss-answer queue
 miss table                   miss FIFOs, 32 request slots in flip-flops, 128
@@ -251,8 +252,12 @@ A port can therefore keep issuing to other slices while one slice is busy.
 Each slice arbiter grants one of the eight ports per cycle while it holds a
 lookup credit.
 
-Each slice's responses enter a queue of eight in the top, and each port's
-arbiter picks among the four queue heads and the miss-answer queue. A queue
+Each slice's responses enter a queue of twelve in the top, and each port's
+arbiter picks among the four queue heads and the miss-answer queue. The lookup
+and response queues hold twelve entries because each credit loop through the
+boundary registers takes about ten cycles, and eight credits held the slices
+to 0.83 lookups per cycle. The egress register has a skid entry behind it, so
+the arbiters never wait for the client's ready. A queue
 whose head waits for a stalled port blocks that queue, so a client that stops
 taking responses slows the slices that answer it.
 
@@ -271,7 +276,9 @@ new slot at once.
 
 A completion closes its slot and hands the chain to the answer engine, which
 reads one waiter every two cycles and writes its response into the
-miss-answer queue. Unless the slot is marked no-fill or the completion is a
+miss-answer queue. A joining miss is put at the head of its chain, because the
+single-port SRAM cannot rewrite the old tail in the same cycle, so a chain is
+answered newest first. Unless the slot is marked no-fill or the completion is a
 fault, one fill goes to the slice of the region, clipped to the requested
 2 MB region.
 
@@ -401,7 +408,137 @@ a tree.
 9 Verification
 ==============
 
-The protocol of completions and invalidations was model-checked in Murphi
-before the ordering unit was written. The self-checking testbench of
-``atc_top`` was written from this plan and the interface specification, and a
-SystemVerilog reference model predicts every response.
+9.1 Protocol models
+-------------------
+
+The completion and invalidation protocol and the slice pipeline that applies it are checked
+by two Murphi models in ``model/murphi/``, before the ordering unit is built. ``make model``
+compiles them with rumur and gcc (``-O2 -mcx16``) and runs each with four threads and a limit
+of five minutes. The target is not part of CI.
+
+Message model
+~~~~~~~~~~~~~
+
+``atc_messages.m`` holds the host, the two ATS streams and the device as message-level state
+machines. The host remaps a page only after the Invalidate Completion for its previous
+mapping, answers a Translation Request with the translation it held when the request arrived,
+and may answer with a completion that covers the whole region. The host can send that
+completion after a later Invalidate Request, which is the case that stale marking covers. The
+device holds the request slots with their stale and no-fill bits, the parser with its two-beat
+messages, the ITag queue, the slice command queue, a slice reduced to a set of cached
+translations, the answer engine and the response path. A core reset alone is one step that
+keeps the epoch, the orphan bits, the ITag queue and the parser's message state, and clears
+everything else. Every message that arrives in a state that does not expect it stops the check
+with an error.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``atc_pipeline.m`` advances one slice and the top's response path by one ``core_clk`` edge per
+step. It holds the lookup stages of edges 3 to 5, the fill engine with its read, gap and write
+cycles, the FIFO of fills and invalidations, the array priority rules, the inv_done token, the
+response credits and miss credits, and the drain before the Invalidate Completion. On every
+edge the environment chooses whether a lookup, a fill or an invalidation arrives and whether
+the client and the miss table take an entry, so that full-rate lookups are among the cases.
+
+Properties
+~~~~~~~~~~
+
+Both models check the properties in the following table.
+
+=============  ===========================================================================
+Property       Check
+=============  ===========================================================================
+Ownership      Every translation held in the array, a queue or a response is the host's
+               current one, or the previous one while its invalidation is outstanding.
+Data           No translation is held or delivered once the Invalidate Completion that
+               retired it has been sent.
+Order          Fills and invalidations are applied in arrival order. Invalidate
+               Completions reach the host in the order of their requests.
+Deadlock       No state is stuck, and from every state all requests, invalidations and
+               queues can complete (a liveness property).
+Starvation     The head of the fill and invalidation FIFO starts its read within
+               WAIT_LIMIT + 1 edges under any lookup load (pipeline model).
+=============  ===========================================================================
+
+Sizes and results
+~~~~~~~~~~~~~~~~~
+
+Both models are cut to the smallest size at which requests collide. The sizes and the
+results are listed in the following table.
+
+=====================  ==================================  ==================================
+Item                   Message model                       Pipeline model
+=====================  ==================================  ==================================
+Pages                  2 in one region, one remapped       3 in one region, one remapped
+Request slots          1                                   not modelled
+ITags                  2                                   1
+Mappings per page      2                                   2
+Queues                 streams 1 message, command 2,       lookup FIFO 1, fill FIFO 2,
+                       answer engine 1, responses 1        responses 3, misses 3
+Ways, rows             array reduced to a set              2 ways, walk of 2 rows
+Wait limit             not modelled                        2 cycles
+States                 2,836,840                           2,921,722
+Time (4 threads)       69 s                                185 s
+=====================  ==================================  ==================================
+
+The models found four faults in the first rules for a core reset alone. The rules in
+sections 1.1, 1.2 and 5.4 were changed to the following, and both models pass with them.
+
+* The ITag queue releases an entry when its Invalidate Completion transfers on ``ats_out_``.
+  A completion that a core reset takes out of the output register is sent after the clear.
+* A core reset orphans only the slots whose Translation Request has transferred and whose
+  completion header has not yet been accepted. Other open slots are freed.
+* The parser tests and clears the orphan bit of a Translation Completion on its header beat,
+  and then discards the message up to its last beat.
+* The entries that are in the ITag queue when a core reset asserts are counted in a register
+  kept over the reset, and they are completed after the clear without waiting for inv_done.
+
+Each property was also shown to fail. A copy of each model with one rule broken was run, and
+the checker reported the broken property in each case.
+
+Limits of the models
+~~~~~~~~~~~~~~~~~~~~
+
+The message model has one request slot, because two slots did not finish within the five
+minute limit. The interplay of two open slots, such as a region completion for one page while
+another page's slot is stale, is therefore left to the testbench. The message model also
+leaves out fault completions, malformed inbound messages, several waiters per slot, entry
+replacement, the fabric reset and the configuration bits. The slice is a set of translations
+that a lookup reads and a fill or invalidation changes in one step, so the cycle timing of the
+array rests on the pipeline model.
+
+The pipeline model has one slice with ways 0 and 1 only. Ways 2 and 3, the move of a run from
+a block way to a region way, and the walk's dropped right piece (every walk in the model covers
+the whole region) are not covered. Lookups go to the remapped page only. A fill carries the
+mapping that is current when it arrives, which is what the message model proves of the miss
+table, and runs are merged whenever they are adjacent. Credits return with no delay, and the
+wait limit is 2 cycles instead of 16, so the starvation bound is shown for the rule but not for
+the design's numbers. The miss table's slots and the answer engine are in the message model
+only.
+
+9.2 Testbench
+-------------
+
+The self-checking testbench of ``atc_top`` was written from this plan and the
+interface specification by an engineer who did not write the RTL. Its
+SystemVerilog reference model holds the host's page tables, the translations
+that a response may return at each moment, the algebra of range entries and
+the expected counters. The slice is tested where it stands in the top
+(instance ``u_slice_0``). The runs are listed in the following table.
+
+===================== ========================================================
+Run                   Content
+===================== ========================================================
+``test=workload``     sustained hits on all ports, lookup rate and hit latency,
+                      counters against the model
+``test=fills``        misses, fills, merges, duplicates, faults, completion sizes
+``test=full``         full miss table and pending-fill buffers, back-pressure
+``test=invalidate``   targeted invalidations, splits, walks, R1 and R2 cases
+``test=ordering``     second-review cases and the protocol models' cases
+``test=core_reset``   core reset alone in mid-traffic, two resets, cut messages
+``test=fabric_reset`` fabric reset alone during a core-register write
+``test=regs``         every register, errors, sensor readout and alarm
+``test=scatter``      16 scattered pages of one region (R6)
+``test=random``       random mixes, seeds 1 and 2
+===================== ========================================================
