@@ -1,0 +1,232 @@
+# ============================================================================
+# Makefile
+# Synthesis, layout stages and models of both levels
+# ============================================================================
+
+THREADS ?= 4
+BUILD   ?= build
+RTL_DIR ?= rtl
+PYTHON  := python3
+STAMP   := $(PYTHON) scripts/stamp.py
+
+include flow/platform.mk
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth-slice floorplan-slice pdn-slice scan-slice gpl-slice place-slice abstract-slice \
+        synth-top floorplan-top pdn-top scan-top gpl-top place-top \
+        pictures model bench ci signoff clean FORCE
+
+all: place-slice
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp holds the sums of a stage's inputs and changes only with them, so a
+# stage is redone when an input's content changes, never for a new date.
+%.md5: FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(STAMP_SETTINGS)
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Shared layout inputs
+# ----------------------------------------------------------------------------
+COMMON_TCL  := flow/common/open.tcl flow/common/checks.tcl flow/common/regions.tcl
+STITCH_TCL  :=
+LAYOUT_VARS  = FLOW_DIR=flow STITCH_TCL="$(STITCH_TCL)" \
+               LIB_FILES="$(SLOW_CELL_LIBS) $(1)" MACRO_LEFS="$(2)"
+
+# ============================================================================
+# atc_slice
+# ============================================================================
+SLICE     := $(BUILD)/atc_slice
+SLICE_RTL := $(shell $(PYTHON) scripts/rtl_files.py atc_slice $(RTL_DIR))
+SLICE_SDC := constraints/atc_slice_func.sdc constraints/atc_slice_drivers.sdc \
+             constraints/atc_slice.sdc
+SLICE_SET := flow/slice/settings.tcl
+SLICE_ENV  = LEVEL=atc_slice LEVEL_DIR=flow/slice RESULTS=$(SLICE) SDC_FILES="$(SLICE_SDC)" \
+             $(call LAYOUT_VARS,$(WAY_RAM_LIB),$(WAY_RAM_LEF))
+SLICE_RUN  = $(SLICE_ENV) $(LAYOUT_CMD) $(LAYOUT_LOG)
+
+synth-slice:     $(SLICE)/synth.v
+floorplan-slice: $(SLICE)/2_floorplan.odb
+pdn-slice:       $(SLICE)/3_pdn.odb
+scan-slice:      $(SLICE)/3_scan.odb
+gpl-slice:       $(SLICE)/4_gpl.odb
+place-slice:     $(SLICE)/4_place.odb
+abstract-slice:  $(SLICE)/atc_slice.lef $(SLICE)/atc_slice_ss.lib $(SLICE)/atc_slice_tt.lib \
+                 $(SLICE)/atc_slice_ff.lib
+
+# Synthesis
+$(SLICE)/synth.md5: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl flow/platform.mk
+$(SLICE)/synth.v: $(SLICE)/synth.md5
+	@echo "synthesis  atc_slice"
+	@SYNTH_TOP=atc_slice SYNTH_NETLIST=$@ SYNTH_RTL="$(SLICE_RTL)" SYNTH_BLACKBOXES= SYNTH_KEEP= \
+	SYNTH_SDC="$(SLICE_SDC)" SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(WAY_RAM_LIB)" SYNTH_MACRO_LEFS="$(WAY_RAM_LEF)" \
+	$(SYNTH_CMD) > $(SLICE)/synth.log 2>&1 || (tail -20 $(SLICE)/synth.log; exit 1)
+
+# Floorplan
+$(SLICE)/2_floorplan.md5: $(SLICE)/synth.v flow/slice/floorplan.tcl $(SLICE_SET) $(COMMON_TCL) $(SLICE_SDC)
+$(SLICE)/2_floorplan.odb: $(SLICE)/2_floorplan.md5
+	@echo "layout  $(notdir $@)"
+	@$(SLICE_RUN) $(SLICE)/2_floorplan.log flow/slice/floorplan.tcl > /dev/null \
+	  || (tail -5 $(SLICE)/2_floorplan.log; exit 1)
+
+# Power grid
+$(SLICE)/3_pdn.md5: $(SLICE)/2_floorplan.odb flow/slice/pdn.tcl $(SLICE_SET) $(COMMON_TCL) $(SLICE_SDC)
+$(SLICE)/3_pdn.odb: $(SLICE)/3_pdn.md5
+	@echo "layout  $(notdir $@)"
+	@$(SLICE_RUN) $(SLICE)/3_pdn.log flow/slice/pdn.tcl > /dev/null \
+	  || (tail -5 $(SLICE)/3_pdn.log; exit 1)
+
+# Scan flops
+$(SLICE)/3_scan.md5: $(SLICE)/3_pdn.odb flow/common/scan_swap.tcl $(SLICE_SET) $(COMMON_TCL) $(SLICE_SDC)
+$(SLICE)/3_scan.odb: $(SLICE)/3_scan.md5
+	@echo "layout  $(notdir $@)"
+	@$(SLICE_RUN) $(SLICE)/3_scan.log flow/common/scan_swap.tcl > /dev/null \
+	  || (tail -5 $(SLICE)/3_scan.log; exit 1)
+
+# Global placement
+$(SLICE)/4_gpl.md5: $(SLICE)/3_scan.odb flow/common/global_place.tcl $(SLICE_SET) $(COMMON_TCL) $(SLICE_SDC)
+$(SLICE)/4_gpl.odb: $(SLICE)/4_gpl.md5
+	@echo "layout  $(notdir $@)"
+	@$(SLICE_RUN) $(SLICE)/4_gpl.log flow/common/global_place.tcl > /dev/null \
+	  || (tail -5 $(SLICE)/4_gpl.log; exit 1)
+
+# Repair and detailed placement
+$(SLICE)/4_place.md5: $(SLICE)/4_gpl.odb flow/common/place.tcl $(STITCH_TCL) $(SLICE_SET) $(COMMON_TCL) $(SLICE_SDC)
+$(SLICE)/4_place.odb: $(SLICE)/4_place.md5
+	@echo "layout  $(notdir $@)"
+	@$(SLICE_RUN) $(SLICE)/4_place.log flow/common/place.tcl > /dev/null \
+	  || (tail -5 $(SLICE)/4_place.log; exit 1)
+
+# Abstract for the top, one corner a session
+ABSTRACT_SDC := constraints/atc_slice_func.sdc constraints/atc_slice.sdc
+$(SLICE)/abstract.md5: $(SLICE)/4_place.odb flow/slice/abstract.tcl $(ABSTRACT_SDC) $(COMMON_TCL)
+$(SLICE)/atc_slice.lef $(SLICE)/atc_slice_ss.lib &: $(SLICE)/abstract.md5
+	@echo "abstract  atc_slice ss"
+	@$(SLICE_ENV) SDC_FILES="$(ABSTRACT_SDC)" CORNER=ss \
+	$(LAYOUT_CMD) $(LAYOUT_LOG) $(SLICE)/abstract_ss.log flow/slice/abstract.tcl > /dev/null \
+	  || (tail -5 $(SLICE)/abstract_ss.log; exit 1)
+$(SLICE)/atc_slice_tt.lib: $(SLICE)/abstract.md5
+	@echo "abstract  atc_slice tt"
+	@$(SLICE_ENV) SDC_FILES="$(ABSTRACT_SDC)" CORNER=tt LIB_FILES="$(TYPICAL_CELL_LIBS) $(WAY_RAM_LIB)" \
+	$(LAYOUT_CMD) $(LAYOUT_LOG) $(SLICE)/abstract_tt.log flow/slice/abstract.tcl > /dev/null \
+	  || (tail -5 $(SLICE)/abstract_tt.log; exit 1)
+$(SLICE)/atc_slice_ff.lib: $(SLICE)/abstract.md5
+	@echo "abstract  atc_slice ff"
+	@$(SLICE_ENV) SDC_FILES="$(ABSTRACT_SDC)" CORNER=ff LIB_FILES="$(FAST_CELL_LIBS) $(WAY_RAM_LIB)" \
+	$(LAYOUT_CMD) $(LAYOUT_LOG) $(SLICE)/abstract_ff.log flow/slice/abstract.tcl > /dev/null \
+	  || (tail -5 $(SLICE)/abstract_ff.log; exit 1)
+
+# ============================================================================
+# atc_top
+# ============================================================================
+TOP      := $(BUILD)/atc_top
+TOP_RTL  := $(shell $(PYTHON) scripts/rtl_files.py atc_top $(RTL_DIR) --stop atc_slice) $(RTL_DIR)/atc_slice.sv
+TOP_SDC  := constraints/atc_top_func.sdc constraints/atc_top.sdc
+TOP_SET  := flow/top/settings.tcl
+
+# Spine and port units keep their hierarchy through synthesis, so that the
+# floorplan finds every cell of a unit by its instance name.
+TOP_UNITS := atc_client_port atc_req_xbar atc_rsp_xbar atc_miss_table atc_ordering \
+             atc_slice_cmd_queue atc_ats_parser atc_ats_builder atc_ahb_slave \
+             atc_reg_bridge atc_core_regs atc_sensor_if atc_reset_ctrl
+TOP_VIEWS := $(SLICE)/atc_slice.lef $(SLICE)/atc_slice_ss.lib $(SENSOR_LEF) $(SENSOR_LIB)
+TOP_LIBS := $(MISS_RAM_LIB) $(SENSOR_LIB) $(SLICE)/atc_slice_ss.lib
+TOP_LEFS := $(MISS_RAM_LEF) $(SENSOR_LEF) $(SLICE)/atc_slice.lef
+TOP_ENV   = LEVEL=atc_top LEVEL_DIR=flow/top RESULTS=$(TOP) SDC_FILES="$(TOP_SDC)" \
+            $(call LAYOUT_VARS,$(TOP_LIBS),$(TOP_LEFS))
+TOP_RUN   = $(TOP_ENV) $(LAYOUT_CMD) $(LAYOUT_LOG)
+
+synth-top:     $(TOP)/synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+pdn-top:       $(TOP)/3_pdn.odb
+scan-top:      $(TOP)/3_scan.odb
+gpl-top:       $(TOP)/4_gpl.odb
+place-top:     $(TOP)/4_place.odb
+
+# Synthesis, with each slice a hardened block
+$(TOP)/synth.md5: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl flow/platform.mk $(SENSOR_LIB)
+$(TOP)/synth.md5: STAMP_SETTINGS = units="$(TOP_UNITS)"
+$(TOP)/synth.v: $(TOP)/synth.md5
+	@echo "synthesis  atc_top"
+	@SYNTH_TOP=atc_top SYNTH_NETLIST=$@ SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOXES=atc_slice \
+	SYNTH_KEEP="$(TOP_UNITS)" \
+	SYNTH_SDC="$(TOP_SDC)" SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MISS_RAM_LIB) $(SENSOR_LIB)" \
+	SYNTH_MACRO_LEFS="$(MISS_RAM_LEF) $(SENSOR_LEF)" \
+	$(SYNTH_CMD) > $(TOP)/synth.log 2>&1 || (tail -20 $(TOP)/synth.log; exit 1)
+
+# Floorplan
+$(TOP)/2_floorplan.md5: $(TOP)/synth.v flow/top/floorplan.tcl $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS)
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.md5
+	@echo "layout  $(notdir $@)"
+	@$(TOP_RUN) $(TOP)/2_floorplan.log flow/top/floorplan.tcl > /dev/null \
+	  || (tail -5 $(TOP)/2_floorplan.log; exit 1)
+
+# Power grid
+$(TOP)/3_pdn.md5: $(TOP)/2_floorplan.odb flow/top/pdn.tcl $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS)
+$(TOP)/3_pdn.odb: $(TOP)/3_pdn.md5
+	@echo "layout  $(notdir $@)"
+	@$(TOP_RUN) $(TOP)/3_pdn.log flow/top/pdn.tcl > /dev/null \
+	  || (tail -5 $(TOP)/3_pdn.log; exit 1)
+
+# Scan flops
+$(TOP)/3_scan.md5: $(TOP)/3_pdn.odb flow/common/scan_swap.tcl $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS)
+$(TOP)/3_scan.odb: $(TOP)/3_scan.md5
+	@echo "layout  $(notdir $@)"
+	@$(TOP_RUN) $(TOP)/3_scan.log flow/common/scan_swap.tcl > /dev/null \
+	  || (tail -5 $(TOP)/3_scan.log; exit 1)
+
+# Global placement
+$(TOP)/4_gpl.md5: $(TOP)/3_scan.odb flow/common/global_place.tcl $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS)
+$(TOP)/4_gpl.odb: $(TOP)/4_gpl.md5
+	@echo "layout  $(notdir $@)"
+	@$(TOP_RUN) $(TOP)/4_gpl.log flow/common/global_place.tcl > /dev/null \
+	  || (tail -5 $(TOP)/4_gpl.log; exit 1)
+
+# Repair and detailed placement
+$(TOP)/4_place.md5: $(TOP)/4_gpl.odb flow/common/place.tcl $(STITCH_TCL) $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS)
+$(TOP)/4_place.odb: $(TOP)/4_place.md5
+	@echo "layout  $(notdir $@)"
+	@$(TOP_RUN) $(TOP)/4_place.log flow/common/place.tcl > /dev/null \
+	  || (tail -5 $(TOP)/4_place.log; exit 1)
+
+# ============================================================================
+# Pictures
+# ============================================================================
+# The router draws nothing, so OpenROAD renders the placed DEF.
+PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 1
+
+pictures: $(SLICE)/4_place.png $(TOP)/4_place.png
+
+%/4_place.png: %/4_place.odb flow/common/picture.tcl
+	@echo "picture  $@"
+	@TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(WAY_RAM_LEF) $(MISS_RAM_LEF) $(SENSOR_LEF) $(wildcard $(SLICE)/atc_slice.lef)" \
+	DEF=$*/4_place.def PICTURE=$@ $(PICTURE_CMD) flow/common/picture.tcl > $*/picture.log 2>&1
+
+# ============================================================================
+# Models, bench and sign-off
+# ============================================================================
+model:
+	model/murphi/run.sh $(BUILD)/model
+
+# CI takes the slice through global placement.
+ci: gpl-slice
+
+bench:
+	@echo "bench: no testbench run is defined yet" >&2; exit 1
+
+signoff: place-slice place-top
+
+clean:
+	rm -rf $(SLICE) $(TOP)
+
+$(SLICE) $(TOP):
+	mkdir -p $@
+
+$(SLICE)/synth.md5: | $(SLICE)
+$(TOP)/synth.md5: | $(TOP)

@@ -1,0 +1,58 @@
+# ============================================================================
+# settings.tcl
+# Slice layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Outline and margins in um. Widths are multiples of 0.432 um and heights of
+# 2.16 um, so that rows, sites and M1 to M5 tracks line up in mirrored copies.
+set die_width        104.544
+set die_height       131.76
+set core_margin      1.08
+set site             asap7sc7p5t
+
+# Way SRAMs in one row along the north edge, in two facing pairs
+set ram_master       fakeram_256x128
+set ram_channel      12.96
+set ram_back_gap     1.296
+set ram_halo         1.08
+set ram_pitch_x      0.432
+set ram_pitch_y      2.16
+
+# Signal pins on the east edge, the one that faces the spine in the top
+set pin_layers_h     M4
+set pin_layers_v     M5
+
+set signal_layers    M2-M6
+set clock_layers     M4-M6
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width       0.018
+set rail_pitch       0.54
+set m5_width         0.12
+set m5_spacing       0.072
+set m5_pitch         2.88
+set m5_offset        0.648
+set m6_width         0.288
+set m6_spacing       0.096
+set m6_pitch         4.32
+set m6_offset        1.08
+set supply_pin_layer M6
+set tap_distance     25
+set supply_nets      {VDD VSS}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_enable_port scan_en
+set scan_exclude     {*u_reset_sync*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density    0.62
+set cell_padding     1

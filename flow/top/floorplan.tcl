@@ -1,0 +1,177 @@
+# ============================================================================
+# floorplan.tcl
+# Top outline, macros, unit regions and pins
+# ============================================================================
+
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(LEVEL_DIR)/settings.tcl
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_verilog $::env(RESULTS)/synth.v
+link_design $::env(LEVEL)
+foreach sdc $::env(SDC_FILES) {
+  read_sdc_strict $sdc
+}
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+proc instances_of {master} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc master_size {master} {
+  set cell [[ord::get_db] findMaster $master]
+  list [ord::dbu_to_microns [$cell getWidth]] [ord::dbu_to_microns [$cell getHeight]]
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+initialize_floorplan -site $site \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin \
+                   [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# M7 keeps two tracks of every three for this level. The grid is built anew
+# with two patterns three pitches apart, so the third track never exists here.
+set m7 [[$db getTech] findLayer M7]
+odb::dbTrackGrid_destroy [$block findTrackGrid $m7]
+set m7_grid [odb::dbTrackGrid_create $block $m7]
+set step    [ord::microns_to_dbu [expr {3 * $m7_pitch}]]
+set count_x [expr {int(($die_width - $m7_offset) / (3 * $m7_pitch))}]
+set count_y [expr {int(($die_height - $m7_offset) / $m7_pitch)}]
+foreach start [list $m7_offset [expr {$m7_offset + $m7_pitch}]] {
+  $m7_grid addGridPatternX [ord::microns_to_dbu $start] $count_x $step
+}
+$m7_grid addGridPatternY [ord::microns_to_dbu $m7_offset] $count_y [ord::microns_to_dbu $m7_pitch]
+
+# ----------------------------------------------------------------------------
+# Sensor
+# ----------------------------------------------------------------------------
+lassign [master_size $sensor_master] sensor_width sensor_height
+set sensor [lindex [instances_of $sensor_master] 0]
+set sensor_x [expr {round(($die_width - $sensor_width) / 2 / $sensor_grid_x) * $sensor_grid_x}]
+set sensor_y [expr {round(($die_height - $sensor_height) / 2 / $sensor_grid_y) * $sensor_grid_y}]
+place_macro -macro_name $sensor -location [list $sensor_x $sensor_y] -orientation R0
+[$block findInst $sensor] setPlacementStatus FIRM
+
+# The halo is a hard blockage, so neither cells nor buffers enter it.
+set sensor_box [list [expr {$sensor_x - $sensor_halo}] [expr {$sensor_y - $sensor_halo}] \
+                     [expr {$sensor_x + $sensor_width + $sensor_halo}] \
+                     [expr {$sensor_y + $sensor_height + $sensor_halo}]]
+create_blockage -region $sensor_box
+
+# Rows are cut around the sensor alone first, with its own halo, so that taps
+# and end caps stay out of it too. The other macros are placed after this.
+cut_rows -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $sensor_halo -halo_width_y $sensor_halo
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+# u_slice_0 to 3 stand NW, NE, SW and SE. The mirrored copies keep the pin
+# edge on the spine and the SRAM row on the die's north or south edge.
+lassign [master_size $slice_master] slice_width slice_height
+set slices [instances_of $slice_master]
+if {[llength $slices] != 4} {
+  error "expected four $slice_master instances, found [llength $slices]"
+}
+
+set x_west  $slice_x0
+set x_east  [expr {$slice_x0 + $slice_width + $spine_width}]
+set y_south $south_band
+set y_north [expr {$south_band + $slice_height + $slice_channel}]
+
+foreach name $slices x [list $x_west $x_east $x_west $x_east] \
+        y [list $y_north $y_north $y_south $y_south] orient {R0 MY MX R180} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+set spine_x0 [expr {$x_west + $slice_width}]
+set spine_x1 $x_east
+set slice_top [expr {$y_north + $slice_height}]
+
+# ----------------------------------------------------------------------------
+# Miss table SRAMs
+# ----------------------------------------------------------------------------
+lassign [master_size $miss_ram_master] miss_ram_width miss_ram_height
+set miss_ram_x [expr {floor(($spine_x1 - $miss_ram_halo - $miss_ram_width) / 0.432) * 0.432}]
+foreach name [instances_of $miss_ram_master] y $miss_ram_y {
+  place_macro -macro_name $name -location [list $miss_ram_x $y] -orientation R0
+  [$block findInst $name] setPlacementStatus FIRM
+}
+check_macros
+
+# ----------------------------------------------------------------------------
+# Unit regions
+# ----------------------------------------------------------------------------
+set sensor_top    [expr {[lindex $sensor_box 3]}]
+set sensor_bottom [expr {[lindex $sensor_box 1]}]
+set areas [dict create \
+  spine_north [list $spine_x0 $sensor_top $spine_x1 $slice_top] \
+  spine_south [list $spine_x0 $south_band $spine_x1 $sensor_bottom] \
+  south_band  [list $core_margin $core_margin [expr {$die_width - $core_margin}] $south_band]]
+
+foreach {name boxes patterns} $regions {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach area $boxes {
+    lassign [lmap value [dict get $areas $area] {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  # Names keep the netlist's escapes, so brackets are matched without them.
+  foreach inst [$block getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $plain]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "region $name: $members instances in [join $boxes {, }]"
+}
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+# Row pieces left between the slices and the die's side edges are too narrow
+# for logic, and cells legalized there end up far from their nets.
+tapcell -distance $tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master  TAPCELL_ASAP7_75t_R \
+  -halo_width_x $slice_halo -halo_width_y $slice_halo \
+  -row_min_width $row_min_width
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set centre    [expr {$die_width / 2}]
+set north_pins [list [expr {$centre - $client_pin_span / 2}] [expr {$centre + $client_pin_span / 2}]]
+set_io_pin_constraint -pin_names [get_ports {cl_* core_clk core_rst_n}] \
+  -region top:[join $north_pins -]
+set_io_pin_constraint -pin_names [get_ports {ats_* ahb_* fabric_clk fabric_rst_n}] -region bottom:*
+set_io_pin_constraint -pin_names [get_ports sns_alarm] -region right:*
+set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region left:*
+place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v
+
+write_db $::env(RESULTS)/2_floorplan.odb

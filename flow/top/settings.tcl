@@ -1,0 +1,101 @@
+# ============================================================================
+# settings.tcl
+# Top layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Outline 1 : 1.2 from south to north: band, slice row, channel, slice row and
+# band. Slice origins sit on the 0.432 um by 2.16 um grid of the slice itself.
+set die_width        256.5
+set die_height       307.8
+set core_margin      1.08
+set site             asap7sc7p5t
+
+set south_band       12.96
+set slice_channel    6.48
+set north_band       24.84
+set spine_width      42.336
+set slice_x0         2.592
+
+set slice_master     atc_slice
+set slice_halo       1.08
+set row_min_width    4.0
+
+# Sensor at the die centre, origin on the 0.192 um by 0.064 um grid of its view
+set sensor_master    droop_sensor
+set sensor_halo      4.0
+set sensor_grid_x    0.192
+set sensor_grid_y    0.064
+
+# Miss table SRAMs in the spine below the sensor, pins facing west
+set miss_ram_master  fakeram7_128x64
+set miss_ram_y       {50.76 74.52}
+set miss_ram_halo    1.08
+
+# Spine units by instance name. A region is closed to every cell outside its
+# group, so the client ports, feed registers and glue stay free for the north
+# band and the channel between the slice rows, next to the slice pin edges.
+# The control units (miss table alone about 4,100 um2) need far more than the
+# spine holds below the sensor, so their region also takes in the south band.
+set regions {
+  crossbar  {spine_north}            {u_req_xbar.* u_rsp_xbar.*}
+  control   {spine_south south_band} {u_miss_table.* u_ordering.* u_cmd_queue.* u_reg_bridge.*
+                                      u_core_regs.* u_sensor_if.* u_reset_ctrl.*
+                                      u_ats_parser.* u_ats_builder.* u_ahb_slave.*}
+}
+
+# Pins: client port pins centred over the spine, within this width
+set client_pin_span  120.0
+set pin_layers_h     {M4 M6}
+set pin_layers_v     {M3 M5}
+
+# One M7 track in three is left for chip buses passing over.
+set m7_pitch         0.064
+set m7_offset        0.016
+
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width       0.018
+set rail_pitch       0.54
+set m5_width         0.12
+set m5_spacing       0.072
+set m5_pitch         2.88
+set m5_offset        0.648
+set m6_width         0.288
+set m6_spacing       0.096
+set m6_pitch         4.32
+set m6_offset        1.08
+set m7_width         0.544
+set m7_spacing       0.192
+set m7_strap_pitch   10.752
+set m7_strap_offset  2.0
+set m8_width         1.6
+set m8_spacing       1.0
+set m8_pitch         21.6
+set m8_offset        5.0
+set m9_width         1.6
+set m9_spacing       1.0
+set m9_pitch         21.6
+set m9_offset        5.0
+set tap_distance     25
+set supply_nets      {VDD VSS VDD_SNS}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The reset synchronizers stay off the chains; test_mode bypasses them.
+set scan_enable_port scan_en
+set scan_exclude     {u_reset_ctrl.u_core_reset.* u_reset_ctrl.u_fabric_reset.*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# No padding here: the spine is short of area, not of routing between cells.
+set place_density    0.62
+set cell_padding     0
