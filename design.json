@@ -79,7 +79,8 @@
       "+test=regs",
       "+test=scatter",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=stress"
     ],
     "timescale": "1ns/1ps"
   },
