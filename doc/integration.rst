@@ -1,0 +1,107 @@
+======================================
+Kilikpass-ATC integration notes
+======================================
+
+Kilikpass-ATC is delivered as one hard block, ``atc_top``, that holds four
+copies of the hardened slice ``atc_slice``, two miss-table SRAMs and the droop
+sensor. This note gives what the chip team needs to place, power, clock and
+time the block. The ports, messages and registers are in the Kilikpass-ATC
+interface specification, and the structure in the Kilikpass-ATC design plan.
+
+1 Outline and pins
+==================
+
+The block is a rectangle of 256.5 x 307.8 um (width to height 1 : 1.2). The
+pins are grouped by edge as listed below.
+
+=========== =============================================================
+Edge        Pins
+=========== =============================================================
+north       ``cl_*`` (client ports, centered over the spine), ``core_clk``,
+            ``core_rst_n``
+south       ``ats_in_*``, ``ats_out_*``, ``ahb_*``, ``fabric_clk``,
+            ``fabric_rst_n``
+east        ``sns_alarm``
+west        ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+=========== =============================================================
+
+The GPU's MMU must sit next to the north edge, because the client ports keep
+only 400 ps of the 1 ns cycle for the logic outside. The PCIe controller can
+sit across the die, with 550 ps on the ATS streams.
+
+2 Layers
+========
+
+The block routes its signals on M1 to M7. One M7 track in three, the tracks at
+0.144 + k x 0.192 um, is left free over the whole block for chip buses that
+pass over it. M8 and M9 carry power only. Over the sensor at the center of the
+block, M1 to M4 carry no signal wiring.
+
+3 Power
+=======
+
+3.1 Supplies
+------------
+
+The block has three supplies. VDD and VSS feed the logic, the SRAMs and the
+sensor's logic interface. ``VDD_SNS`` is the sensor's quiet supply at core
+voltage. It must come from a bump of its own, and it reaches the sensor only
+through the block's M8 and M9 straps above the sensor.
+
+3.2 Bump model
+--------------
+
+The static IR-drop limits are 3% on VDD and VSS, shared as 2.0% for the top
+level and 1.0% inside a slice, and 2% on ``VDD_SNS``. The design assumes the
+following bumps, and the grid feeds each one at the strap crossings under its
+pad, not at a single point.
+
+=============== =================================================================
+Item            Assumption
+=============== =================================================================
+VDD, VSS bumps  16 um pads, one rail every 50 um in both directions, the two
+                rails interleaved
+``VDD_SNS``     one 16 um bump over the sensor at the die center
+=============== =================================================================
+
+A bump pattern with a larger pitch, or single-point feeds, raises the drop.
+The design review found about 2.4% at the top with one feed point per bump,
+against about 1.3% with the feed points spread under each pad.
+
+4 Clocks and resets
+===================
+
+``core_clk`` (1.0 GHz) and ``fabric_clk`` (400 MHz) are asynchronous to each
+other, and the block needs no phase relation between them. Both resets are
+asynchronous and are synchronized inside the block. Both clocks must run while
+a reset is asserted. A core reset alone keeps the state that the host relies
+on across it, so it may be used to recover the core domain without a reset of
+the PCIe link.
+
+In the scan modes both clocks run at 100 MHz with ``test_mode`` = 1. Scan
+shift uses ``scan_en`` = 1.
+
+5 Timing views
+==============
+
+The slice's timing views are written from its placed or routed database, one
+corner in each session, from constraints without a driving cell on the ports.
+Each slice port leaves the top 550 ps of the cycle for its flop and the wire
+to the slice pin.
+
+6 Hand-off views
+================
+
+The Makefile builds the hand-off views from the committed sources. The
+README's status table says which of them the current run has reached.
+
+==================== ===========================================================
+View                 Content
+==================== ===========================================================
+GDS                  ``atc_top`` with the four slices merged
+LEF                  abstracts of ``atc_top`` and ``atc_slice``, sensor LEF
+Liberty              ``atc_top`` and ``atc_slice`` at SS, TT and FF, sensor
+Netlist              final Verilog of both levels
+SPEF                 extracted parasitics of both levels
+SDC                  constraints of each level in each mode
+==================== ===========================================================

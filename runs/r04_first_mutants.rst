@@ -1,0 +1,18 @@
+=========================
+R04 First mutant run
+=========================
+
+The sign-off command's mutant check ran on the top with every bench run
+passing (commit 6563acc, 8.5 minutes at six cores). It caught 23 of 30 mutants
+drawn over all modules, against the bar of 26, and 14 of 20 in control logic,
+at the bar. The report lines are as follows::
+
+   FAIL  mutants      1 of 2 items passed, 513 s
+     fail all: 76.667 % (at least 85), 23 of 30 caught
+
+The survivors showed checks that the bench did not make: the drain marks of
+each egress register, the arbiters of each port under contention, the
+per-slice invalidation done count with several invalidations in flight, exact
+hits on the block ways of every slice and on a split's second piece, the
+sensor threshold bits, a read of the write-only SNAPSHOT register, and more
+than 64 unexpected messages. Each became a new bench check.

@@ -1,0 +1,71 @@
+=====================
+Kilikpass-ATC runs
+=====================
+
+Each run that decided something has a record in this folder. The table gives
+the stage reached and the main figures. Slack is at the slow corner (SS,
+0.63 V, 100 C) with 5% derate and the specified uncertainty, before the clock
+tree (ideal clocks), unless the stage says otherwise. A dash means that the
+run did not measure the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - R01
+     - ca21bdc
+     - atc_slice
+     - detailed placement
+     - +54.4
+     - 0
+     - -6.6
+     - 0
+     - \-
+     - 10,464
+     - 7,852
+   * - R02
+     - ca21bdc
+     - atc_top
+     - detailed placement, global route
+     - +16.5
+     - 0
+     - -1.0
+     - 22% of the die
+     - \-
+     - 72,921
+     - 70,149 (slices included)
+   * - R03
+     - 56f069d
+     - atc_top
+     - RTL, testbench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - R04
+     - 6563acc
+     - atc_top
+     - RTL, mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+R01 and R02 ran with ``FILL_DEPTH`` = 8. Hold is reported before the clock
+tree and without hold repair.
