@@ -128,3 +128,8 @@ name    = "sensor_lib_broken"
 build   = "cp tests/cases/droop_sensor_bad_ss.lib views/droop_sensor/droop_sensor_ss.lib"
 command = "python3 tests/views/check_sensor_views.py"
 says    = "FAIL  droop_sensor_ss.lib"
+
+# Hit latency from request port to response port, no contention
+[[goal]]
+figure = "bench_hit_latency_max"
+max    = 9
