@@ -133,6 +133,25 @@ package atc_model_pkg;
     return folded[1:0];
   endfunction
 
+  // Row of a way: the same fold over nine chunks of {pasid, key}, with a
+  // skew of 0 and 1 for the region ways and 0 and 3 for the block ways
+  function automatic logic [7:0] way_row(int way, logic [19:0] pasid, logic [51:0] vpn);
+    logic [71:0] key;
+    logic [7:0]  chunk;
+    logic [7:0]  folded;
+    int          skew;
+    int          amount;
+    key    = (way < 2) ? {9'd0, pasid, vpn[51:9]} : {3'd0, pasid, vpn[51:3]};
+    skew   = (way == 1) ? 1 : ((way == 3) ? 3 : 0);
+    folded = 8'h00;
+    for (int k = 0; k < 9; k++) begin
+      chunk  = key[8*k +: 8];
+      amount = (k * skew) % 8;
+      folded ^= (chunk << amount) | (chunk >> ((8 - amount) % 8));
+    end
+    return folded;
+  endfunction
+
   function automatic logic [51:0] align_down(logic [51:0] vpn, int size_log2);
     logic [51:0] mask;
     mask = (size_log2 >= 52) ? '1 : ((52'd1 << size_log2) - 52'd1);
