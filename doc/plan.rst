@@ -541,4 +541,7 @@ Run                   Content
 ``test=regs``         every register, errors, sensor readout and alarm
 ``test=scatter``      16 scattered pages of one region (R6)
 ``test=random``       random mixes, seeds 1 and 2
+``test=stress``       every way of every slice, splits in each direction, each
+                      port's arbiter and drain under a stall, a slow slice with
+                      six invalidations in flight
 ===================== ========================================================

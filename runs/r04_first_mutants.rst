@@ -15,4 +15,20 @@ each egress register, the arbiters of each port under contention, the
 per-slice invalidation done count with several invalidations in flight, exact
 hits on the block ways of every slice and on a split's second piece, the
 sensor threshold bits, a read of the write-only SNAPSHOT register, and more
-than 64 unexpected messages. Each became a new bench check.
+than 64 unexpected messages. Each became a new bench check, most of them in a
+new run (``test=stress``). The second mutant run (commit ac5a83f, 9.5
+minutes at eight cores) gave the figures in the following table.
+
+=================== ======== ======== ======
+Draw                First    Second   Bar
+=================== ======== ======== ======
+all modules         23 of 30 28 of 30 26
+control logic       14 of 20 16 of 20 14
+=================== ======== ======== ======
+
+Six survivors remain. Four change nothing that the specification fixes: the
+reset of a fill-stage flag that no legal reset can leave set, a reply value
+that the AHB-Lite slave never drives on a write, a one-cycle delay of a
+Translation Request after a stall, and a lower ``ats_in_ready``. Two, in the
+fill engine's operation registers, showed no difference under any stimulus
+tried, and are not proved equivalent.

@@ -56,7 +56,7 @@ run did not measure the figure.
      - \-
      - \-
    * - R04
-     - 6563acc
+     - 6563acc, ac5a83f
      - atc_top
      - RTL, mutants
      - \-
