@@ -220,10 +220,11 @@ The top contains the following units.
 ============================ ====================================================
 Unit                         Function
 ============================ ====================================================
-client port (8)              ingress register, virtual output queue of one entry
-                             per slice, egress register
-request crossbar             one round-robin arbiter per slice over the eight
-                             ports, lookup credits per slice
+client port (8)              ingress register, hold register, egress register
+                             with a skid entry
+request crossbar             a virtual output queue of one entry per slice for
+                             each port, one round-robin arbiter per slice over
+                             the eight ports, lookup credits per slice
 response crossbar            a response queue of 12 per slice, one round-robin
                              arbiter per port over the four queues and the
                              miss-answer queue
@@ -245,12 +246,16 @@ sensor interface             sensor control, code capture, alarm, scan bypass
 4.2 Request and response paths
 ------------------------------
 
-A client request is loaded into its port's ingress register. From there it
-goes straight to the crossbar register of its slice when that slice's arbiter
-grants it, or else into the port's virtual output queue entry for the slice.
-A port can therefore keep issuing to other slices while one slice is busy.
-Each slice arbiter grants one of the eight ports per cycle while it holds a
-lookup credit.
+A client request is loaded into its port's ingress register in the north
+band. From there it goes straight to the crossbar register of its slice when
+that slice's arbiter grants it, or else into the port's virtual output queue
+entry for the slice, which lives with the crossbar in the spine. A port can
+therefore keep issuing to other slices while one slice is busy. Each slice
+arbiter grants one of the eight ports per cycle while it holds a lookup
+credit, and a port can be granted by several slices in the same cycle. Only
+the ingress request and one taken signal cross between a port and the spine,
+about 1,230 nets for the eight ports, and a hold register behind the ingress
+register keeps ``cl_req_ready`` a flop.
 
 Each slice's responses enter a queue of twelve in the top, and each port's
 arbiter picks among the four queue heads and the miss-answer queue. The lookup
