@@ -48,6 +48,16 @@ load_ff   = 3
 name  = "fakeram_256x128"
 model = ["views/models/fakeram_256x128.sv"]
 
+# The slice is tested where it stands in the top, so the top's other
+# macros need their models in the bench.
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["views/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "droop_sensor"
+model = ["views/models/droop_sensor_stim_pkg.sv", "views/models/droop_sensor.sv"]
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
