@@ -52,7 +52,12 @@ foreach sdc $::env(SYNTH_SDC) {
 # ----------------------------------------------------------------------------
 # Mapping
 # ----------------------------------------------------------------------------
-synthesize -effort medium
+# The inner stages guide the equivalence check and leave the netlist as it is.
+set stages {}
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+  set stages [list -stages $::env(SYNTH_STAGES)]
+}
+synthesize -effort medium {*}$stages
 
 write_netlist -flat -paths $netlist
 report_cell_usage > $reports/synth_cells.txt

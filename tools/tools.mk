@@ -20,5 +20,5 @@ LAYOUT_LOG = -log
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
 # ----------------------------------------------------------------------------
-SIM_CMD   := poppy
-EQUIV_CMD := eqcheck
+SIM       := poppy sim
+EQUIV_CMD := tools/equiv.sh
