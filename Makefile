@@ -14,8 +14,10 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-slice floorplan-slice pdn-slice scan-slice gpl-slice place-slice abstract-slice \
-        synth-top floorplan-top pdn-top scan-top gpl-top place-top \
-        pictures model bench ci signoff clean FORCE
+        synth-top floorplan-top pdn-top scan-top gpl-top place-top groute-top \
+        equiv-slice xcheck xcheck-bad check-floorplan check-floorplan-cases check-views \
+        scan-shift-slice scan-shift-top \
+        early-slice early-top pictures model bench ci signoff clean FORCE
 
 all: place-slice
 
@@ -33,7 +35,7 @@ FORCE:
 # Shared layout inputs
 # ----------------------------------------------------------------------------
 COMMON_TCL  := flow/common/open.tcl flow/common/checks.tcl flow/common/regions.tcl
-STITCH_TCL  :=
+STITCH_TCL  := flow/common/scan_stitch.tcl
 LAYOUT_VARS  = FLOW_DIR=flow STITCH_TCL="$(STITCH_TCL)" \
                LIB_FILES="$(SLOW_CELL_LIBS) $(1)" MACRO_LEFS="$(2)"
 
@@ -63,7 +65,7 @@ $(SLICE)/synth.md5: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl flow/platform.mk
 $(SLICE)/synth.v: $(SLICE)/synth.md5
 	@echo "synthesis  atc_slice"
 	@SYNTH_TOP=atc_slice SYNTH_NETLIST=$@ SYNTH_RTL="$(SLICE_RTL)" SYNTH_BLACKBOXES= SYNTH_KEEP= \
-	SYNTH_SDC="$(SLICE_SDC)" SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) THREADS=$(THREADS) \
+	SYNTH_SDC="$(SLICE_SDC)" SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_STAGES=$(SLICE)/stages THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(WAY_RAM_LIB)" SYNTH_MACRO_LEFS="$(WAY_RAM_LEF)" \
 	$(SYNTH_CMD) > $(SLICE)/synth.log 2>&1 || (tail -20 $(SLICE)/synth.log; exit 1)
 
@@ -94,6 +96,7 @@ $(SLICE)/4_gpl.odb: $(SLICE)/4_gpl.md5
 	@echo "layout  $(notdir $@)"
 	@$(SLICE_RUN) $(SLICE)/4_gpl.log flow/common/global_place.tcl > /dev/null \
 	  || (tail -5 $(SLICE)/4_gpl.log; exit 1)
+$(SLICE)/4_gpl.v $(SLICE)/4_gpl.def: $(SLICE)/4_gpl.odb ;
 
 # Repair and detailed placement
 $(SLICE)/4_place.md5: $(SLICE)/4_gpl.odb flow/common/place.tcl $(STITCH_TCL) $(SLICE_SET) $(COMMON_TCL) $(SLICE_SDC)
@@ -101,6 +104,7 @@ $(SLICE)/4_place.odb: $(SLICE)/4_place.md5
 	@echo "layout  $(notdir $@)"
 	@$(SLICE_RUN) $(SLICE)/4_place.log flow/common/place.tcl > /dev/null \
 	  || (tail -5 $(SLICE)/4_place.log; exit 1)
+$(SLICE)/4_place.def $(SLICE)/4_place.v $(SLICE)/scan_chains.txt: $(SLICE)/4_place.odb ;
 
 # Abstract for the top, one corner a session
 ABSTRACT_SDC := constraints/atc_slice_func.sdc constraints/atc_slice.sdc
@@ -133,7 +137,7 @@ TOP_SET  := flow/top/settings.tcl
 # floorplan finds every cell of a unit by its instance name.
 TOP_UNITS := atc_client_port atc_req_xbar atc_rsp_xbar atc_miss_table atc_ordering \
              atc_slice_cmd_queue atc_ats_parser atc_ats_builder atc_ahb_slave \
-             atc_reg_bridge atc_core_regs atc_sensor_if atc_reset_ctrl
+             atc_reg_bridge atc_core_regs atc_sensor_if atc_reset_ctrl atc_feed_regs
 TOP_VIEWS := $(SLICE)/atc_slice.lef $(SLICE)/atc_slice_ss.lib $(SENSOR_LEF) $(SENSOR_LIB)
 TOP_LIBS := $(MISS_RAM_LIB) $(SENSOR_LIB) $(SLICE)/atc_slice_ss.lib
 TOP_LEFS := $(MISS_RAM_LEF) $(SENSOR_LEF) $(SLICE)/atc_slice.lef
@@ -147,6 +151,7 @@ pdn-top:       $(TOP)/3_pdn.odb
 scan-top:      $(TOP)/3_scan.odb
 gpl-top:       $(TOP)/4_gpl.odb
 place-top:     $(TOP)/4_place.odb
+groute-top:    $(TOP)/5_groute.odb
 
 # Synthesis, with each slice a hardened block
 $(TOP)/synth.md5: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl flow/platform.mk $(SENSOR_LIB)
@@ -187,6 +192,7 @@ $(TOP)/4_gpl.odb: $(TOP)/4_gpl.md5
 	@echo "layout  $(notdir $@)"
 	@$(TOP_RUN) $(TOP)/4_gpl.log flow/common/global_place.tcl > /dev/null \
 	  || (tail -5 $(TOP)/4_gpl.log; exit 1)
+$(TOP)/4_gpl.v $(TOP)/4_gpl.def: $(TOP)/4_gpl.odb ;
 
 # Repair and detailed placement
 $(TOP)/4_place.md5: $(TOP)/4_gpl.odb flow/common/place.tcl $(STITCH_TCL) $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS)
@@ -194,6 +200,15 @@ $(TOP)/4_place.odb: $(TOP)/4_place.md5
 	@echo "layout  $(notdir $@)"
 	@$(TOP_RUN) $(TOP)/4_place.log flow/common/place.tcl > /dev/null \
 	  || (tail -5 $(TOP)/4_place.log; exit 1)
+$(TOP)/4_place.def $(TOP)/4_place.v $(TOP)/scan_chains.txt: $(TOP)/4_place.odb ;
+
+# Global route with its congestion report
+$(TOP)/5_groute.md5: $(TOP)/4_place.odb flow/common/global_route.tcl $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS)
+$(TOP)/5_groute.odb: $(TOP)/5_groute.md5
+	@echo "layout  $(notdir $@)"
+	@$(TOP_RUN) $(TOP)/5_groute.log flow/common/global_route.tcl > /dev/null \
+	  || (tail -5 $(TOP)/5_groute.log; exit 1)
+	@grep -E "^Total|GRT-9011" $(TOP)/5_groute.log
 
 # ============================================================================
 # Pictures
@@ -209,16 +224,87 @@ pictures: $(SLICE)/4_place.png $(TOP)/4_place.png
 	DEF=$*/4_place.def PICTURE=$@ $(PICTURE_CMD) flow/common/picture.tcl > $*/picture.log 2>&1
 
 # ============================================================================
-# Models, bench and sign-off
+# Checks
+# ============================================================================
+# Equivalence of the last netlist of the CI flow, scan flops swapped and not
+# yet stitched, with scan_en held low and the tied scan outputs left out.
+equiv-slice: $(SLICE)/4_gpl.v
+	@echo "equivalence  atc_slice"
+	@EQUIV_TOP=atc_slice EQUIV_DIR=$(SLICE)/equiv EQUIV_RTL="$(SLICE_RTL)" \
+	EQUIV_NETLIST=$(SLICE)/4_gpl.v EQUIV_STAGES=$(SLICE)/stages \
+	EQUIV_LIBS="$(SLOW_CELL_LIBS) $(WAY_RAM_LIB)" EQUIV_CLOCKS=core_clk \
+	EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE_PORTS=scan_out EQUIV_IGNORED="$(PHYSICAL_CELLS)" \
+	THREADS=$(THREADS) $(EQUIV_CMD)
+
+# Four-state reset check, and the same check seen to fail on broken RTL
+xcheck:
+	@SIM="$(SIM)" XCHECK_DIR=$(BUILD)/xcheck tests/xcheck/run.sh
+
+xcheck-bad:
+	@SIM="$(SIM)" XCHECK_DIR=$(BUILD)/xcheck tests/xcheck/run.sh --bad
+
+# Floorplan and scan targets of a placed level
+LEVEL ?= atc_slice
+
+check-floorplan: $(BUILD)/$(LEVEL)/4_place.odb
+	@$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --layout-cmd "$(LAYOUT_CMD)" \
+	  --def $(BUILD)/$(LEVEL)/4_place.def --floorplan-db $(BUILD)/$(LEVEL)/2_floorplan.odb \
+	  --slice-lef $(SLICE)/atc_slice.lef
+
+# Shift through every chain of the placed netlist, with the kit's cell models
+scan-shift-slice: $(SLICE)/4_place.v $(SLICE)/scan_chains.txt
+	@SIM="$(SIM)" $(PYTHON) scripts/scan_shift.py --top atc_slice --netlist $(SLICE)/4_place.v \
+	  --chains $(SLICE)/scan_chains.txt --out $(SLICE)/scan
+
+scan-shift-top: $(TOP)/4_place.v $(TOP)/scan_chains.txt $(SLICE)/4_place.v $(SLICE)/scan_chains.txt
+	@SIM="$(SIM)" $(PYTHON) scripts/scan_shift.py --top atc_top --netlist $(TOP)/4_place.v \
+	  --chains $(TOP)/scan_chains.txt --block-netlist $(SLICE)/4_place.v \
+	  --block-chains $(SLICE)/scan_chains.txt --clocks core_clk fabric_clk --out $(TOP)/scan
+
+check-floorplan-cases:
+	@tests/floorplan/run_bad_inputs.sh
+
+# Sensor views, then each deliberately broken view in place of its own
+check-views:
+	@$(PYTHON) tests/views/check_sensor_views.py
+	@$(PYTHON) tests/views/check_sensor_views.py --expect-fail tests/cases/droop_sensor_bad.lef
+	@$(PYTHON) tests/views/check_sensor_views.py --expect-fail tests/cases/droop_sensor_bad_ss.lib
+
+# Constraints and taps of each level before routing. The top reads the slice
+# views that its sign-off configuration names.
+SIGNOFF := signoff
+
+early-slice: $(SLICE)/4_place.odb
+	$(SIGNOFF) run signoff/atc_slice.toml --early $(SLICE)/4_place.def \
+	  --out $(BUILD)/signoff/atc_slice.early -j $(THREADS)
+
+early-top: $(TOP)/synth.v abstract-slice
+	$(SIGNOFF) run signoff/atc_top.toml --early $(TOP)/synth.v \
+	  --out $(BUILD)/signoff/atc_top.early -j $(THREADS)
+
+# ============================================================================
+# Models, bench and CI
 # ============================================================================
 model:
 	model/murphi/run.sh $(BUILD)/model
 
-# CI takes the slice through global placement.
-ci: gpl-slice
-
 bench:
-	@echo "bench: no testbench run is defined yet" >&2; exit 1
+	@SIM="$(SIM)" $(PYTHON) scripts/run_bench.py --out $(BUILD)/bench --jobs $(THREADS)
+
+# CI takes the slice through global placement and runs every check on its
+# own, so that one failure does not hide the next.
+CI_CHECKS := gpl-slice equiv-slice check-floorplan-cases check-views xcheck xcheck-bad \
+             scan-shift-slice early-slice early-top
+
+ci:
+	@failed=""; \
+	for target in $(CI_CHECKS); do \
+	  echo "=== $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	$(MAKE) --no-print-directory check-floorplan LEVEL=atc_slice || failed="$$failed check-floorplan"; \
+	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
+	echo "ci passed"
 
 signoff: place-slice place-top
 

@@ -25,6 +25,9 @@ SLOW_CELL_LIBS    := $(call cell_libs,SS)
 TYPICAL_CELL_LIBS := $(call cell_libs,TT)
 FAST_CELL_LIBS    := $(call cell_libs,FF)
 
+# Taps and end caps carry no logic, so the equivalence check leaves them out.
+PHYSICAL_CELLS := TAPCELL_ASAP7_75t_R
+
 TECH_LEF  := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
              $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \

@@ -26,3 +26,5 @@ report_worst_slack -max -digits 1 > $reports/4_gpl_slack.txt
 report_tns -digits 1 >> $reports/4_gpl_slack.txt
 
 write_db $::env(RESULTS)/4_gpl.odb
+write_def $::env(RESULTS)/4_gpl.def
+write_verilog $::env(RESULTS)/4_gpl.v

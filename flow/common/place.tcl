@@ -35,6 +35,7 @@ check_supplies $supply_nets
 
 write_db $::env(RESULTS)/4_place.odb
 write_def $::env(RESULTS)/4_place.def
+write_verilog $::env(RESULTS)/4_place.v
 
 # ----------------------------------------------------------------------------
 # Reports

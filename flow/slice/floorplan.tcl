@@ -72,6 +72,7 @@ tapcell -distance $tap_distance \
 # ----------------------------------------------------------------------------
 set_routing_layers -signal $signal_layers -clock $clock_layers
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v \
-  -exclude top:* -exclude bottom:* -exclude left:*
+  -min_distance $pin_spacing -min_distance_in_tracks \
+  -exclude top:* -exclude bottom:* -exclude left:* -exclude right:0-$pin_edge_clear
 
 write_db $::env(RESULTS)/2_floorplan.odb

@@ -8,8 +8,8 @@
 # ----------------------------------------------------------------------------
 # Outline and margins in um. Widths are multiples of 0.432 um and heights of
 # 2.16 um, so that rows, sites and M1 to M5 tracks line up in mirrored copies.
-set die_width        104.544
-set die_height       131.76
+set die_width        108.0
+set die_height       136.08
 set core_margin      1.08
 set site             asap7sc7p5t
 
@@ -21,9 +21,14 @@ set ram_halo         1.08
 set ram_pitch_x      0.432
 set ram_pitch_y      2.16
 
-# Signal pins on the east edge, the one that faces the spine in the top
+# Signal pins on the east edge, the one that faces the spine in the top.
+# In every copy the first 24 um of that edge lie beside the sensor, whose
+# block and halo leave the top only narrow strips there, so pins start above
+# it. Four tracks between pins spread them along the spine's logic.
 set pin_layers_h     M4
 set pin_layers_v     M5
+set pin_edge_clear   24.0
+set pin_spacing      4
 
 set signal_layers    M2-M6
 set clock_layers     M4-M6
@@ -50,6 +55,10 @@ set supply_nets      {VDD VSS}
 # ----------------------------------------------------------------------------
 set scan_enable_port scan_en
 set scan_exclude     {*u_reset_sync*}
+# Chains by clock, ordered in strips of scan_strip um
+set scan_chains      {core_clk {0 1}}
+set scan_no_end      {*.meta*}
+set scan_strip       2.16
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -124,7 +124,9 @@ set sensor_bottom [expr {[lindex $sensor_box 1]}]
 set areas [dict create \
   spine_north [list $spine_x0 $sensor_top $spine_x1 $slice_top] \
   spine_south [list $spine_x0 $south_band $spine_x1 $sensor_bottom] \
-  south_band  [list $core_margin $core_margin [expr {$die_width - $core_margin}] $south_band]]
+  south_band  [list $core_margin $core_margin [expr {$die_width - $core_margin}] $south_band] \
+  north_band  [list $core_margin $slice_top [expr {$die_width - $core_margin}] \
+                    [expr {$die_height - $core_margin}]]]
 
 foreach {name boxes patterns} $regions {
   set region [odb::dbRegion_create $block $name]

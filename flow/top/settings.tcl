@@ -8,14 +8,14 @@
 # ----------------------------------------------------------------------------
 # Outline 1 : 1.2 from south to north: band, slice row, channel, slice row and
 # band. Slice origins sit on the 0.432 um by 2.16 um grid of the slice itself.
-set die_width        256.5
-set die_height       307.8
+set die_width        263.7
+set die_height       316.44
 set core_margin      1.08
 set site             asap7sc7p5t
 
-set south_band       12.96
+set south_band       17.28
 set slice_channel    6.48
-set north_band       24.84
+set north_band       20.52
 set spine_width      42.336
 set slice_x0         2.592
 
@@ -35,15 +35,20 @@ set miss_ram_y       {50.76 74.52}
 set miss_ram_halo    1.08
 
 # Spine units by instance name. A region is closed to every cell outside its
-# group, so the client ports, feed registers and glue stay free for the north
-# band and the channel between the slice rows, next to the slice pin edges.
-# The control units (miss table alone about 4,100 um2) need far more than the
+# group. The client ports share the crossbar's region, which reaches from the
+# client pins over the north band down the spine to the sensor, so that the
+# virtual output queues sit between the port registers and the slice buses.
+# The control units (miss table alone about 3,400 um2) need far more than the
 # spine holds below the sensor, so their region also takes in the south band.
+# Each slice's feed registers join the region beside its pin edge. A pattern
+# matches an index bracket with ?, because list parsing drops a backslash.
 set regions {
-  crossbar  {spine_north}            {u_req_xbar.* u_rsp_xbar.*}
+  crossbar  {spine_north north_band} {u_req_xbar.* u_rsp_xbar.* g_port*
+                                      g_feed?0?.* g_feed?1?.*}
   control   {spine_south south_band} {u_miss_table.* u_ordering.* u_cmd_queue.* u_reg_bridge.*
                                       u_core_regs.* u_sensor_if.* u_reset_ctrl.*
-                                      u_ats_parser.* u_ats_builder.* u_ahb_slave.*}
+                                      u_ats_parser.* u_ats_builder.* u_ahb_slave.*
+                                      g_feed?2?.* g_feed?3?.*}
 }
 
 # Pins: client port pins centred over the spine, within this width
@@ -92,6 +97,10 @@ set supply_nets      {VDD VSS VDD_SNS}
 # The reset synchronizers stay off the chains; test_mode bypasses them.
 set scan_enable_port scan_en
 set scan_exclude     {u_reset_ctrl.u_core_reset.* u_reset_ctrl.u_fabric_reset.*}
+# Chains by clock, ordered in strips of scan_strip um
+set scan_chains      {core_clk {8 9 10} fabric_clk {11}}
+set scan_no_end      {*.meta*}
+set scan_strip       2.16
 
 # ----------------------------------------------------------------------------
 # Placement
