@@ -78,7 +78,9 @@ The findings and their disposition are listed in the following table.
      - high
      - The crossbars move into the spine above the sensor. The north band is
        24 um and holds the port registers only. The south band is 12 um.
-     - top placement and global route, floorplan check
+       Once the queue entries also moved into the spine, 4.32 um went from
+       the north band (now 20.52 um) to the south band (17.28 um).
+     - top placement and global route (runs R02 and R06), floorplan check
    * - R8
      - The spine above the sensor is a 42 um plain channel, over the 12 um
        limit.

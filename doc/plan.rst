@@ -362,35 +362,75 @@ directions, and leave the slice 450 ps for its pin-to-flop path.
 6.1 Slice
 ---------
 
-The slice is sized from the first synthesis at 54% starting utilization. The
-four way SRAMs (16.72 x 84 um each) stand in a row along the slice's outer
-edge in two facing pairs, so the compare logic of each pair sits in the
-channel between their pin edges. The signal pins are on the edge that faces
-the spine. The slice routes on M1 to M6 and has its supply pins on M6.
+The slice is sized from its synthesis at the 54% starting utilization. The
+figures of the current synthesis (``FILL_DEPTH`` = 12) are listed below.
+
+============================================ ============
+Item                                         Value
+============================================ ============
+cells (24 clock gates included)              11,707
+standard-cell area                           1,958.6 um2
+four ``fakeram_256x128`` (16.72 x 84 um)     5,617.9 um2
+tap cells                                    77 um2
+core area at 54%                             14,172 um2
+die                                          108.0 x 136.08 um
+core (1.08 um margin on every side)          105.84 x 133.92 um
+============================================ ============
+
+The shape follows from the top. With the bands, the channel and the spine
+fixed, a die of 1 : 1.2 needs a slice height of 1.2 times its width plus
+6.37 um. Widths are multiples of 0.432 um and heights of 2.16 um, so that
+rows, sites and the M1 to M5 tracks stay aligned in every mirrored copy.
+
+The four way SRAMs stand in a row along the north edge (of the R0 copy) in two
+facing pairs, ways 0 and 1 and ways 2 and 3, with 13 um channels between their
+pin edges for the compare logic. The signal pins are on the east edge, the
+edge that faces the spine in all four copies, on M4, at least four tracks
+apart. The lowest 24 um of that edge lies beside the sensor in every copy and
+holds no pins. The slice routes on M1 to M6 and has its supply pins on M6.
 
 6.2 Top
 -------
 
-The die is a rectangle of width to height 1 : 1.2. From north to south it
-holds a 24 um band for the client port registers, the NW and NE slices, a
-6 um channel, the SW and SE slices and a 12 um band for the ATS and AHB-Lite
-logic. The slices are placed R0 (NW), MY (NE), MX (SW) and R180 (SE), so that
-every slice's pin edge faces the 42 um spine between the slice columns. The
-spine above the sensor holds the request and response crossbars. The spine
-below it holds the miss table and its SRAMs, the ordering unit, the crossings
-and the sensor interface.
+The die is 263.7 x 316.44 um (1 : 1.2). Its height is two slice rows, the
+channel between them and the two bands, and its width follows from the
+ratio. The regions are listed below from south to north.
 
-The client pins are centered over the spine on the north edge. The ATS and
-AHB-Lite pins and ``fabric_clk`` are on the south edge, ``sns_alarm`` on the
-east edge, and the scan pins on the west edge.
+================== ================= =========================================
+Region             Height (um)       Contents
+================== ================= =========================================
+south band         17.28             ATS parser and builder, AHB-Lite slave,
+                                     part of the control region
+SW and SE slices   136.08            ``u_slice_2`` (MX), ``u_slice_3`` (R180)
+channel            6.48              plain routing channel
+NW and NE slices   136.08            ``u_slice_0`` (R0), ``u_slice_1`` (MY)
+north band         20.52             client port registers
+================== ================= =========================================
 
-The sensor sits at the center of the die, where slice current peaks, with a
-4 um halo free of cells and no signal routing on M1 to M4 over it. About 720
-crossbar and fill wires cross its latitude, over it on M5 to M7 and beside it
-on M3 to M7.
+The spine between the slice columns is 42.336 um wide. The sensor sits at the
+die center (origin 116.928, 143.232 um) across the channel, with a 4 um halo
+free of cells, and leaves plain channels of 6.34 and 6.0 um on its two sides.
+The crossbar region takes the spine above the sensor and the north band, and
+holds the crossbars with their queue entries and the client ports. The control
+region takes the spine below the sensor and the south band, and holds the miss
+table with its two SRAMs, the ordering unit, the command queue, the register
+bridge and core registers, the sensor interface and the reset control. Each
+slice's boundary registers sit in the region beside its pin edge.
 
-The top routes on M1 to M7 and keeps one M7 track in three free for chip
-buses. M8 and M9 carry power only.
+The plan first gave the north band 24 um and the south band 12 um. Once the
+queue entries moved into the spine, the north band needed less and the
+control region needed more, so 4.32 um moved from the north band to the south
+band. The control region then fills 81% of its rows, against 92% before, and
+global routing went from 357 to 42 edges over capacity (run R06).
+
+The client pins are within 120 um of the die center on the north edge, the
+ATS and AHB-Lite pins and ``fabric_clk`` on the south edge, ``sns_alarm`` on
+the east edge, and the scan pins on the west edge.
+
+The top routes on M1 to M7. The M7 track pattern leaves out the tracks at
+0.144 + k x 0.192 um, one in three, for chip buses. M8 and M9 carry power
+only, and the sensor's ``VDD_SNS`` has its own M8 and M9 straps over the
+macro.
 
 7 Power
 =======

@@ -67,5 +67,28 @@ run did not measure the figure.
      - \-
      - \-
 
-R01 and R02 ran with ``FILL_DEPTH`` = 8. Hold is reported before the clock
+   * - R05
+     - eac9ecb
+     - atc_slice
+     - detailed placement, scan stitched
+     - +72.3
+     - 0
+     - -6.6
+     - \-
+     - \-
+     - 11,707
+     - 8,115
+   * - R06
+     - eac9ecb
+     - atc_top
+     - detailed placement, global route
+     - -42.3 (placed), -76.5 (global route)
+     - -704.3, -1352.0
+     - -9.3
+     - 42 gcell edges
+     - \-
+     - 78,087
+     - 73,746 (slices included)
+
+R01 and R02 ran with ``FILL_DEPTH`` = 8, R05 and R06 with 12. Hold is reported before the clock
 tree and without hold repair.
