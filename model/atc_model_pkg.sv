@@ -508,11 +508,11 @@ package atc_model_pkg;
   // --------------------------------------------------------------------------
   // One entry per way and key (region for ways 0 and 1, 32 KB block for
   // ways 2 and 3). Entries of other keys that share a hashed row are not
-  // modelled, so predictions hold for small working sets only; a
-  // replacement clears `exact`.
+  // modelled, so predictions hold for small working sets only.
   class cache_model;
-    range_t      ways [4][page_key_t];
-    longint      count[COUNTERS];
+    range_t      ways  [4][page_key_t];
+    longint      count [COUNTERS];
+    logic [1:0]  victim[SLICES];
     bit          enable = 1'b1;
     bit          merge  = 1'b1;
     bit          exact  = 1'b1;
@@ -528,11 +528,16 @@ package atc_model_pkg;
         ways[w].delete();
       for (int c = 0; c < COUNTERS; c++)
         count[c] = 0;
+      for (int s = 0; s < SLICES; s++)
+        victim[s] = 2'd0;
       enable = 1'b1;
       merge  = 1'b1;
       exact  = 1'b1;
     endfunction
 
+    // A key is tested in a statement of its own before its entry is read,
+    // because a read inside a condition inserts a missing key in Verilator
+    // and then every way looks occupied.
     function bit present(int way, logic [19:0] pasid, logic [51:0] vpn);
       return ways[way].exists(way_key(way, pasid, vpn));
     endfunction
@@ -543,7 +548,9 @@ package atc_model_pkg;
       if (enable)
         for (int w = 0; w < 4; w++) begin
           key = way_key(w, pasid, vpn);
-          if (ways[w].exists(key) && range_holds(ways[w][key], pasid, vpn)) begin
+          if (!ways[w].exists(key))
+            continue;
+          if (range_holds(ways[w][key], pasid, vpn)) begin
             run = ways[w][key];
             count[CNT_HIT]++;
             return 1'b1;
@@ -567,15 +574,19 @@ package atc_model_pkg;
       int          target;
       int          merge_way;
       range_t      merged;
+      logic [1:0]  slice;
       if (!enable)
         return;
       at = {run.region, run.first};
 
-      for (int w = 0; w < 4; w++)
-        if (present(w, run.pasid, at) && range_covers(ways[w][way_key(w, run.pasid, at)], run)) begin
+      for (int w = 0; w < 4; w++) begin
+        if (!present(w, run.pasid, at))
+          continue;
+        if (range_covers(ways[w][way_key(w, run.pasid, at)], run)) begin
           count[CNT_DROP]++;
           return;
         end
+      end
 
       merge_way = -1;
       if (merge)
@@ -611,9 +622,12 @@ package atc_model_pkg;
         if      (!present(0, run.pasid, at)) target = 0;
         else if (!present(1, run.pasid, at)) target = 1;
       end
+      // Victim of the slice's round-robin counter. A run that spans blocks
+      // takes way 0 or 1 by the counter's low bit.
       if (target < 0) begin
-        exact  = 1'b0;
-        target = 0;
+        slice  = slice_of(run.pasid, run.region);
+        target = range_in_block(run) ? int'(victim[slice]) : int'(victim[slice][0]);
+        victim[slice]++;
       end
       place(target, run);
     endfunction
