@@ -26,7 +26,22 @@ all modules         23 of 30 28 of 30 26
 control logic       14 of 20 16 of 20 14
 =================== ======== ======== ======
 
-Six survivors remain. Four change nothing that the specification fixes: the
+The slice's own draw, from the slice's modules only, then caught 23 of 30.
+Its survivors led to a fault in the model: reading a missing key of an
+associative array inside a condition inserts the key in Verilator, so every
+exact counter check had been skipped in the sign-off command's simulator,
+while the other simulator ran them. With that fixed, and checks of the
+victim order, merges onto ways 1 and 3 and walks over 4 MB and 8 MB, the
+figures are those in the following table (commit ea3c2c6).
+
+=================== ======== ======== ======
+Draw                Top      Slice    Bar
+=================== ======== ======== ======
+all modules         28 of 30 28 of 30 26
+control logic       15 of 20 16 of 20 14
+=================== ======== ======== ======
+
+Of the top's survivors after the second run, six remain. Four change nothing that the specification fixes: the
 reset of a fill-stage flag that no legal reset can leave set, a reply value
 that the AHB-Lite slave never drives on a write, a one-cycle delay of a
 Translation Request after a stall, and a lower ``ats_in_ready``. Two, in the
