@@ -182,6 +182,15 @@ A fill is handled as follows.
   inside one block, or ways 0, 1 for a longer run. With no free way, the
   victim is chosen by a round-robin counter.
 
+Ways 2 and 3 are read at the block of the fill's first page. A completion
+covers a naturally aligned range, so a fill inside one block can only join a
+block-way run of the same block, and a fill that spans blocks starts on a
+block boundary, where the block ways hold no left neighbour. A run in way 2
+or 3 therefore never grows past its block, and the move to way 0 or 1 is not
+reached by any sequence of completions. The move logic is kept for the rule
+and tested through its pieces, and runs of neighbouring blocks stay in
+separate entries.
+
 An invalidation of at most 32 KB is one operation at the indices of its block.
 A larger invalidation walks all 256 rows, one operation per row. Every entry
 of the same PASID that overlaps the range is cut. A run that loses its middle
