@@ -187,8 +187,9 @@ covers a naturally aligned range, so a fill inside one block can only join a
 block-way run of the same block, and a fill that spans blocks starts on a
 block boundary, where the block ways hold no left neighbour. A run in way 2
 or 3 therefore never grows past its block, and the move to way 0 or 1 is not
-reached by any sequence of completions. The move logic is kept for the rule
-and tested through its pieces, and runs of neighbouring blocks stay in
+reached by any sequence of completions. The slice's fill port accepts any
+run, and the move logic serves runs that the top never sends, so the
+testbench of the top does not reach it. Runs of neighbouring blocks stay in
 separate entries.
 
 An invalidation of at most 32 KB is one operation at the indices of its block.
