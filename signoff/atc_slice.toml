@@ -56,6 +56,8 @@ model = ["views/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name  = "droop_sensor"
+lef   = "views/droop_sensor/droop_sensor.lef"
+lib   = { slow = "views/droop_sensor/droop_sensor_ss.lib", typical = "views/droop_sensor/droop_sensor_tt.lib", fast = "views/droop_sensor/droop_sensor_ff.lib" }
 model = ["views/models/droop_sensor_stim_pkg.sv", "views/models/droop_sensor.sv"]
 
 # ----------------------------------------------------------------------------
