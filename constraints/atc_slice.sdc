@@ -33,6 +33,12 @@ set_max_transition 200 [current_design]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
+# Scan, with the budget of the mode
+set_input_delay  {*}$core_outside -max $scan_budget [get_ports scan_in*]
+set_input_delay  {*}$core_outside -min 0            [get_ports scan_in*]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0            [get_ports scan_out*]
+
 # Lookup and response
 set lookup_inputs  [get_ports {req_valid req_data* rsp_credit}]
 set lookup_outputs [get_ports {req_credit rsp_valid rsp_data*}]

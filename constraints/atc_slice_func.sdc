@@ -22,7 +22,4 @@ set_case_analysis 0 [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # The chains are idle here, and the ports get the interface budget so that
 # every pin stays timed against core_clk.
-set_input_delay  -clock core_clk -max 550 [get_ports scan_in*]
-set_input_delay  -clock core_clk -min 0   [get_ports scan_in*]
-set_output_delay -clock core_clk -max 550 [get_ports scan_out*]
-set_output_delay -clock core_clk -min 0   [get_ports scan_out*]
+set scan_budget 550

@@ -20,7 +20,4 @@ set_case_analysis 1 [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-set_input_delay  -clock core_clk -max 3000 [get_ports scan_in*]
-set_input_delay  -clock core_clk -min 0    [get_ports scan_in*]
-set_output_delay -clock core_clk -max 3000 [get_ports scan_out*]
-set_output_delay -clock core_clk -min 0    [get_ports scan_out*]
+set scan_budget 3000

@@ -39,6 +39,16 @@ source /opt/signoff/sdc.tcl
 set core_outside   [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival fabric_clk]
 
+# Scan, with the budgets of the mode
+set_input_delay  {*}$core_outside   -max $core_scan_budget   $core_scan_in
+set_input_delay  {*}$core_outside   -min 0                   $core_scan_in
+set_output_delay {*}$core_outside   -max $core_scan_budget   $core_scan_out
+set_output_delay {*}$core_outside   -min 0                   $core_scan_out
+set_input_delay  {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_in[11]}]
+set_input_delay  {*}$fabric_outside -min 0                   [get_ports {scan_in[11]}]
+set_output_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_out[11]}]
+set_output_delay {*}$fabric_outside -min 0                   [get_ports {scan_out[11]}]
+
 # Client ports, core_clk
 set client_inputs  [get_ports {cl_req_valid* cl_req_data* cl_rsp_ready*}]
 set client_outputs [get_ports {cl_req_ready* cl_rsp_valid* cl_rsp_data*}]

@@ -83,3 +83,9 @@ reason = "the flow swaps every flop for its scan twin after the floorplan and st
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# Status of a slice response
+[[allow]]
+what   = "constant_output"
+names  = ["rsp_data[0]", "rsp_data[1]"]
+reason = "the slice answers only hits, whose status is success; the bus keeps the field because the top's response format carries the fault status of miss answers"

@@ -133,3 +133,9 @@ says    = "FAIL  droop_sensor_ss.lib"
 [[goal]]
 figure = "bench_hit_latency_max"
 max    = 9
+
+# Last flag of the outbound stream
+[[allow]]
+what   = "constant_output"
+names  = ["ats_out_last"]
+reason = "every outbound message is one beat, so the last flag is always 1; the port stays for the PCIe controller's stream format"
