@@ -14,12 +14,13 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-slice floorplan-slice pdn-slice scan-slice gpl-slice place-slice abstract-slice \
+        cts-slice groute-slice route-slice final-slice gds-slice picture-slice \
         synth-top floorplan-top pdn-top scan-top gpl-top place-top groute-top \
         equiv-slice xcheck xcheck-bad check-floorplan check-floorplan-cases check-views \
         scan-shift-slice scan-shift-top \
         early-slice early-top pictures model bench ci signoff clean FORCE
 
-all: place-slice
+all: gds-slice
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -106,22 +107,75 @@ $(SLICE)/4_place.odb: $(SLICE)/4_place.md5
 	  || (tail -5 $(SLICE)/4_place.log; exit 1)
 $(SLICE)/4_place.def $(SLICE)/4_place.v $(SLICE)/scan_chains.txt: $(SLICE)/4_place.odb ;
 
-# Abstract for the top, one corner a session
+# From the clock tree on, both corners are loaded, so that hold is repaired
+# at the fast one.
+SLICE_CORNERS = $(SLICE_ENV) FAST_LIB_FILES="$(FAST_CELL_LIBS) $(WAY_RAM_LIB)"
+ROUTE_THREADS ?= 8
+
+cts-slice:    $(SLICE)/5_cts.odb
+groute-slice: $(SLICE)/6_groute.odb
+route-slice:  $(SLICE)/6_route.odb
+final-slice:  $(SLICE)/final.odb
+gds-slice:    $(SLICE)/final.gds
+
+# Clock tree
+$(SLICE)/5_cts.md5: $(SLICE)/4_place.odb flow/common/cts.tcl $(SLICE_SET) $(COMMON_TCL) $(SLICE_SDC)
+$(SLICE)/5_cts.odb: $(SLICE)/5_cts.md5
+	@echo "layout  $(notdir $@)"
+	@$(SLICE_CORNERS) $(LAYOUT_CMD) $(LAYOUT_LOG) $(SLICE)/5_cts.log flow/common/cts.tcl > /dev/null \
+	  || (tail -5 $(SLICE)/5_cts.log; exit 1)
+
+# Global route with antenna check
+$(SLICE)/6_groute.md5: $(SLICE)/5_cts.odb flow/slice/global_route.tcl $(SLICE_SET) $(COMMON_TCL) $(SLICE_SDC)
+$(SLICE)/6_groute.odb: $(SLICE)/6_groute.md5
+	@echo "layout  $(notdir $@)"
+	@$(SLICE_CORNERS) $(LAYOUT_CMD) $(LAYOUT_LOG) $(SLICE)/6_groute.log flow/slice/global_route.tcl > /dev/null \
+	  || (tail -5 $(SLICE)/6_groute.log; exit 1)
+	@grep -E "^Total|GRT-9011" $(SLICE)/6_groute.log || true
+
+# Detailed route
+$(SLICE)/6_route.odb: private THREADS = $(ROUTE_THREADS)
+$(SLICE)/6_route.md5: $(SLICE)/6_groute.odb flow/common/detailed_route.tcl $(SLICE_SET) $(COMMON_TCL) $(SLICE_SDC)
+$(SLICE)/6_route.odb: $(SLICE)/6_route.md5
+	@echo "layout  $(notdir $@)"
+	@$(SLICE_CORNERS) $(LAYOUT_CMD) $(LAYOUT_LOG) $(SLICE)/6_route.log flow/common/detailed_route.tcl > /dev/null \
+	  || (tail -5 $(SLICE)/6_route.log; exit 1)
+
+# Fill and final database
+$(SLICE)/final.md5: $(SLICE)/6_route.odb flow/common/finish.tcl $(SLICE_SET) $(COMMON_TCL) $(SLICE_SDC)
+$(SLICE)/final.odb: $(SLICE)/final.md5
+	@echo "layout  $(notdir $@)"
+	@$(SLICE_CORNERS) $(LAYOUT_CMD) $(LAYOUT_LOG) $(SLICE)/final.log flow/common/finish.tcl > /dev/null \
+	  || (tail -5 $(SLICE)/final.log; exit 1)
+$(SLICE)/final.def $(SLICE)/final.v: $(SLICE)/final.odb ;
+
+# GDS, merged by KLayout, since the router does not stream
+CELL_GDS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(SLICE)/final.gds: $(SLICE)/final.def scripts/merge_gds.py
+	@echo "gds  $(notdir $@)"
+	@$(GDS_PYTHON) scripts/merge_gds.py --def $< --tech-lef $(TECH_LEF) \
+	  --lef $(CELL_LEFS) $(WAY_RAM_LEF) --gds $(CELL_GDS) --out $@ > $(SLICE)/gds.log 2>&1 \
+	  || (tail -5 $(SLICE)/gds.log; exit 1)
+
+# Abstract for the top, one corner a session, from the routed database once
+# there is one
 ABSTRACT_SDC := constraints/atc_slice_func.sdc constraints/atc_slice.sdc
-$(SLICE)/abstract.md5: $(SLICE)/4_place.odb flow/slice/abstract.tcl $(ABSTRACT_SDC) $(COMMON_TCL)
+ABSTRACT_DB  ?= $(if $(wildcard $(SLICE)/final.odb),final.odb,4_place.odb)
+$(SLICE)/abstract.md5: $(SLICE)/$(ABSTRACT_DB) flow/slice/abstract.tcl $(ABSTRACT_SDC) $(COMMON_TCL)
 $(SLICE)/atc_slice.lef $(SLICE)/atc_slice_ss.lib &: $(SLICE)/abstract.md5
 	@echo "abstract  atc_slice ss"
-	@$(SLICE_ENV) SDC_FILES="$(ABSTRACT_SDC)" CORNER=ss \
+	@$(SLICE_ENV) SDC_FILES="$(ABSTRACT_SDC)" ABSTRACT_DB=$(ABSTRACT_DB) CORNER=ss \
 	$(LAYOUT_CMD) $(LAYOUT_LOG) $(SLICE)/abstract_ss.log flow/slice/abstract.tcl > /dev/null \
 	  || (tail -5 $(SLICE)/abstract_ss.log; exit 1)
 $(SLICE)/atc_slice_tt.lib: $(SLICE)/abstract.md5
 	@echo "abstract  atc_slice tt"
-	@$(SLICE_ENV) SDC_FILES="$(ABSTRACT_SDC)" CORNER=tt LIB_FILES="$(TYPICAL_CELL_LIBS) $(WAY_RAM_LIB)" \
+	@$(SLICE_ENV) SDC_FILES="$(ABSTRACT_SDC)" ABSTRACT_DB=$(ABSTRACT_DB) CORNER=tt LIB_FILES="$(TYPICAL_CELL_LIBS) $(WAY_RAM_LIB)" \
 	$(LAYOUT_CMD) $(LAYOUT_LOG) $(SLICE)/abstract_tt.log flow/slice/abstract.tcl > /dev/null \
 	  || (tail -5 $(SLICE)/abstract_tt.log; exit 1)
 $(SLICE)/atc_slice_ff.lib: $(SLICE)/abstract.md5
 	@echo "abstract  atc_slice ff"
-	@$(SLICE_ENV) SDC_FILES="$(ABSTRACT_SDC)" CORNER=ff LIB_FILES="$(FAST_CELL_LIBS) $(WAY_RAM_LIB)" \
+	@$(SLICE_ENV) SDC_FILES="$(ABSTRACT_SDC)" ABSTRACT_DB=$(ABSTRACT_DB) CORNER=ff LIB_FILES="$(FAST_CELL_LIBS) $(WAY_RAM_LIB)" \
 	$(LAYOUT_CMD) $(LAYOUT_LOG) $(SLICE)/abstract_ff.log flow/slice/abstract.tcl > /dev/null \
 	  || (tail -5 $(SLICE)/abstract_ff.log; exit 1)
 
@@ -217,6 +271,13 @@ $(TOP)/5_groute.odb: $(TOP)/5_groute.md5
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 1
 
 pictures: $(SLICE)/4_place.png $(TOP)/4_place.png
+
+picture-slice: $(SLICE)/final.png
+
+$(SLICE)/final.png: $(SLICE)/final.def flow/common/picture.tcl
+	@echo "picture  $@"
+	@TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(WAY_RAM_LEF)" \
+	DEF=$< PICTURE=$@ $(PICTURE_CMD) flow/common/picture.tcl > $(SLICE)/picture_final.log 2>&1
 
 %/4_place.png: %/4_place.odb flow/common/picture.tcl
 	@echo "picture  $@"

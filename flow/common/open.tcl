@@ -7,8 +7,20 @@ source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/regions.tcl
 source $::env(LEVEL_DIR)/settings.tcl
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# From the clock tree on, hold is repaired at the fast corner beside setup
+# at the slow one.
+if {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 read_db $::env(RESULTS)/$input_db
 foreach sdc $::env(SDC_FILES) {

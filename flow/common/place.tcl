@@ -17,6 +17,9 @@ if {$::env(STITCH_TCL) ne ""} {
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
+if {[info exists port_buffers] && $port_buffers} {
+  buffer_ports
+}
 estimate_parasitics -placement
 repair_design
 adopt_into_groups

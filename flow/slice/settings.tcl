@@ -65,3 +65,32 @@ set scan_strip       2.16
 # ----------------------------------------------------------------------------
 set place_density    0.62
 set cell_padding     1
+# Every switching port gets its own buffer, so that the top sees one known
+# load and drive at each slice pin.
+set port_buffers     1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The platform's clock wire value (51 ohm/um) is far above M5's, which the
+# tree is routed on, so the estimate takes M5's own.
+set clock_wire_layer M5
+set clock_buffers    {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root       BUFx12f_ASAP7_75t_L
+set clock_max_skew   30
+# Register clock pins read up to 59 ps at the typical corner once extracted,
+# against a limit of 60, where the tree's own estimate gave 44. The tree is
+# therefore built to a tighter sink slew.
+set clock_sink_slew  45
+set ram_clock_pin    clk
+# Hold margin in ps. Flat timing in the top reads hold inside the slice a
+# few ps worse than the slice alone.
+set hold_margin      10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustment 0.25
+set test_controls    {scan_en test_mode}
+set fill_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                      FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
