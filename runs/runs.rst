@@ -90,5 +90,17 @@ run did not measure the figure.
      - 78,087
      - 73,746 (slices included)
 
-R01 and R02 ran with ``FILL_DEPTH`` = 8, R05 and R06 with 12. Hold is reported before the clock
+   * - R07
+     - 28b7517
+     - atc_slice
+     - GDS, timing views, whole sign-off run
+     - +72.2 (extracted)
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 11,707
+     - 8,346
+
+R01 and R02 ran with ``FILL_DEPTH`` = 8, R05 to R07 with 12. Hold is reported before the clock
 tree and without hold repair.
