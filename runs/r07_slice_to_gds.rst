@@ -73,7 +73,7 @@ has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins.
 The coverage of the RTL's lines and branches was 99.3% and 99.2%.
 
 A second whole run on the same layout, with the row removed, gave the
-slice's sign-off (commit of this record)::
+slice's sign-off, from the sources of commit fd1862d::
 
    SIGNOFF PASS atc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
    figures: bench_hit_latency_max=7 bench_lookups_per_cycle_random=3.36 bench_lookups_per_cycle=4 bench_cycles=7856 synth_cells=11647 die_area_um2=14697 core_area_um2=14174 cell_area_um2=2651.8 wire_length_um=1.4592e+05 power_mw=28.924 period_ns=1 setup_slack_ns=0.084831 hold_slack_ns=0.010428 timed_en
