@@ -80,9 +80,10 @@ set_output_delay {*}$fabric_outside -min 0    [get_ports sns_alarm]
 # ----------------------------------------------------------------------------
 # Reset ports
 # ----------------------------------------------------------------------------
-# Both resets are asynchronous at the pins and are bounded to one core period,
-# into the reset synchronizers and, with test_mode high, into the logic.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+# Both resets are asynchronous at the pins. In functional mode they reach only
+# the reset synchronizers, within one core period. With test_mode high they
+# also reach the logic, within the mode's reset budget.
+set_max_delay $reset_budget -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 # Release is synchronized inside the design, so the pins have no hold check.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 

@@ -28,3 +28,9 @@ set core_scan_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_
 set core_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set core_scan_budget   400
 set fabric_scan_budget 1100
+
+# ----------------------------------------------------------------------------
+# Reset ports
+# ----------------------------------------------------------------------------
+# Reset ports reach only the reset synchronizers here.
+set reset_budget 1000
