@@ -15,9 +15,10 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all synth-slice floorplan-slice pdn-slice scan-slice gpl-slice place-slice abstract-slice \
         cts-slice groute-slice route-slice final-slice gds-slice picture-slice \
-        synth-top floorplan-top pdn-top scan-top gpl-top place-top groute-top \
+        synth-top floorplan-top pdn-top scan-top gpl-top place-top cts-top groute-top route-top \
+        final-top gds-top picture-top \
         equiv-slice xcheck xcheck-bad check-floorplan check-floorplan-cases check-views \
-        scan-shift-slice scan-shift-top \
+        scan-shift-slice scan-shift-top bumps-top check-bumps-cases \
         early-slice early-top pictures model bench ci signoff clean FORCE
 
 all: gds-slice
@@ -126,10 +127,10 @@ $(SLICE)/5_cts.odb: $(SLICE)/5_cts.md5
 	  || (tail -5 $(SLICE)/5_cts.log; exit 1)
 
 # Global route with antenna check
-$(SLICE)/6_groute.md5: $(SLICE)/5_cts.odb flow/slice/global_route.tcl $(SLICE_SET) $(COMMON_TCL) $(SLICE_SDC)
+$(SLICE)/6_groute.md5: $(SLICE)/5_cts.odb flow/common/global_route.tcl $(SLICE_SET) $(COMMON_TCL) $(SLICE_SDC)
 $(SLICE)/6_groute.odb: $(SLICE)/6_groute.md5
 	@echo "layout  $(notdir $@)"
-	@$(SLICE_CORNERS) $(LAYOUT_CMD) $(LAYOUT_LOG) $(SLICE)/6_groute.log flow/slice/global_route.tcl > /dev/null \
+	@$(SLICE_CORNERS) $(LAYOUT_CMD) $(LAYOUT_LOG) $(SLICE)/6_groute.log flow/common/global_route.tcl > /dev/null \
 	  || (tail -5 $(SLICE)/6_groute.log; exit 1)
 	@grep -E "^Total|GRT-9011" $(SLICE)/6_groute.log || true
 
@@ -186,12 +187,15 @@ TOP      := $(BUILD)/atc_top
 TOP_RTL  := $(shell $(PYTHON) scripts/rtl_files.py atc_top $(RTL_DIR) --stop atc_slice) $(RTL_DIR)/atc_slice.sv
 TOP_SDC  := constraints/atc_top_func.sdc constraints/atc_top.sdc
 TOP_SET  := flow/top/settings.tcl
+SENSOR_FAST_LIB := views/droop_sensor/droop_sensor_ff.lib
 
 # Spine and port units keep their hierarchy through synthesis, so that the
 # floorplan finds every cell of a unit by its instance name.
+# The reset synchronizer keeps its own, so that its test bypass stays a plain
+# select and case analysis on test_mode cuts the reset port's path through it.
 TOP_UNITS := atc_client_port atc_req_xbar atc_rsp_xbar atc_miss_table atc_ordering \
              atc_slice_cmd_queue atc_ats_parser atc_ats_builder atc_ahb_slave \
-             atc_reg_bridge atc_core_regs atc_sensor_if atc_reset_ctrl atc_feed_regs
+             atc_reg_bridge atc_core_regs atc_sensor_if atc_reset_ctrl atc_reset_sync atc_feed_regs
 TOP_VIEWS := $(SLICE)/atc_slice.lef $(SLICE)/atc_slice_ss.lib $(SENSOR_LEF) $(SENSOR_LIB)
 TOP_LIBS := $(MISS_RAM_LIB) $(SENSOR_LIB) $(SLICE)/atc_slice_ss.lib
 TOP_LEFS := $(MISS_RAM_LEF) $(SENSOR_LEF) $(SLICE)/atc_slice.lef
@@ -205,7 +209,11 @@ pdn-top:       $(TOP)/3_pdn.odb
 scan-top:      $(TOP)/3_scan.odb
 gpl-top:       $(TOP)/4_gpl.odb
 place-top:     $(TOP)/4_place.odb
-groute-top:    $(TOP)/5_groute.odb
+groute-top:    $(TOP)/6_groute.odb
+cts-top:       $(TOP)/5_cts.odb
+route-top:     $(TOP)/6_route.odb
+final-top:     $(TOP)/final.odb
+gds-top:       $(TOP)/final.gds
 
 # Synthesis, with each slice a hardened block
 $(TOP)/synth.md5: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl flow/platform.mk $(SENSOR_LIB)
@@ -256,13 +264,50 @@ $(TOP)/4_place.odb: $(TOP)/4_place.md5
 	  || (tail -5 $(TOP)/4_place.log; exit 1)
 $(TOP)/4_place.def $(TOP)/4_place.v $(TOP)/scan_chains.txt: $(TOP)/4_place.odb ;
 
-# Global route with its congestion report
-$(TOP)/5_groute.md5: $(TOP)/4_place.odb flow/common/global_route.tcl $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS)
-$(TOP)/5_groute.odb: $(TOP)/5_groute.md5
+# From the clock tree on, both corners are loaded, as in the slice
+TOP_FAST_LIBS = $(FAST_CELL_LIBS) $(MISS_RAM_LIB) $(SENSOR_FAST_LIB) $(SLICE)/atc_slice_ff.lib
+TOP_CORNERS   = $(TOP_ENV) FAST_LIB_FILES="$(TOP_FAST_LIBS)"
+TOP_VIEWS_ALL = $(TOP_VIEWS) $(SENSOR_FAST_LIB) $(SLICE)/atc_slice_ff.lib
+
+# Clock tree
+$(TOP)/5_cts.md5: $(TOP)/4_place.odb flow/common/cts.tcl $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS_ALL)
+$(TOP)/5_cts.odb: $(TOP)/5_cts.md5
 	@echo "layout  $(notdir $@)"
-	@$(TOP_RUN) $(TOP)/5_groute.log flow/common/global_route.tcl > /dev/null \
-	  || (tail -5 $(TOP)/5_groute.log; exit 1)
-	@grep -E "^Total|GRT-9011" $(TOP)/5_groute.log
+	@$(TOP_CORNERS) $(LAYOUT_CMD) $(LAYOUT_LOG) $(TOP)/5_cts.log flow/common/cts.tcl > /dev/null \
+	  || (tail -5 $(TOP)/5_cts.log; exit 1)
+
+# Global route with repair and antenna check
+$(TOP)/6_groute.md5: $(TOP)/5_cts.odb flow/common/global_route.tcl $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS_ALL)
+$(TOP)/6_groute.odb: $(TOP)/6_groute.md5
+	@echo "layout  $(notdir $@)"
+	@$(TOP_CORNERS) $(LAYOUT_CMD) $(LAYOUT_LOG) $(TOP)/6_groute.log flow/common/global_route.tcl > /dev/null \
+	  || (tail -5 $(TOP)/6_groute.log; exit 1)
+	@grep -E "^Total|GRT-9011" $(TOP)/6_groute.log || true
+
+# Detailed route
+$(TOP)/6_route.odb: private THREADS = $(ROUTE_THREADS)
+$(TOP)/6_route.md5: $(TOP)/6_groute.odb flow/common/detailed_route.tcl $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS_ALL)
+$(TOP)/6_route.odb: $(TOP)/6_route.md5
+	@echo "layout  $(notdir $@)"
+	@$(TOP_CORNERS) $(LAYOUT_CMD) $(LAYOUT_LOG) $(TOP)/6_route.log flow/common/detailed_route.tcl > /dev/null \
+	  || (tail -5 $(TOP)/6_route.log; exit 1)
+
+# Fill and final database
+$(TOP)/final.md5: $(TOP)/6_route.odb flow/common/finish.tcl $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS_ALL)
+$(TOP)/final.odb: $(TOP)/final.md5
+	@echo "layout  $(notdir $@)"
+	@$(TOP_CORNERS) $(LAYOUT_CMD) $(LAYOUT_LOG) $(TOP)/final.log flow/common/finish.tcl > /dev/null \
+	  || (tail -5 $(TOP)/final.log; exit 1)
+$(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
+
+# GDS with the slices' own layout. The SRAMs and the sensor, a black box,
+# keep their LEF views.
+$(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds scripts/merge_gds.py
+	@echo "gds  $(notdir $@)"
+	@$(GDS_PYTHON) scripts/merge_gds.py --def $< --tech-lef $(TECH_LEF) \
+	  --lef $(CELL_LEFS) $(TOP_LEFS) --gds $(CELL_GDS) $(SLICE)/final.gds \
+	  --lef-only "fakeram*" "droop_sensor" --out $@ > $(TOP)/gds.log 2>&1 \
+	  || (tail -5 $(TOP)/gds.log; exit 1)
 
 # ============================================================================
 # Pictures
@@ -273,11 +318,17 @@ PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -thre
 pictures: $(SLICE)/4_place.png $(TOP)/4_place.png
 
 picture-slice: $(SLICE)/final.png
+picture-top:   $(TOP)/final.png
 
 $(SLICE)/final.png: $(SLICE)/final.def flow/common/picture.tcl
 	@echo "picture  $@"
 	@TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(WAY_RAM_LEF)" \
 	DEF=$< PICTURE=$@ $(PICTURE_CMD) flow/common/picture.tcl > $(SLICE)/picture_final.log 2>&1
+
+$(TOP)/final.png: $(TOP)/final.def flow/common/picture.tcl
+	@echo "picture  $@"
+	@TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(TOP_LEFS)" \
+	DEF=$< PICTURE=$@ $(PICTURE_CMD) flow/common/picture.tcl > $(TOP)/picture_final.log 2>&1
 
 %/4_place.png: %/4_place.odb flow/common/picture.tcl
 	@echo "picture  $@"
@@ -321,6 +372,21 @@ scan-shift-top: $(TOP)/4_place.v $(TOP)/scan_chains.txt $(SLICE)/4_place.v $(SLI
 	@SIM="$(SIM)" $(PYTHON) scripts/scan_shift.py --top atc_top --netlist $(TOP)/4_place.v \
 	  --chains $(TOP)/scan_chains.txt --block-netlist $(SLICE)/4_place.v \
 	  --block-chains $(SLICE)/scan_chains.txt --clocks core_clk fabric_clk --out $(TOP)/scan
+
+# Feed points of the top's supplies under the bump pads, for sign-off's IR
+# drop check. The file is generated and committed.
+bumps-top: $(TOP)/final.def scripts/bump_sources.py
+	@$(PYTHON) scripts/bump_sources.py --def $< --out signoff/atc_top.bumps.toml
+
+check-bumps-cases:
+	@mkdir -p $(BUILD)
+	@$(PYTHON) scripts/bump_sources.py --def tests/cases/bumps/bare_pad.def --out $(BUILD)/bare_pad.toml \
+	  > $(BUILD)/bare_pad.log 2>&1; status=$$?; cat $(BUILD)/bare_pad.log; \
+	if [ $$status -ne 0 ] && grep -q "no strap under the pad" $(BUILD)/bare_pad.log; then \
+	  echo "bump map check fails on a bare pad, as expected"; \
+	else \
+	  echo "bump map check passed a bare pad"; exit 1; \
+	fi
 
 check-floorplan-cases:
 	@tests/floorplan/run_bad_inputs.sh

@@ -84,10 +84,12 @@ set m8_width         1.6
 set m8_spacing       1.0
 set m8_pitch         21.6
 set m8_offset        5.0
+# M9 holds the bump pads. Bump sites lie on a 25 um grid centred on the die,
+# so each site gets a VDD and VSS strap pair centred under its pad.
 set m9_width         1.6
 set m9_spacing       1.0
-set m9_pitch         21.6
-set m9_offset        5.0
+set m9_pitch         25.0
+set m9_offset        [format %.3f [expr {fmod($die_width / 2 - ($m9_width + $m9_spacing) / 2 - $core_margin, $m9_pitch)}]]
 set tap_distance     25
 set supply_nets      {VDD VSS VDD_SNS}
 
@@ -108,3 +110,24 @@ set scan_strip       2.16
 # No padding here: the spine is short of area, not of routing between cells.
 set place_density    0.62
 set cell_padding     0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree counts each slice's insertion delay from its timing view, so the
+# top's registers are clocked about as late as the slices' own.
+set clock_wire_layer M5
+set clock_buffers    {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root       BUFx12f_ASAP7_75t_L
+set clock_max_skew   40
+set clock_sink_slew  45
+set ram_clock_pin    clk
+set hold_margin      10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustment 0.25
+set test_controls    {scan_en test_mode}
+set fill_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                      FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
