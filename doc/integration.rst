@@ -53,16 +53,25 @@ through the block's M8 and M9 straps above the sensor.
 
 The static IR-drop limits are 3% on VDD and VSS, shared as 2.0% for the top
 level and 1.0% inside a slice, and 2% on ``VDD_SNS``. The design assumes the
-following bumps, and the grid feeds each one at the strap crossings under its
-pad, not at a single point.
+following bumps, and the grid takes each one at several points along the
+straps under its pad, not at a single point.
 
 =============== =================================================================
 Item            Assumption
 =============== =================================================================
-VDD, VSS bumps  16 um pads, one rail every 50 um in both directions, the two
-                rails interleaved
-``VDD_SNS``     one 16 um bump over the sensor at the die center
+Bump sites      a 25 um grid centred on the die, with sites whose 16 um pad
+                would leave the die not used
+VDD, VSS bumps  on alternate sites (a checkerboard), so each rail repeats every
+                50 um in both directions
+``VDD_SNS``     the centre site, over the sensor
+Pads            16 um square, on the M9 straps
 =============== =================================================================
+
+The block's M9 straps stand in VDD and VSS pairs at a 25 um pitch, one pair
+centred under each column of sites, so every pad lands on a strap of its own
+rail. The sign-off IR-drop analysis feeds each rail at three points along each
+strap under each of its pads (``signoff/atc_top.bumps.toml``, generated from
+the routed layout by ``make bumps-top``).
 
 A bump pattern with a larger pitch, or single-point feeds, raises the drop.
 The design review found about 2.4% at the top with one feed point per bump,

@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/atc_top.limits.toml"
+include = ["signoff/atc_top.limits.toml", "signoff/atc_top.bumps.toml"]
 design  = "design.json"
 
 [files]
