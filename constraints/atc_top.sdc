@@ -26,9 +26,8 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */droop_sensor]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */droop_sensor]
 
 # ----------------------------------------------------------------------------
-# Port drivers, loads and design rules
+# Port loads and design rules
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_max_transition 200 [current_design]
 

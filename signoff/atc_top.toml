@@ -16,15 +16,15 @@ gds   = "build/atc_top/final.gds"
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/atc_top_func.sdc", "constraints/atc_top.sdc"]
+sdc  = ["constraints/atc_top_func.sdc", "constraints/atc_top_drivers.sdc", "constraints/atc_top.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/atc_top_capture.sdc", "constraints/atc_top.sdc"]
+sdc  = ["constraints/atc_top_capture.sdc", "constraints/atc_top_drivers.sdc", "constraints/atc_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/atc_top_shift.sdc", "constraints/atc_top.sdc"]
+sdc  = ["constraints/atc_top_shift.sdc", "constraints/atc_top_drivers.sdc", "constraints/atc_top.sdc"]
 
 # ----------------------------------------------------------------------------
 # Ports
