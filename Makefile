@@ -16,7 +16,7 @@ include tools/tools.mk
 .PHONY: all synth-slice floorplan-slice pdn-slice scan-slice gpl-slice place-slice abstract-slice \
         cts-slice groute-slice route-slice final-slice gds-slice picture-slice \
         synth-top floorplan-top pdn-top scan-top gpl-top place-top cts-top groute-top route-top \
-        final-top gds-top picture-top \
+        final-top gds-top picture-top abstract-top handoff \
         equiv-slice xcheck xcheck-bad check-floorplan check-floorplan-cases check-views \
         scan-shift-slice scan-shift-top bumps-top check-bumps-cases \
         early-slice early-top pictures model bench ci signoff clean FORCE
@@ -163,21 +163,21 @@ $(SLICE)/final.gds: $(SLICE)/final.def scripts/merge_gds.py
 # there is one
 ABSTRACT_SDC := constraints/atc_slice_func.sdc constraints/atc_slice.sdc
 ABSTRACT_DB  ?= $(if $(wildcard $(SLICE)/final.odb),final.odb,4_place.odb)
-$(SLICE)/abstract.md5: $(SLICE)/$(ABSTRACT_DB) flow/slice/abstract.tcl $(ABSTRACT_SDC) $(COMMON_TCL)
+$(SLICE)/abstract.md5: $(SLICE)/$(ABSTRACT_DB) flow/common/abstract.tcl $(ABSTRACT_SDC) $(COMMON_TCL)
 $(SLICE)/atc_slice.lef $(SLICE)/atc_slice_ss.lib &: $(SLICE)/abstract.md5
 	@echo "abstract  atc_slice ss"
 	@$(SLICE_ENV) SDC_FILES="$(ABSTRACT_SDC)" ABSTRACT_DB=$(ABSTRACT_DB) CORNER=ss \
-	$(LAYOUT_CMD) $(LAYOUT_LOG) $(SLICE)/abstract_ss.log flow/slice/abstract.tcl > /dev/null \
+	$(LAYOUT_CMD) $(LAYOUT_LOG) $(SLICE)/abstract_ss.log flow/common/abstract.tcl > /dev/null \
 	  || (tail -5 $(SLICE)/abstract_ss.log; exit 1)
 $(SLICE)/atc_slice_tt.lib: $(SLICE)/abstract.md5
 	@echo "abstract  atc_slice tt"
 	@$(SLICE_ENV) SDC_FILES="$(ABSTRACT_SDC)" ABSTRACT_DB=$(ABSTRACT_DB) CORNER=tt LIB_FILES="$(TYPICAL_CELL_LIBS) $(WAY_RAM_LIB)" \
-	$(LAYOUT_CMD) $(LAYOUT_LOG) $(SLICE)/abstract_tt.log flow/slice/abstract.tcl > /dev/null \
+	$(LAYOUT_CMD) $(LAYOUT_LOG) $(SLICE)/abstract_tt.log flow/common/abstract.tcl > /dev/null \
 	  || (tail -5 $(SLICE)/abstract_tt.log; exit 1)
 $(SLICE)/atc_slice_ff.lib: $(SLICE)/abstract.md5
 	@echo "abstract  atc_slice ff"
 	@$(SLICE_ENV) SDC_FILES="$(ABSTRACT_SDC)" ABSTRACT_DB=$(ABSTRACT_DB) CORNER=ff LIB_FILES="$(FAST_CELL_LIBS) $(WAY_RAM_LIB)" \
-	$(LAYOUT_CMD) $(LAYOUT_LOG) $(SLICE)/abstract_ff.log flow/slice/abstract.tcl > /dev/null \
+	$(LAYOUT_CMD) $(LAYOUT_LOG) $(SLICE)/abstract_ff.log flow/common/abstract.tcl > /dev/null \
 	  || (tail -5 $(SLICE)/abstract_ff.log; exit 1)
 
 # ============================================================================
@@ -185,17 +185,15 @@ $(SLICE)/atc_slice_ff.lib: $(SLICE)/abstract.md5
 # ============================================================================
 TOP      := $(BUILD)/atc_top
 TOP_RTL  := $(shell $(PYTHON) scripts/rtl_files.py atc_top $(RTL_DIR) --stop atc_slice) $(RTL_DIR)/atc_slice.sv
-TOP_SDC  := constraints/atc_top_func.sdc constraints/atc_top.sdc
+TOP_SDC  := constraints/atc_top_func.sdc constraints/atc_top_drivers.sdc constraints/atc_top.sdc
 TOP_SET  := flow/top/settings.tcl
 SENSOR_FAST_LIB := views/droop_sensor/droop_sensor_ff.lib
 
 # Spine and port units keep their hierarchy through synthesis, so that the
 # floorplan finds every cell of a unit by its instance name.
-# The reset synchronizer keeps its own, so that its test bypass stays a plain
-# select and case analysis on test_mode cuts the reset port's path through it.
 TOP_UNITS := atc_client_port atc_req_xbar atc_rsp_xbar atc_miss_table atc_ordering \
              atc_slice_cmd_queue atc_ats_parser atc_ats_builder atc_ahb_slave \
-             atc_reg_bridge atc_core_regs atc_sensor_if atc_reset_ctrl atc_reset_sync atc_feed_regs
+             atc_reg_bridge atc_core_regs atc_sensor_if atc_reset_ctrl atc_feed_regs
 TOP_VIEWS := $(SLICE)/atc_slice.lef $(SLICE)/atc_slice_ss.lib $(SENSOR_LEF) $(SENSOR_LIB)
 TOP_LIBS := $(MISS_RAM_LIB) $(SENSOR_LIB) $(SLICE)/atc_slice_ss.lib
 TOP_LEFS := $(MISS_RAM_LEF) $(SENSOR_LEF) $(SLICE)/atc_slice.lef
@@ -308,6 +306,52 @@ $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds scripts/merge_gds.py
 	  --lef $(CELL_LEFS) $(TOP_LEFS) --gds $(CELL_GDS) $(SLICE)/final.gds \
 	  --lef-only "fakeram*" "droop_sensor" --out $@ > $(TOP)/gds.log 2>&1 \
 	  || (tail -5 $(TOP)/gds.log; exit 1)
+
+# Abstract and timing views of the top for the chip, one corner a session,
+# from constraints without the port drivers
+TOP_ABSTRACT_SDC := constraints/atc_top_func.sdc constraints/atc_top.sdc
+TOP_TT_LIBS := $(TYPICAL_CELL_LIBS) $(MISS_RAM_LIB) views/droop_sensor/droop_sensor_tt.lib $(SLICE)/atc_slice_tt.lib
+abstract-top: $(TOP)/atc_top.lef $(TOP)/atc_top_ss.lib $(TOP)/atc_top_tt.lib $(TOP)/atc_top_ff.lib
+
+$(TOP)/abstract.md5: $(TOP)/final.odb flow/common/abstract.tcl $(TOP_ABSTRACT_SDC) $(COMMON_TCL) $(TOP_VIEWS_ALL)
+$(TOP)/atc_top.lef $(TOP)/atc_top_ss.lib &: $(TOP)/abstract.md5
+	@echo "abstract  atc_top ss"
+	@$(TOP_ENV) SDC_FILES="$(TOP_ABSTRACT_SDC)" ABSTRACT_DB=final.odb CORNER=ss \
+	$(LAYOUT_CMD) $(LAYOUT_LOG) $(TOP)/abstract_ss.log flow/common/abstract.tcl > /dev/null \
+	  || (tail -5 $(TOP)/abstract_ss.log; exit 1)
+$(TOP)/atc_top_tt.lib: $(TOP)/abstract.md5
+	@echo "abstract  atc_top tt"
+	@$(TOP_ENV) SDC_FILES="$(TOP_ABSTRACT_SDC)" ABSTRACT_DB=final.odb CORNER=tt LIB_FILES="$(TOP_TT_LIBS)" \
+	$(LAYOUT_CMD) $(LAYOUT_LOG) $(TOP)/abstract_tt.log flow/common/abstract.tcl > /dev/null \
+	  || (tail -5 $(TOP)/abstract_tt.log; exit 1)
+$(TOP)/atc_top_ff.lib: $(TOP)/abstract.md5
+	@echo "abstract  atc_top ff"
+	@$(TOP_ENV) SDC_FILES="$(TOP_ABSTRACT_SDC)" ABSTRACT_DB=final.odb CORNER=ff LIB_FILES="$(TOP_FAST_LIBS)" \
+	$(LAYOUT_CMD) $(LAYOUT_LOG) $(TOP)/abstract_ff.log flow/common/abstract.tcl > /dev/null \
+	  || (tail -5 $(TOP)/abstract_ff.log; exit 1)
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+# GDS, abstracts, timing views, netlists, parasitics and constraints of both
+# levels, and the sensor views, in one folder for chip integration
+HANDOFF := $(BUILD)/handoff
+
+handoff: gds-slice abstract-slice gds-top abstract-top
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/atc_top $(HANDOFF)/atc_slice $(HANDOFF)/droop_sensor
+	@cp $(TOP)/final.gds $(HANDOFF)/atc_top/atc_top.gds
+	@cp $(TOP)/final.v $(HANDOFF)/atc_top/atc_top.v
+	@cp $(TOP)/final.spef $(HANDOFF)/atc_top/atc_top.spef
+	@cp $(TOP)/atc_top.lef $(TOP)/atc_top_ss.lib $(TOP)/atc_top_tt.lib $(TOP)/atc_top_ff.lib $(HANDOFF)/atc_top/
+	@cp constraints/atc_top*.sdc $(HANDOFF)/atc_top/
+	@cp $(SLICE)/final.gds $(HANDOFF)/atc_slice/atc_slice.gds
+	@cp $(SLICE)/final.v $(HANDOFF)/atc_slice/atc_slice.v
+	@cp $(SLICE)/final.spef $(HANDOFF)/atc_slice/atc_slice.spef
+	@cp $(SLICE)/atc_slice.lef $(SLICE)/atc_slice_ss.lib $(SLICE)/atc_slice_tt.lib $(SLICE)/atc_slice_ff.lib $(HANDOFF)/atc_slice/
+	@cp constraints/atc_slice*.sdc $(HANDOFF)/atc_slice/
+	@cp views/droop_sensor/* $(HANDOFF)/droop_sensor/
+	@echo "hand-off views in $(HANDOFF)"
 
 # ============================================================================
 # Pictures
@@ -433,7 +477,25 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
 	echo "ci passed"
 
-signoff: place-slice place-top
+# Every level from a clean checkout to GDS, the sign-off command on each, and
+# the project's own checks. Each runs on its own, so one failure does not
+# hide the next.
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS   := scan-shift-slice scan-shift-top xcheck flat-timing sensor-timing
+
+signoff: handoff
+	@failed=""; \
+	for level in atc_slice atc_top; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
+	done; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	for level in atc_slice atc_top; do \
+	  $(MAKE) --no-print-directory check-floorplan LEVEL=$$level || failed="$$failed check-floorplan-$$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
+	echo "signoff passed"
 
 clean:
 	rm -rf $(SLICE) $(TOP)

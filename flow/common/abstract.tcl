@@ -1,6 +1,6 @@
 # ============================================================================
 # abstract.tcl
-# Slice LEF and timing view for the top
+# Abstract and timing view of a level, one corner a session
 # ============================================================================
 
 set input_db $::env(ABSTRACT_DB)
@@ -21,9 +21,9 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
 }
-write_timing_model -library_name atc_slice_$::env(CORNER) \
-  $::env(RESULTS)/atc_slice_$::env(CORNER).lib
+write_timing_model -library_name $::env(LEVEL)_$::env(CORNER) \
+  $::env(RESULTS)/$::env(LEVEL)_$::env(CORNER).lib
 
 if {$::env(CORNER) eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS)/atc_slice.lef
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS)/$::env(LEVEL).lef
 }

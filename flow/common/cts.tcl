@@ -125,6 +125,23 @@ foreach {iterm root} $rams {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Tree cells held in place
+# ----------------------------------------------------------------------------
+# At the top, legalization after repair moved leaf buffers in the crowded
+# channel between the slice rows by up to 100 um, and two slices ended up
+# clocked 90 ps late. The tree's cells are legalized once and then held.
+detailed_placement
+set held 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {[string match clkbuf_* [$inst getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+    $inst setPlacementStatus FIRM
+    incr held
+  }
+}
+puts "clock tree cells held: $held"
+
+# ----------------------------------------------------------------------------
 # Constraints against the built tree
 # ----------------------------------------------------------------------------
 # Port budgets count from the mean clock arrival at the registers, which
