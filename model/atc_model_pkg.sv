@@ -35,6 +35,14 @@ package atc_model_pkg;
 
   localparam real LOOKUPS_PER_CYCLE_MIN = 3.9;
 
+  // The R1 lookups are counted at the client ports, so the count can differ
+  // from the array's by the change in lookups held in the response path
+  // between the ends of the window. That is at most the twelve response
+  // credits of each slice and the two egress entries of each port. With
+  // all-hit traffic bound to the slices the difference was 0 at every seed
+  // tried.
+  localparam int R1_LOOKUP_MARGIN = SLICES * 12 + PORTS * 2;
+
   // --------------------------------------------------------------------------
   // Message types and status codes
   // --------------------------------------------------------------------------
