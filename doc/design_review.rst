@@ -100,9 +100,11 @@ The findings and their disposition are listed in the following table.
        reaches its entry, so the old translation is cached after the
        invalidation has been applied.
      - high
-     - Request slots are held in flip-flops and are all marked in one cycle.
-       No completion behind an Invalidate Request is processed until that
-       marking has finished.
+     - Request slots are held in flip-flops. The marking compares two slots
+       a cycle and marks exactly the slots that were open when it started,
+       and no inbound message behind the Invalidate Request is taken until
+       the marking has finished. (A first version marked all 32 slots in one
+       cycle and missed 1.0 GHz.)
      - bench ``test=ordering``; message model
    * - S2
      - A refill after a partial invalidation overlaps the remaining entry. A

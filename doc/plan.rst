@@ -282,12 +282,14 @@ taking responses slows the slices that answer it.
 A slice's misses enter a FIFO of four in the top. One miss per cycle is taken
 into the miss table. A miss on a page with an open request slot joins its
 chain. Otherwise it opens a free slot and a Translation Request is sent. The
-32 slots live in flip-flops, so the join compare, the marking by an
-invalidation and the completion lookup are all parallel. The 128 waiters live
-in the two SRAMs, each waiter holding its whole request and the pointer to the
-next waiter of its chain. The waiter holds the whole request because the chain
-is answered after its slot has closed, which is what lets a new miss open a
-new slot at once.
+32 slots live in flip-flops, so the join compare and the completion lookup are
+parallel. The join compare takes a cycle of its own, and the miss is inserted
+in the next. While every slot is taken, a joining miss leaves a one-cycle gap
+behind it. The 128 waiters live in the two SRAMs, each waiter holding its
+whole request and the pointer to the next waiter of its chain. The waiter that
+opened the slot is the last of its chain and carries a last bit. The waiter
+holds the whole request because the chain is answered after its slot has
+closed, which is what lets a new miss open a new slot at once.
 
 A completion closes its slot and hands the chain to the answer engine, which
 reads one waiter every two cycles and writes its response into the
@@ -301,19 +303,22 @@ fault, one fill goes to the slice of the region, clipped to the requested
 ------------
 
 The rule is that a completion requested before an overlapping invalidation is
-dropped and never merged. An Invalidate Request marks, in one cycle, every
-open slot of its PASID whose page lies in its range as stale and every slot
-whose region overlaps the range as no-fill. No completion behind the
-Invalidate Request is processed before that marking. A stale completion is
+dropped and never merged. An Invalidate Request marks the slots that are open
+in the cycle after it is taken. An open slot of its PASID whose page lies in
+its range is marked stale, and one whose region overlaps the range is marked
+no-fill. The ordering unit compares two slots per cycle, so the marking takes
+16 cycles, and no inbound message behind the Invalidate Request is taken
+before it has finished. A slot that opens during the marking holds a request
+made after the invalidation and is left unmarked. A stale completion is
 dropped, and its request is sent again. A no-fill completion answers its
 waiters and is not cached.
 
-The invalidation then enters the slice command queue behind the fills that
-arrived before it, and goes to all four slices at once. Its Invalidate
-Completion is sent when every slice has returned ``inv_done``, the answer
-engine has finished every completion that arrived before it, and every
-response that was then in the queues or egress registers has left the client
-ports.
+The invalidation enters the slice command queue behind the fills that arrived
+before it, without waiting for the marking, and goes to all four slices at
+once. Its Invalidate Completion is sent when every slice has returned
+``inv_done``, the answer engine has finished every completion that arrived
+before it, and every response that was then in the queues or egress registers
+has left the client ports.
 
 A core reset alone orphans every outstanding request slot. An orphaned slot is
 not used until the completion of its old request has arrived and been
@@ -570,7 +575,9 @@ mapping that is current when it arrives, which is what the message model proves 
 table, and runs are merged whenever they are adjacent. Credits return with no delay, and the
 wait limit is 2 cycles instead of 16, so the starvation bound is shown for the rule but not for
 the design's numbers. The miss table's slots and the answer engine are in the message model
-only.
+only. The message model marks the slots in one step, which matches the 16-cycle walk because
+no inbound message is taken until the walk has finished and the walk marks the slots that were
+open when it started.
 
 9.2 Testbench
 -------------
