@@ -206,7 +206,7 @@ takes two array cycles from lookups. A walk takes 512 array cycles (R and W
 for 256 rows) and, while lookups wait, alternates with them, so it lasts 1,024
 cycles at half the lookup rate. The longest invalidation time in one slice is
 the walk plus the operations ahead of it in the FIFO, at most
-``FILL_DEPTH`` x 1,024 cycles (8.2 us at 1 GHz for eight entries).
+``FILL_DEPTH`` x 1,024 cycles (12.3 us at 1 GHz for the twelve entries built).
 
 After each invalidation the slice sends a done token down the lookup
 pipeline, behind every lookup that read the array before the invalidation's
