@@ -361,7 +361,16 @@ Ports               Input, output  Reason
 ``cl_*``            400 ps         the MMU is adjacent
 ``ats_*``           550 ps         the PCIe controller is across the die
 ``ahb_*``           1,100 ps       fabric clock
+``sns_alarm``       1,100 ps       fabric clock
+``scan_*``          0 ps at speed, sampled only in shift mode
+                    3,000 ps in
+                    capture and
+                    shift
 =================== ============== ==================================
+
+The reset ports are asynchronous. In functional mode they reach only the
+reset synchronizers, within one core period. With ``test_mode`` high they also
+reach the logic through the synchronizers' bypass, within 3,000 ps.
 
 5.3 Slice boundary
 ------------------

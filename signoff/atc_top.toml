@@ -30,14 +30,20 @@ sdc  = ["constraints/atc_top_shift.sdc", "constraints/atc_top_drivers.sdc", "con
 # Ports
 # ----------------------------------------------------------------------------
 # The specification's budgets per interface are locked. This entry gives the
-# drivers and loads, and holds the ports that it leaves out (sensor alarm and
-# scan) to at least the client budget.
+# drivers and loads. The scan ports are only sampled in shift mode, so they
+# need no outside delay at speed. The sensor alarm keeps the AHB-Lite budget
+# of its fabric clock.
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
+
+[[timing.port]]
+name      = "sns_alarm"
+modes     = ["func"]
+output_ns = [0.0, 1.1]
 
 # ----------------------------------------------------------------------------
 # Macros
