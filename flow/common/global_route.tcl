@@ -29,15 +29,20 @@ global_route -start_incremental
 
 # The test controls are constant under case analysis, so the timer gives
 # their nets no slew and repair_design would leave the scan_en tree weak.
-# Their trees are repaired with the case analysis lifted, and the
-# constraints are then read again.
-unset_case_analysis [get_ports $test_controls]
-repair_design
-foreach sdc $::env(SDC_FILES) {
-  read_sdc_strict $sdc
+# At the top, lifting the case analysis had 20,000 buffers put on scan and
+# gating paths and overflowed the route, so there the controls' own nets
+# are repaired with the case analysis in place.
+if {[info exists case_port_repair] && $case_port_repair} {
+  repair_design -case_ports
+} else {
+  unset_case_analysis [get_ports $test_controls]
+  repair_design
+  foreach sdc $::env(SDC_FILES) {
+    read_sdc_strict $sdc
+  }
+  set_propagated_clock [all_clocks]
+  repair_design
 }
-set_propagated_clock [all_clocks]
-repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 adopt_into_groups

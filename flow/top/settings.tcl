@@ -8,15 +8,18 @@
 # ----------------------------------------------------------------------------
 # Outline 1 : 1.2 from south to north: band, slice row, channel, slice row and
 # band. Slice origins sit on the 0.432 um by 2.16 um grid of the slice itself.
-set die_width        263.7
-set die_height       316.44
+# The south band and the spine are wider than the first floorplan's, because
+# its global route overflowed in the south band beside the spine, where the
+# ATS and AHB-Lite pins meet the miss table.
+set die_width        269.1
+set die_height       322.92
 set core_margin      1.08
 set site             asap7sc7p5t
 
-set south_band       17.28
+set south_band       23.76
 set slice_channel    6.48
 set north_band       20.52
-set spine_width      42.336
+set spine_width      47.952
 set slice_x0         2.592
 
 set slice_master     atc_slice
@@ -31,7 +34,7 @@ set sensor_grid_y    0.064
 
 # Miss table SRAMs in the spine below the sensor, pins facing west
 set miss_ram_master  fakeram7_128x64
-set miss_ram_y       {50.76 74.52}
+set miss_ram_y       {57.24 81.0}
 set miss_ram_halo    1.08
 
 # Spine units by instance name. A region is closed to every cell outside its
@@ -119,7 +122,9 @@ set cell_padding     0
 set clock_wire_layer M5
 set clock_buffers    {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root       BUFx12f_ASAP7_75t_L
-set clock_max_skew   40
+# A 40 ps bound left the north and south registers 30 ps apart, and the
+# client inputs (0 ps hold budget) took 6,500 hold buffers. 15 ps took 2,750.
+set clock_max_skew   15
 set clock_sink_slew  45
 set ram_clock_pin    clk
 set hold_margin      10
@@ -130,5 +135,6 @@ set hold_margin      10
 # ----------------------------------------------------------------------------
 set route_adjustment 0.25
 set test_controls    {scan_en test_mode}
+set case_port_repair 1
 set fill_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                       FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
