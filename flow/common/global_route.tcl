@@ -29,12 +29,10 @@ global_route -start_incremental
 
 # The test controls are constant under case analysis, so the timer gives
 # their nets no slew and repair_design would leave the scan_en tree weak.
-# At the top, lifting the case analysis had 20,000 buffers put on scan and
-# gating paths and overflowed the route, so there the controls' own nets
-# are repaired with the case analysis in place.
-if {[info exists case_port_repair] && $case_port_repair} {
-  repair_design -case_ports
-} else {
+# Their trees are repaired with the case analysis lifted, and the
+# constraints are then read again. A level may leave repair_design to its
+# placement.
+if {![info exists route_repair_design] || $route_repair_design} {
   unset_case_analysis [get_ports $test_controls]
   repair_design
   foreach sdc $::env(SDC_FILES) {

@@ -21,7 +21,11 @@ if {[info exists port_buffers] && $port_buffers} {
   buffer_ports
 }
 estimate_parasitics -placement
-repair_design
+if {[info exists case_port_repair] && $case_port_repair} {
+  repair_design -case_ports
+} else {
+  repair_design
+}
 adopt_into_groups
 detailed_placement
 

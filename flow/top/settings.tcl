@@ -113,6 +113,8 @@ set scan_strip       2.16
 # No padding here: the spine is short of area, not of routing between cells.
 set place_density    0.62
 set cell_padding     0
+# The test controls get their buffer trees here, under case analysis.
+set case_port_repair 1
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -135,6 +137,12 @@ set hold_margin      10
 # ----------------------------------------------------------------------------
 set route_adjustment 0.25
 set test_controls    {scan_en test_mode}
-set case_port_repair 1
+
+# repair_design on the global route's estimates put 18,900 buffers on nets
+# into and over the slices, for edge rates that no limit asks for, and the
+# route went from 138 to 13,670 overflowing gcell edges. The top's limits are
+# repaired at placement, the test controls' trees with the case analysis in
+# place, and checked again on the routed layout.
+set route_repair_design 0
 set fill_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                       FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
