@@ -17,6 +17,7 @@ include tools/tools.mk
         cts-slice groute-slice route-slice final-slice gds-slice picture-slice \
         synth-top floorplan-top pdn-top scan-top gpl-top place-top cts-top groute-top route-top \
         final-top gds-top picture-top abstract-top handoff \
+        flat-timing sensor-timing check-timing-cases \
         equiv-slice xcheck xcheck-bad check-floorplan check-floorplan-cases check-views \
         scan-shift-slice scan-shift-top bumps-top check-bumps-cases \
         early-slice early-top pictures model bench ci signoff clean FORCE
@@ -371,7 +372,7 @@ $(SLICE)/final.png: $(SLICE)/final.def flow/common/picture.tcl
 
 $(TOP)/final.png: $(TOP)/final.def flow/common/picture.tcl
 	@echo "picture  $@"
-	@TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(TOP_LEFS)" \
+	@TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(TOP_LEFS)" RESOLUTION=0.35 \
 	DEF=$< PICTURE=$@ $(PICTURE_CMD) flow/common/picture.tcl > $(TOP)/picture_final.log 2>&1
 
 %/4_place.png: %/4_place.odb flow/common/picture.tcl
@@ -431,6 +432,45 @@ check-bumps-cases:
 	else \
 	  echo "bump map check passed a bare pad"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Flat and sensor timing
+# ----------------------------------------------------------------------------
+# One corner a session: setup at SS, hold at FF. The slice comes from its
+# sign-off copies. TIMING_TOP="--top-db $(TOP)/5_cts.odb" times a placed top
+# on estimated wires.
+TIMING       ?= $(BUILD)/timing
+SLICE_SIGNED := $(BUILD)/signoff/atc_slice
+TIMING_TOP   ?= --top-netlist $(TOP)/final.v --top-spef $(TOP)/final.spef
+SENSOR_VIEW   = views/droop_sensor/droop_sensor_$(1).lib
+
+flat_args = --corner $(1) --libs "$(2) $(MISS_RAM_LIB) $(WAY_RAM_LIB) $(call SENSOR_VIEW,$(1))" \
+  --sdc "$(TOP_SDC)" $(TIMING_TOP) --slice-netlist $(SLICE_SIGNED)/layout/final.v \
+  --slice-spef $(SLICE_SIGNED)/parasitics/$(3).spef --estimate-libs $(SLICE)/atc_slice_$(1).lib \
+  --physical-cells "$(PHYSICAL_CELLS)" --layout-cmd "$(LAYOUT_CMD)"
+sensor_args = --corner $(1) --libs "$(2) $(MISS_RAM_LIB) $(SLICE)/atc_slice_$(1).lib" \
+  --sensor-lib $(call SENSOR_VIEW,$(1)) --sdc "$(TOP_SDC)" $(TIMING_TOP) \
+  --physical-cells "$(PHYSICAL_CELLS)" --layout-cmd "$(LAYOUT_CMD)"
+
+
+flat-timing:
+	@status=0; \
+	$(PYTHON) scripts/flat_timing.py $(call flat_args,ss,$(SLOW_CELL_LIBS),SS) --out $(TIMING)/flat_ss || status=1; \
+	$(PYTHON) scripts/flat_timing.py $(call flat_args,ff,$(FAST_CELL_LIBS),FF) --out $(TIMING)/flat_ff || status=1; \
+	exit $$status
+
+sensor-timing:
+	@status=0; \
+	$(PYTHON) scripts/sensor_timing.py $(call sensor_args,ss,$(SLOW_CELL_LIBS)) --out $(TIMING)/sensor_ss || status=1; \
+	$(PYTHON) scripts/sensor_timing.py $(call sensor_args,ff,$(FAST_CELL_LIBS)) --out $(TIMING)/sensor_ff || status=1; \
+	exit $$status
+
+check-timing-cases:
+	@TIMING_CASES_OUT=$(TIMING)/cases \
+	FLAT_SS_ARGS='$(call flat_args,ss,$(SLOW_CELL_LIBS),SS)' \
+	SENSOR_SS_ARGS='$(call sensor_args,ss,$(SLOW_CELL_LIBS))' \
+	SENSOR_FF_ARGS='$(call sensor_args,ff,$(FAST_CELL_LIBS))' \
+	tests/timing/run_bad_inputs.sh
 
 check-floorplan-cases:
 	@tests/floorplan/run_bad_inputs.sh
