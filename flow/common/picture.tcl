@@ -9,8 +9,13 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-# Supply straps hide the cells, so they are left out.
-save_image -resolution 0.1 \
+# Supply straps hide the cells, so they are left out. The resolution is in
+# um a pixel.
+set resolution 0.1
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(PICTURE)

@@ -92,7 +92,9 @@ set m8_offset        5.0
 set m9_width         1.6
 set m9_spacing       1.0
 set m9_pitch         25.0
-set m9_offset        [format %.3f [expr {fmod($die_width / 2 - ($m9_width + $m9_spacing) / 2 - $core_margin, $m9_pitch)}]]
+# Offset: half the die width, less half a pair and the core margin, modulo
+# the pitch, which puts a pair's centre on the die's centre line.
+set m9_offset        7.17
 set tap_distance     25
 set supply_nets      {VDD VSS VDD_SNS}
 
