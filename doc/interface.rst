@@ -217,7 +217,8 @@ Translation Completion      3    [119:112] rtag, [109:108] status      [51:12] p
 Invalidate Request          4    [99:80] pasid, [4:0] itag             [51:0] vpn, [57:52] size
 =========================== ==== ===================================== ==========================================
 
-In both messages, size is the base-2 logarithm of a page count (0 to 52). The
+Bits of a beat that the table does not list are ignored. In both messages,
+size is the base-2 logarithm of a page count (0 to 52). The
 range is the naturally aligned block of 2^size pages that holds the vpn, which
 for a completion is the vpn of its request. For a completion, ppn base is the
 physical page of the first page of that range, so the requested page maps to

@@ -5,6 +5,7 @@
 
 include = ["signoff/atc_top.limits.toml", "signoff/atc_top.bumps.toml"]
 design  = "design.json"
+patience = 3
 
 [files]
 synth = "build/atc_top/synth.v"
@@ -145,3 +146,28 @@ max    = 9
 what   = "constant_output"
 names  = ["ats_out_last"]
 reason = "every outbound message is one beat, so the last flag is always 1; the port stays for the PCIe controller's stream format"
+
+# Inbound beat bits that no message defines
+[[allow]]
+what   = "unread_input"
+names  = [
+          "ats_in_data[58]", "ats_in_data[59]", "ats_in_data[60]", "ats_in_data[61]", "ats_in_data[62]", "ats_in_data[63]",
+          "ats_in_data[64]", "ats_in_data[65]", "ats_in_data[66]", "ats_in_data[67]", "ats_in_data[68]", "ats_in_data[69]",
+          "ats_in_data[70]", "ats_in_data[71]", "ats_in_data[72]", "ats_in_data[73]", "ats_in_data[74]", "ats_in_data[75]",
+          "ats_in_data[76]", "ats_in_data[77]", "ats_in_data[78]", "ats_in_data[79]", "ats_in_data[100]", "ats_in_data[101]",
+          "ats_in_data[102]", "ats_in_data[103]", "ats_in_data[104]", "ats_in_data[105]", "ats_in_data[106]", "ats_in_data[107]",
+          "ats_in_data[110]", "ats_in_data[111]", "ats_in_data[120]", "ats_in_data[121]", "ats_in_data[122]", "ats_in_data[123]",
+]
+reason = "no inbound message defines these bits of either beat, and the interface specification has them ignored"
+
+# AHB-Lite inputs that the registers do not need
+[[allow]]
+what   = "unread_input"
+names  = [
+          "ahb_htrans[0]",
+          "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]",
+          "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]",
+          "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+          "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
+]
+reason = "SEQ and NONSEQ transfers are served alike, so only htrans[1] matters, and the writable register fields take hwdata[1:0] and hwdata[15:8] only"
