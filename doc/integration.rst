@@ -11,7 +11,7 @@ interface specification, and the structure in the Kilikpass-ATC design plan.
 1 Outline and pins
 ==================
 
-The block is a rectangle of 263.7 x 316.44 um (width to height 1 : 1.2). The
+The block is a rectangle of 269.1 x 322.92 um (width to height 1 : 1.2). The
 pins are grouped by edge as listed below.
 
 =========== =============================================================

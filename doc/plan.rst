@@ -403,7 +403,7 @@ core (1.08 um margin on every side)          105.84 x 133.92 um
 
 The shape follows from the top. With the bands, the channel and the spine
 fixed, a die of 1 : 1.2 needs a slice height of 1.2 times its width plus
-6.37 um. Widths are multiples of 0.432 um and heights of 2.16 um, so that
+6.48 um. Widths are multiples of 0.432 um and heights of 2.16 um, so that
 rows, sites and the M1 to M5 tracks stay aligned in every mirrored copy.
 
 The four way SRAMs stand in a row along the north edge (of the R0 copy) in two
@@ -416,14 +416,14 @@ holds no pins. The slice routes on M1 to M6 and has its supply pins on M6.
 6.2 Top
 -------
 
-The die is 263.7 x 316.44 um (1 : 1.2). Its height is two slice rows, the
+The die is 269.1 x 322.92 um (1 : 1.2). Its height is two slice rows, the
 channel between them and the two bands, and its width follows from the
 ratio. The regions are listed below from south to north.
 
 ================== ================= =========================================
 Region             Height (um)       Contents
 ================== ================= =========================================
-south band         17.28             ATS parser and builder, AHB-Lite slave,
+south band         23.76             ATS parser and builder, AHB-Lite slave,
                                      part of the control region
 SW and SE slices   136.08            ``u_slice_2`` (MX), ``u_slice_3`` (R180)
 channel            6.48              plain routing channel
@@ -431,9 +431,9 @@ NW and NE slices   136.08            ``u_slice_0`` (R0), ``u_slice_1`` (MY)
 north band         20.52             client port registers
 ================== ================= =========================================
 
-The spine between the slice columns is 42.336 um wide. The sensor sits at the
-die center (origin 116.928, 143.232 um) across the channel, with a 4 um halo
-free of cells, and leaves plain channels of 6.34 and 6.0 um on its two sides.
+The spine between the slice columns is 47.952 um wide. The sensor sits at the
+die center (origin 119.616, 146.432 um) across the channel, with a 4 um halo
+free of cells, and the plain channels beside it are at most 5.02 um wide.
 The crossbar region takes the spine above the sensor and the north band, and
 holds the crossbars with their queue entries and the client ports. The control
 region takes the spine below the sensor and the south band, and holds the miss
@@ -441,11 +441,16 @@ table with its two SRAMs, the ordering unit, the command queue, the register
 bridge and core registers, the sensor interface and the reset control. Each
 slice's boundary registers sit in the region beside its pin edge.
 
-The plan first gave the north band 24 um and the south band 12 um. Once the
-queue entries moved into the spine, the north band needed less and the
-control region needed more, so 4.32 um moved from the north band to the south
-band. The control region then fills 81% of its rows, against 92% before, and
-global routing went from 357 to 42 edges over capacity (run R06).
+The plan first gave the north band 24 um and the south band 12 um, in a die
+of 263.7 x 316.44 um with a 42.336 um spine. Once the queue entries moved into
+the spine, 4.32 um moved from the north band to the south band (run R06).
+After the clock tree, the first full global route of that die still
+overflowed in the south band beside the spine, where the ATS and AHB-Lite
+pins meet the miss table, so the south band grew to 23.76 um and the spine
+to 47.952 um, which the 1 : 1.2 ratio then fixes (run R08). The control and
+crossbar regions then fill 51% and 54% of their rows at placement, and the
+global route leaves 10 gcell edges over capacity, which detailed routing
+clears.
 
 The client pins are within 120 um of the die center on the north edge, the
 ATS and AHB-Lite pins and ``fabric_clk`` on the south edge, ``sns_alarm`` on
@@ -455,6 +460,29 @@ The top routes on M1 to M7. The M7 track pattern leaves out the tracks at
 0.144 + k x 0.192 um, one in three, for chip buses. M8 and M9 carry power
 only, and the sensor's ``VDD_SNS`` has its own M8 and M9 straps over the
 macro.
+
+6.3 RTL freeze
+--------------
+
+The RTL is frozen at commit a07922d. Later RTL changes need a reason from a
+report, a review or a failing test, and are listed in the run records. The
+outlines that follow from the final cell counts are listed below. The slice's
+outline is set by the 54% starting utilization. The top's follows from the
+slices, the spine and the bands at 1 : 1.2, and its own cells then fill about
+half of the regions that hold them.
+
+================ ============== ===================== ===================
+Level            Cells          Utilization at start  Outline (um)
+================ ============== ===================== ===================
+``atc_slice``    11,707         54.0% of the core     108.0 x 136.08
+``atc_top``      67,210 own     51% control region,   269.1 x 322.92
+                                54% crossbar region
+================ ============== ===================== ===================
+
+Cells are counted at synthesis, the top's without the slices. The top's own
+cells stay above the sign-off size check's 45,000 (1.5 times the planned
+30,000). The miss table (23,165 cells) and the two crossbars (12,357 each)
+hold most of them.
 
 7 Power
 =======
