@@ -31,6 +31,7 @@
     "rtl/atc_sram_128x64.sv",
     "rtl/atc_sram_256x128.sv",
     "rtl/atc_sync.sv",
+    "rtl/atc_test_mux.sv",
     "rtl/atc_top.sv"
   ],
   "inc": [],

@@ -33,9 +33,5 @@ set fabric_scan_budget 0
 # ----------------------------------------------------------------------------
 # Reset ports
 # ----------------------------------------------------------------------------
-# With test_mode held low, the reset ports reach only the asynchronous pins of
-# the reset synchronizers (the bypass select passes stage two alone), so no
-# path from them ends at a data pin. Synthesis merges the bypass into other
-# gates, where case analysis no longer cuts it, so the cut is stated here.
+# With test_mode held low, the reset ports reach only the reset synchronizers.
 set reset_budget 1000
-set_false_path -from [get_ports {core_rst_n fabric_rst_n}] -to [all_registers -data_pins]

@@ -95,8 +95,8 @@ reason = "test controls, held by case analysis in every mode and changed only be
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*u_reg_bridge.req", "*u_reg_bridge.ack", "*u_fabric_reset.stage*"]
-reason = "handshake levels of the register bridge, and the released fabric reset seen in the core domain"
+from   = ["*u_reg_bridge.req", "*u_reg_bridge.ack", "*u_fabric_reset.stage*", "*u_core_reset.stage*"]
+reason = "handshake levels of the register bridge, the released fabric reset seen in the core domain, and the released core reset seen in the fabric domain"
 
 [[crossing]]
 scheme = "qualified"

@@ -22,6 +22,18 @@ foreach sdc $::env(SDC_FILES) {
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
+# The test bypass selects are kit cells in the RTL. Repair must neither size
+# nor rebuild them, or case analysis on test_mode stops cutting their test
+# path.
+foreach inst [$block getInsts] {
+  foreach pattern $fixed_cells {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      $inst setDoNotTouch 1
+      puts "fixed: [$inst getName]"
+    }
+  }
+}
+
 proc instances_of {master} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {

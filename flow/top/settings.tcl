@@ -22,6 +22,8 @@ set north_band       20.52
 set spine_width      47.952
 set slice_x0         2.592
 
+set fixed_cells      {*.u_bypass.*}
+
 set slice_master     atc_slice
 set slice_halo       1.08
 set row_min_width    4.0

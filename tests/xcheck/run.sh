@@ -44,6 +44,8 @@ simulate() {
     echo views/models/fakeram_256x128.sv
     echo views/models/fakeram7_128x64.sv
     echo views/models/ICGx1_ASAP7_75t_R.sv
+    echo views/models/INVx1_ASAP7_75t_R.sv
+    echo views/models/AO22x1_ASAP7_75t_R.sv
     echo tests/xcheck/atc_xcheck_tb.sv
   } > "$list"
   if ! grep -q "/atc_top.sv$" "$list"; then
