@@ -465,7 +465,11 @@ macro.
 --------------
 
 The RTL is frozen at commit a07922d. Later RTL changes need a reason from a
-report, a review or a failing test, and are listed in the run records. The
+report, a review or a failing test, and are listed here and in the run
+records. The first is commit 3a11590, which builds the reset synchronizers'
+test bypass from two fixed kit cells, because the crossings check of run R08
+found the merged select passing ``core_rst_n`` to every synchronously reset
+register. The
 outlines that follow from the final cell counts are listed below. The slice's
 outline is set by the 54% starting utilization. The top's follows from the
 slices, the spine and the bands at 1 : 1.2, and its own cells then fill about

@@ -102,5 +102,28 @@ run did not measure the figure.
      - 11,707
      - 8,346
 
-R01 and R02 ran with ``FILL_DEPTH`` = 8, R05 to R07 with 12. Hold is reported before the clock
-tree and without hold repair.
+   * - R08
+     - fae23b3
+     - atc_top
+     - GDS, flat timing, whole sign-off run
+     - +31.2 (extracted)
+     - 0
+     - +11.7 (FF)
+     - 10 gcell edges at global route, 0 after detailed route
+     - 0
+     - 67,210 (own)
+     - 73,078 (slices included)
+   * - R09
+     - 715aa74
+     - atc_slice
+     - whole sign-off run after the held clock tree
+     - +81.0 (sign-off)
+     - 0
+     - +10.1 (FF)
+     - 18 gcell edges at global route, 0 after detailed route
+     - 0
+     - 11,647
+     - 2,656 (cells)
+
+R01 and R02 ran with ``FILL_DEPTH`` = 8, R05 to R09 with 12. Hold of R01 to
+R06 is reported before the clock tree and without hold repair.
