@@ -7,7 +7,34 @@
 # their new buffers in no group, so a buffer on a spine net would be pushed
 # out of the spine. Each ungrouped cell whose grouped neighbours all share one
 # group joins it, as long as they outnumber its ungrouped neighbours; chains
-# of buffers take a few passes.
+# of buffers take a few passes. A cell on a net with a hardened block's pin
+# joins the group whose region lies nearest that pin instead, because the
+# other rule put buffers of north slice outputs bound for the miss table in
+# the control region, 110 um from the pin, and their input slew reached
+# 340 ps.
+
+# Group of the region nearest a point, in database units
+proc nearest_group {block x y} {
+  set best "NULL"
+  set best_distance 1e30
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+      set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+      set distance [expr {$dx + $dy}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $group
+      }
+    }
+  }
+  return $best
+}
+
 proc adopt_into_groups {} {
   set block [ord::get_db_block]
   set adopted 0
@@ -20,6 +47,7 @@ proc adopt_into_groups {} {
       set groups {}
       set grouped 0
       set free 0
+      set pin_group "NULL"
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -28,6 +56,13 @@ proc adopt_into_groups {} {
         foreach other [$net getITerms] {
           set neighbour [$other getInst]
           if {$neighbour eq $inst} {
+            continue
+          }
+          if {[[$neighbour getMaster] isBlock]} {
+            lassign [$other getAvgXY] found pin_x pin_y
+            if {$found} {
+              set pin_group [nearest_group $block $pin_x $pin_y]
+            }
             continue
           }
           set group [$neighbour getGroup]
@@ -39,7 +74,10 @@ proc adopt_into_groups {} {
           }
         }
       }
-      if {[dict size $groups] == 1 && $grouped >= $free} {
+      if {$pin_group ne "NULL"} {
+        $pin_group addInst $inst
+        incr changed
+      } elseif {[dict size $groups] == 1 && $grouped >= $free} {
         [lindex [dict values $groups] 0] addInst $inst
         incr changed
       }
