@@ -6,7 +6,8 @@ The architecture plan was reviewed before design work by reviewers who had no
 part in it and worked from the requirements and the plan alone. A second
 review of the plan followed. Each finding below gives the failing case, its
 severity, the change made and the test or run that covers it. Findings R1 to
-R9 come from the first review and S1 to S5 from the second.
+R9 come from the first review, S1 to S5 from the second, and T1 to T7 from
+the review of the changes made for RTL freeze.
 
 1 Findings
 ==========
@@ -77,9 +78,10 @@ The findings and their disposition are listed in the following table.
        alone).
      - high
      - The crossbars move into the spine above the sensor. The north band is
-       24 um and holds the port registers only. The south band is 12 um.
-       Once the queue entries also moved into the spine, 4.32 um went from
-       the north band (now 20.52 um) to the south band (17.28 um).
+       24.84 um and holds the port registers only. The south band is
+       12.96 um. Once the queue entries also moved into the spine, 4.32 um
+       went from the north band (now 20.52 um) to the south band (17.28 um,
+       later 23.76 um, see run R08).
      - top placement and global route (runs R02 and R06), floorplan check
    * - R8
      - The spine above the sensor is a 42 um plain channel, over the 12 um
@@ -138,3 +140,56 @@ The findings and their disposition are listed in the following table.
        orphaned slot is not reused until its old completion has arrived and
        been discarded.
      - bench ``test=core_reset``; message model
+   * - T1
+     - With the join compare a cycle ahead of the insert, a completion could
+       close the matched slot between the two, and the miss would be put at
+       the head of a chain that is no longer answered.
+     - high
+     - None needed in the design: a slot that a completion closes in the
+       compare's cycle or later leaves the match, and no insert shares a
+       cycle with a completion. The plan now states the rule.
+     - no directed test; the random and stress runs pass, but do not show
+       that they reach the exact cycle
+   * - T2
+     - Two misses on one page in successive cycles could both miss the match
+       and open two slots.
+     - medium
+     - None needed in the design: the slot that the insert opens is matched
+       by a direct key compare. The plan now states the rule.
+     - no directed test; as T1
+   * - T3
+     - The plan did not say how a miss's insert and the answer engine share
+       the waiter SRAMs, nor where closed chains wait.
+     - low
+     - The answer engine wins, a miss is taken every other cycle at most
+       while a chain is answered, and four closed chains wait before the
+       inbound stream is held. The plan now states it.
+     - plan section on the miss table
+   * - T4
+     - The top's own cells (67,210) stay far above the size check's 45,000
+       and the requirements' estimate of 15,000.
+     - medium
+     - Not fixed in this pass. It stands in ``signoff/pending`` with its
+       figure and cause.
+     - sign-off size check (run R08)
+   * - T5
+     - The performance table gave the longest invalidation as 1,024 array
+       cycles, against section 3.4, and left out 32 invalidations in order.
+     - low
+     - The table now gives the walk, the full fill FIFO and 32 walks in
+       order.
+     - none (a statement)
+   * - T6
+     - The floorplan history's first band heights did not add up to the
+       first die.
+     - low
+     - Corrected to 24.84 um and 12.96 um.
+     - none (a statement)
+   * - T7
+     - A reset port change late in the 1 ns budget can take one edge more
+       than the interface's edge counts.
+     - low
+     - The interface states that the counts hold for a change at least 1 ns
+       ahead of the edge. The plan states the test controls' constants in
+       every mode.
+     - none (a statement)

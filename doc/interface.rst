@@ -38,9 +38,11 @@ In the scan modes both clocks run at 100 MHz.
 ``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous. Each is
 synchronized into its own domain. A reset takes effect at the first edge of its
 clock after the port falls, and a transfer on that edge is discarded with the
-rest of the state. The logic leaves reset two edges after the port rises. Both
-clocks must run while a reset is asserted, for at least four edges of each
-clock.
+rest of the state. The logic leaves reset two edges after the port rises.
+These edge counts hold for a port change at least 1 ns ahead of the edge,
+which is the reset ports' timing budget. A later change may take one edge
+more. Both clocks must run while a reset is asserted, for at least four edges
+of each clock.
 
 After the core reset releases, each slice clears its 256 rows. Until the clear
 has finished (272 ``core_clk`` cycles after the release), ``cl_req_ready``,

@@ -31,7 +31,11 @@ Cache capacity                         4 slices x 4 ways x 256 runs = 4,096 runs
 Outstanding Translation Requests       32
 Waiting lookups                        128
 Accepted Invalidate Requests           32
-Longest invalidation in one slice      1,024 array cycles (a walk under load)
+Longest invalidation in one slice      1,024 cycles for a walk under load
+                                       (512 array cycles), 12,288 behind a full
+                                       fill FIFO
+Longest time to an Invalidate          32 accepted requests walk in order,
+Completion                             about 32,800 cycles
 ====================================== =========================================
 
 2 Clocks and resets
@@ -284,7 +288,12 @@ into the miss table. A miss on a page with an open request slot joins its
 chain. Otherwise it opens a free slot and a Translation Request is sent. The
 32 slots live in flip-flops, so the join compare and the completion lookup are
 parallel. The join compare takes a cycle of its own, and the miss is inserted
-in the next. While every slot is taken, a joining miss leaves a one-cycle gap
+in the next. A slot that the insert stage opens in the compare's cycle is
+matched by a direct key compare, so a second miss on the same page one cycle
+later joins it and sends nothing. A slot that a completion closes in the
+compare's cycle or later is taken out of the match, and no miss is inserted
+in a cycle that takes a completion, so no miss joins a chain whose completion
+has arrived. While every slot is taken, a joining miss leaves a one-cycle gap
 behind it. The 128 waiters live in the two SRAMs, each waiter holding its
 whole request and the pointer to the next waiter of its chain. The waiter that
 opened the slot is the last of its chain and carries a last bit. The waiter
@@ -293,7 +302,11 @@ closed, which is what lets a new miss open a new slot at once.
 
 A completion closes its slot and hands the chain to the answer engine, which
 reads one waiter every two cycles and writes its response into the
-miss-answer queue. A joining miss is put at the head of its chain, because the
+miss-answer queue. A waiter spans both SRAMs, so a read of the answer engine
+and a miss's insert cannot share a cycle. The answer engine wins, so while a
+chain is answered the table takes a miss every other cycle at most. Up to
+four closed chains wait for the answer engine. With four waiting, the
+inbound stream is held until one is done. A joining miss is put at the head of its chain, because the
 single-port SRAM cannot rewrite the old tail in the same cycle, so a chain is
 answered newest first. Unless the slot is marked no-fill or the completion is a
 fault, one fill goes to the slice of the region, clipped to the requested
@@ -368,9 +381,11 @@ Ports               Input, output  Reason
                     shift
 =================== ============== ==================================
 
-The reset ports are asynchronous. In functional mode they reach only the
-reset synchronizers, within one core period. With ``test_mode`` high they also
-reach the logic through the synchronizers' bypass, within 3,000 ps.
+``test_mode`` and ``scan_en`` are constants in every mode (both 0 in
+functional mode, ``test_mode`` 1 in capture and shift, and ``scan_en`` 1 in
+shift only). The reset ports are asynchronous. In functional mode they reach
+only the reset synchronizers, within one core period. With ``test_mode`` high
+they also reach the logic through the synchronizers' bypass, within 3,000 ps.
 
 5.3 Slice boundary
 ------------------
@@ -441,8 +456,8 @@ table with its two SRAMs, the ordering unit, the command queue, the register
 bridge and core registers, the sensor interface and the reset control. Each
 slice's boundary registers sit in the region beside its pin edge.
 
-The plan first gave the north band 24 um and the south band 12 um, in a die
-of 263.7 x 316.44 um with a 42.336 um spine. Once the queue entries moved into
+The plan first gave the north band 24.84 um and the south band 12.96 um, in a
+die of 263.7 x 316.44 um with a 42.336 um spine. Once the queue entries moved into
 the spine, 4.32 um moved from the north band to the south band (run R06).
 After the clock tree, the first full global route of that die still
 overflowed in the south band beside the spine, where the ATS and AHB-Lite
