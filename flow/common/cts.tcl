@@ -162,7 +162,11 @@ report_worst_slack -min -digits 1 >> $reports/5_cts_before_repair.txt
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
-repair_design
+if {[info exists case_port_repair] && $case_port_repair} {
+  repair_design -case_ports
+} else {
+  repair_design
+}
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 adopt_into_groups

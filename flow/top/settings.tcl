@@ -117,8 +117,10 @@ set scan_strip       2.16
 # No padding here: the spine is short of area, not of routing between cells.
 set place_density    0.62
 set cell_padding     0
-# The test controls get their buffer trees here, under case analysis.
+# The test controls get their buffer trees here and after the clock tree,
+# under case analysis. Every port gets a buffer of its own.
 set case_port_repair 1
+set port_buffers     1
 
 # ----------------------------------------------------------------------------
 # Clock tree
