@@ -163,7 +163,7 @@ report_worst_slack -min -digits 1 >> $reports/5_cts_before_repair.txt
 # Repair and legalization
 # ----------------------------------------------------------------------------
 if {[info exists case_port_repair] && $case_port_repair} {
-  repair_design -case_ports
+  repair_design -case_ports -slew_margin $case_port_slew_margin
 } else {
   repair_design
 }

@@ -118,9 +118,12 @@ set scan_strip       2.16
 set place_density    0.62
 set cell_padding     0
 # The test controls get their buffer trees here and after the clock tree,
-# under case analysis. Every port gets a buffer of its own.
-set case_port_repair 1
-set port_buffers     1
+# under case analysis. Routing later stretched the scan_en branches to 0.28 ns
+# against the 0.2 ns limit, so these repairs keep 20% of each slew limit in
+# hand. Every port gets a buffer of its own.
+set case_port_repair      1
+set case_port_slew_margin 20
+set port_buffers          1
 
 # ----------------------------------------------------------------------------
 # Clock tree
