@@ -22,13 +22,14 @@ set_case_analysis 0 [get_ports scan_en]
 # Scan ports
 # ----------------------------------------------------------------------------
 # The chains are idle here. Chains 0 to 10 are clocked by core_clk and chain
-# 11 by fabric_clk. Each port stays timed against its own clock, with no
-# outside delay: a scan output is only sampled in shift mode, at 100 MHz, and
-# the last flop of a chain in the far slice is 300 um from the west edge.
+# 11 by fabric_clk. Each port stays timed against its own clock, with a
+# small outside delay: a scan output is only sampled in shift mode, at
+# 100 MHz, and the last flop of a chain in the far slice is 300 um from the
+# west edge.
 set core_scan_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set core_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set core_scan_budget   0
-set fabric_scan_budget 0
+set core_scan_budget   100
+set fabric_scan_budget 100
 
 # ----------------------------------------------------------------------------
 # Reset ports

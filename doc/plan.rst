@@ -375,7 +375,8 @@ Ports               Input, output  Reason
 ``ats_*``           550 ps         the PCIe controller is across the die
 ``ahb_*``           1,100 ps       fabric clock
 ``sns_alarm``       1,100 ps       fabric clock
-``scan_*``          0 ps at speed, sampled only in shift mode
+``scan_*``          100 ps at      sampled only in shift mode
+                    speed,
                     3,000 ps in
                     capture and
                     shift

@@ -32,12 +32,12 @@ sdc  = ["constraints/atc_top_shift.sdc", "constraints/atc_top_drivers.sdc", "con
 # ----------------------------------------------------------------------------
 # The specification's budgets per interface are locked. This entry gives the
 # drivers and loads. The scan ports are only sampled in shift mode, so they
-# need no outside delay at speed. The sensor alarm keeps the AHB-Lite budget
-# of its fabric clock.
+# need only a small outside delay at speed. The sensor alarm keeps the
+# AHB-Lite budget of its fabric clock.
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
