@@ -73,7 +73,11 @@ def main():
         if layout.is_valid_cell_index(index):
             layout.prune_cell(index, -1)
 
-    layout.write(args.out)
+    # No time stamps, so that the same layout always gives the same bytes and
+    # the sign-off command's record of its inputs stays valid.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     print(f"wrote {args.out}: top {top.name}, {len(instantiated)} cell types, "
           f"{len(instantiated & drawn)} from GDS")
 
