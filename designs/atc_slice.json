@@ -48,6 +48,7 @@
       "rtl/atc_slice_cmd_queue.sv",
       "rtl/atc_sram_128x64.sv",
       "rtl/atc_sync.sv",
+      "rtl/atc_test_mux.sv",
       "rtl/atc_top.sv",
       "model/atc_model_pkg.sv",
       "tb/atc_tb_pkg.sv",

@@ -11,6 +11,12 @@ synth = "build/atc_slice/synth.v"
 def   = "build/atc_slice/final.def"
 gds   = "build/atc_slice/final.gds"
 
+# The top's reset synchronizers, which the slice's bench runs around it, hold
+# two kit cells in their RTL. The command models kit cells of the slice's own
+# RTL only, so these two get the project's models.
+[sim]
+models = ["views/models/INVx1_ASAP7_75t_R.sv", "views/models/AO22x1_ASAP7_75t_R.sv"]
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
