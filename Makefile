@@ -504,7 +504,7 @@ bench:
 
 # CI takes the slice through global placement and runs every check on its
 # own, so that one failure does not hide the next.
-CI_CHECKS := gpl-slice equiv-slice check-floorplan-cases check-views xcheck xcheck-bad \
+CI_CHECKS := gpl-slice equiv-slice check-floorplan-cases check-bumps-cases check-views xcheck xcheck-bad \
              scan-shift-slice early-slice early-top
 
 ci:
