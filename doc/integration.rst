@@ -101,8 +101,12 @@ to the slice pin.
 6 Hand-off views
 ================
 
-The Makefile builds the hand-off views from the committed sources. The
-README's status table says which of them the current run has reached.
+``make handoff`` builds the hand-off views from the committed sources and
+collects them in ``build/handoff``, one folder for each level and one for
+the sensor's views. The timing views of each level are written in a session
+of their own for each corner, from the constraints without the port
+drivers. The SRAMs and the sensor have no layout in the GDS and keep their
+LEF views, so the chip's GDS must take them from their owners.
 
 ==================== ===========================================================
 View                 Content

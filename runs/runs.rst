@@ -105,7 +105,7 @@ run did not measure the figure.
    * - R08
      - fae23b3
      - atc_top
-     - GDS, flat timing, whole sign-off run
+     - GDS, flat timing, first sign-off run (stopped in DRC)
      - +31.2 (extracted)
      - 0
      - +11.7 (FF)
@@ -125,5 +125,17 @@ run did not measure the figure.
      - 11,647
      - 2,656 (cells)
 
-R01 and R02 ran with ``FILL_DEPTH`` = 8, R05 to R09 with 12. Hold of R01 to
+   * - R10
+     - ca13a1e
+     - atc_slice, atc_top
+     - GDS of both levels, whole sign-off runs of both
+     - slice +81.0, top +63.8 (sign-off)
+     - 0
+     - slice +10.1, top +10.3 (FF)
+     - top 10 gcell edges at global route, 0 after detailed route
+     - 0 (router and sign-off DRC)
+     - 11,647 and 67,050 (own)
+     - 72,727 (top, slices included)
+
+R01 and R02 ran with ``FILL_DEPTH`` = 8, R05 to R10 with 12. Hold of R01 to
 R06 is reported before the clock tree and without hold repair.
