@@ -122,8 +122,8 @@ mode. The mutants caught 27 of 30 and 17 of 20 control mutants. The DRC deck
 ran on the command's sample of 179 of the die's 891 windows. The constraint audits (clocks, sdc, constrained,
 exceptions) were still running after an hour, one session for each mode,
 when this record was written, so the run has no verdict yet and those
-checks count as not passed. The same audits passed on the synthesized
-netlist in the early check that CI runs.
+checks count as not passed. The sdc, constrained and exceptions checks
+passed on the synthesized netlist in the early check that CI runs.
 
 The placement check ends in OpenROAD's check_placement with a vector range
 error (row 1127 of 1064). The top's rows skip the heights beside the sensor,
