@@ -119,11 +119,23 @@ The top's whole run, started with ``--record``, gave the following lines::
 
 Setup is +63.8 ps at SS in functional mode and hold +10.3 ps at FF, in every
 mode. The mutants caught 27 of 30 and 17 of 20 control mutants. The DRC deck
-ran on the command's sample of 179 of the die's 891 windows. The constraint audits (clocks, sdc, constrained,
-exceptions) were still running after an hour, one session for each mode,
-when this record was written, so the run has no verdict yet and those
-checks count as not passed. The sdc, constrained and exceptions checks
-passed on the synthesized netlist in the early check that CI runs.
+ran on the command's sample of 179 of the die's 891 windows. The constraint audits took 84 minutes and passed::
+
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       24 of 24 items passed, 5056 s
+   PASS  constrained  26 of 26 items passed, 5056 s
+   PASS  sdc          30 of 30 items passed, 5058 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 7 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL atc_top (not signed off): 25 passed; failed: placement, routing, ir, electrical; open: size
+
+The levels check ties the top to the slice's passing run on the same GDS and
+RTL. The top draws 159.6 mW on the workload. Of the five misses, routing
+failed only because its pending row had nothing left under it, and that row
+is gone. The other four stand in ``signoff/pending`` with their figures, so
+a run on these sources would end OPEN.
 
 The placement check ends in OpenROAD's check_placement with a vector range
 error (row 1127 of 1064). The top's rows skip the heights beside the sensor,
