@@ -16,6 +16,9 @@ SYNTH_SDC_DIR ?= /opt/signoff
 # ----------------------------------------------------------------------------
 LAYOUT_CMD = laypnr -exit -no_init -no_splash -threads $(THREADS)
 LAYOUT_LOG = -log
+TOOL_HOOKS := tools/hooks.tcl
+# Lines of a global route log that summarize its congestion
+ROUTE_SUMMARY := ^Total|GRT-9011
 
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
