@@ -37,9 +37,9 @@ FORCE:
 # ----------------------------------------------------------------------------
 # Shared layout inputs
 # ----------------------------------------------------------------------------
-COMMON_TCL  := flow/common/open.tcl flow/common/checks.tcl flow/common/regions.tcl
+COMMON_TCL  := flow/common/open.tcl flow/common/checks.tcl flow/common/regions.tcl $(TOOL_HOOKS)
 STITCH_TCL  := flow/common/scan_stitch.tcl
-LAYOUT_VARS  = FLOW_DIR=flow STITCH_TCL="$(STITCH_TCL)" \
+LAYOUT_VARS  = FLOW_DIR=flow STITCH_TCL="$(STITCH_TCL)" TOOL_HOOKS=$(TOOL_HOOKS) \
                LIB_FILES="$(SLOW_CELL_LIBS) $(1)" MACRO_LEFS="$(2)"
 
 # ============================================================================
@@ -133,7 +133,7 @@ $(SLICE)/6_groute.odb: $(SLICE)/6_groute.md5
 	@echo "layout  $(notdir $@)"
 	@$(SLICE_CORNERS) $(LAYOUT_CMD) $(LAYOUT_LOG) $(SLICE)/6_groute.log flow/common/global_route.tcl > /dev/null \
 	  || (tail -5 $(SLICE)/6_groute.log; exit 1)
-	@grep -E "^Total|GRT-9011" $(SLICE)/6_groute.log || true
+	@grep -E "$(ROUTE_SUMMARY)" $(SLICE)/6_groute.log || true
 
 # Detailed route
 $(SLICE)/6_route.odb: private THREADS = $(ROUTE_THREADS)
@@ -281,7 +281,7 @@ $(TOP)/6_groute.odb: $(TOP)/6_groute.md5
 	@echo "layout  $(notdir $@)"
 	@$(TOP_CORNERS) $(LAYOUT_CMD) $(LAYOUT_LOG) $(TOP)/6_groute.log flow/common/global_route.tcl > /dev/null \
 	  || (tail -5 $(TOP)/6_groute.log; exit 1)
-	@grep -E "^Total|GRT-9011" $(TOP)/6_groute.log || true
+	@grep -E "$(ROUTE_SUMMARY)" $(TOP)/6_groute.log || true
 
 # Detailed route
 $(TOP)/6_route.odb: private THREADS = $(ROUTE_THREADS)

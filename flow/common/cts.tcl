@@ -32,8 +32,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
-  -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew -no_gate_clones -no_inverters
+build_clock_tree $clock_buffers $clock_root $clock_max_skew $clock_sink_slew
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
@@ -163,7 +162,7 @@ report_worst_slack -min -digits 1 >> $reports/5_cts_before_repair.txt
 # Repair and legalization
 # ----------------------------------------------------------------------------
 if {[info exists case_port_repair] && $case_port_repair} {
-  repair_design -case_ports -slew_margin $case_port_slew_margin
+  repair_with_test_controls $case_port_slew_margin
 } else {
   repair_design
 }

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(TOOL_HOOKS)
 source $::env(FLOW_DIR)/common/regions.tcl
 source $::env(LEVEL_DIR)/settings.tcl
 

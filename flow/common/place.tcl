@@ -22,7 +22,7 @@ if {[info exists port_buffers] && $port_buffers} {
 }
 estimate_parasitics -placement
 if {[info exists case_port_repair] && $case_port_repair} {
-  repair_design -case_ports -slew_margin $case_port_slew_margin
+  repair_with_test_controls $case_port_slew_margin
 } else {
   repair_design
 }
