@@ -148,15 +148,16 @@ The findings and their disposition are listed in the following table.
      - None needed in the design: a slot that a completion closes in the
        compare's cycle or later leaves the match, and no insert shares a
        cycle with a completion. The plan now states the rule.
-     - no directed test; the random and stress runs pass, but do not show
-       that they reach the exact cycle
+     - bench ``test=fills`` (a second miss swept one cycle at a time across
+       the completion's arrival)
    * - T2
      - Two misses on one page in successive cycles could both miss the match
        and open two slots.
      - medium
      - None needed in the design: the slot that the insert opens is matched
        by a direct key compare. The plan now states the rule.
-     - no directed test; as T1
+     - bench ``test=fills`` (two ports on one new page, 0 to 3 cycles
+       apart)
    * - T3
      - The plan did not say how a miss's insert and the answer engine share
        the waiter SRAMs, nor where closed chains wait.

@@ -195,7 +195,9 @@ overtake each other.
 ---------------------------
 
 Every outbound message is one beat with ``ats_out_last`` = 1. Bits [127:124]
-hold the message type, and every bit not listed is 0.
+hold the message type, and every bit not listed is 0. Translation Requests
+that wait for the stream leave on successive cycles while ``ats_out_ready``
+is high, one for each open slot that has not sent its request.
 
 =========================== ==== ============================================
 Message                     Type Fields
