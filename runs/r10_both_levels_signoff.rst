@@ -164,3 +164,14 @@ long nets is optimistic. A trial ECO that repaired them with the case
 analysis lifted inserted 50 buffers in 21 nets and routed clean, but was not
 judged by the command before this record.
 
+
+4 After the runs
+================
+
+The layout scripts then moved the two calls that use the router's own
+options into the tools' hooks (commit 2d504e9). Both levels rebuilt from
+that commit gave the same final DEF and GDS, byte for byte, so the figures
+of this record stand for it too. The testbench then gained directed cases
+for the review rows T1 and T2 and for a stalled outbound stream (commit
+e56801a). The last catches the two miss-table mutants that survived here;
+the sign-off command's mutant check has not run on it in this record.
