@@ -68,6 +68,16 @@ fi
 # ----------------------------------------------------------------------------
 # Job
 # ----------------------------------------------------------------------------
+# The checker refuses a design with several clocks unless its pulse rule is
+# off. Glitches on clocks and resets then go unchecked, and crossings are
+# left to the crossing check.
+control_rule=on
+# shellcheck disable=SC2086
+set -- $EQUIV_CLOCKS
+if [ $# -gt 1 ]; then
+  control_rule=off
+fi
+
 constants=""
 for pair in $EQUIV_CONSTANTS; do
   constants="$constants${constants:+, }${pair%%=*}: ${pair#*=}"
@@ -76,6 +86,7 @@ done
 sed -e "s|@TOP@|$EQUIV_TOP|" \
     -e "s|@LIBS@|$(quote_list "${libs[@]}")|" \
     -e "s|@CLOCKS@|$(quote_list $EQUIV_CLOCKS)|" \
+    -e "s|@CONTROL_RULE@|$control_rule|" \
     -e "s|@CONSTANTS@|$constants|" \
     -e "s|@IGNORED@|$(quote_list $EQUIV_IGNORED)|" \
     -e "s|@THREADS@|$THREADS|" \
