@@ -18,7 +18,7 @@ include tools/tools.mk
         synth-top floorplan-top pdn-top scan-top gpl-top place-top cts-top groute-top route-top \
         final-top gds-top picture-top abstract-top handoff \
         flat-timing sensor-timing check-timing-cases \
-        equiv-slice xcheck xcheck-bad check-floorplan check-floorplan-cases check-views \
+        equiv-slice equiv-top xcheck xcheck-bad check-floorplan check-floorplan-cases check-views \
         scan-shift-slice scan-shift-top bumps-top check-bumps-cases \
         early-slice early-top pictures model bench ci signoff clean FORCE
 
@@ -221,7 +221,7 @@ $(TOP)/synth.v: $(TOP)/synth.md5
 	@echo "synthesis  atc_top"
 	@SYNTH_TOP=atc_top SYNTH_NETLIST=$@ SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOXES=atc_slice \
 	SYNTH_KEEP="$(TOP_UNITS)" \
-	SYNTH_SDC="$(TOP_SDC)" SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) THREADS=$(THREADS) \
+	SYNTH_SDC="$(TOP_SDC)" SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_STAGES=$(TOP)/stages THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MISS_RAM_LIB) $(SENSOR_LIB)" \
 	SYNTH_MACRO_LEFS="$(MISS_RAM_LEF) $(SENSOR_LEF)" \
 	$(SYNTH_CMD) > $(TOP)/synth.log 2>&1 || (tail -20 $(TOP)/synth.log; exit 1)
@@ -392,6 +392,15 @@ equiv-slice: $(SLICE)/4_gpl.v
 	EQUIV_LIBS="$(SLOW_CELL_LIBS) $(WAY_RAM_LIB)" EQUIV_CLOCKS=core_clk \
 	EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE_PORTS=scan_out EQUIV_IGNORED="$(PHYSICAL_CELLS)" \
 	THREADS=$(THREADS) $(EQUIV_CMD)
+
+# Equivalence of the top's synthesized netlist, with the slices compared at
+# their pins as cells of their timing view
+equiv-top: $(TOP)/synth.v $(SLICE)/atc_slice_ss.lib
+	@echo "equivalence  atc_top"
+	@EQUIV_TOP=atc_top EQUIV_DIR=$(TOP)/equiv EQUIV_RTL="$(filter-out $(RTL_DIR)/atc_slice.sv,$(TOP_RTL))" \
+	EQUIV_NETLIST=$(TOP)/synth.v EQUIV_STAGES=$(TOP)/stages \
+	EQUIV_LIBS="$(SLOW_CELL_LIBS) $(TOP_LIBS)" EQUIV_CLOCKS="core_clk fabric_clk" \
+	EQUIV_CONSTANTS=scan_en=0 THREADS=$(THREADS) $(EQUIV_CMD)
 
 # Four-state reset check, and the same check seen to fail on broken RTL
 xcheck:
