@@ -16,7 +16,7 @@ include tools/tools.mk
 .PHONY: all synth-slice floorplan-slice pdn-slice scan-slice gpl-slice place-slice abstract-slice \
         cts-slice groute-slice route-slice final-slice gds-slice picture-slice \
         synth-top floorplan-top pdn-top scan-top gpl-top place-top cts-top groute-top route-top \
-        final-top gds-top picture-top abstract-top handoff \
+        final-top gds-top picture-top abstract-top handoff handoff-load \
         flat-timing sensor-timing check-timing-cases \
         equiv-slice xcheck xcheck-bad check-floorplan check-floorplan-cases check-views \
         scan-shift-slice scan-shift-top bumps-top check-bumps-cases \
@@ -160,10 +160,10 @@ $(SLICE)/final.gds: $(SLICE)/final.def scripts/merge_gds.py
 	  --lef $(CELL_LEFS) $(WAY_RAM_LEF) --gds $(CELL_GDS) --out $@ > $(SLICE)/gds.log 2>&1 \
 	  || (tail -5 $(SLICE)/gds.log; exit 1)
 
-# Abstract for the top, one corner a session, from the routed database once
-# there is one
+# Abstract for the top, one corner a session, from the routed database. CI's
+# early checks pass ABSTRACT_DB=4_place.odb, so that they need no routed slice.
 ABSTRACT_SDC := constraints/atc_slice_func.sdc constraints/atc_slice.sdc
-ABSTRACT_DB  ?= $(if $(wildcard $(SLICE)/final.odb),final.odb,4_place.odb)
+ABSTRACT_DB  ?= final.odb
 $(SLICE)/abstract.md5: $(SLICE)/$(ABSTRACT_DB) flow/common/abstract.tcl $(ABSTRACT_SDC) $(COMMON_TCL)
 $(SLICE)/atc_slice.lef $(SLICE)/atc_slice_ss.lib &: $(SLICE)/abstract.md5
 	@echo "abstract  atc_slice ss"
@@ -335,24 +335,76 @@ $(TOP)/atc_top_ff.lib: $(TOP)/abstract.md5
 # Hand-off
 # ============================================================================
 # GDS, abstracts, timing views, netlists, parasitics and constraints of both
-# levels, and the sensor views, in one folder for chip integration
-HANDOFF := $(BUILD)/handoff
+# levels, the budgets and the sensor views, in one folder for chip integration
+HANDOFF        := $(BUILD)/handoff
+HANDOFF_LOGS   := $(BUILD)/handoff_logs
+HANDOFF_MODES  := func capture shift
+HANDOFF_LEVELS := atc_slice atc_top
+SENSOR_MODELS  := views/models/droop_sensor_stim_pkg.sv views/models/droop_sensor.sv
 
-handoff: gds-slice abstract-slice gds-top abstract-top
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/atc_top $(HANDOFF)/atc_slice $(HANDOFF)/droop_sensor
+handoff: gds-slice gds-top abstract-slice abstract-top \
+         $(foreach corner,ss tt ff,$(SLICE)/abstract_$(corner).spef $(TOP)/abstract_$(corner).spef)
+	@test "$(ABSTRACT_DB)" = final.odb || (echo "slice views are not from the routed database"; exit 1)
+	@rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	@mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS) droop_sensor budgets) $(HANDOFF_LOGS)
+
+	@echo "hand-off  GDS"
 	@cp $(TOP)/final.gds $(HANDOFF)/atc_top/atc_top.gds
-	@cp $(TOP)/final.v $(HANDOFF)/atc_top/atc_top.v
-	@cp $(TOP)/final.spef $(HANDOFF)/atc_top/atc_top.spef
-	@cp $(TOP)/atc_top.lef $(TOP)/atc_top_ss.lib $(TOP)/atc_top_tt.lib $(TOP)/atc_top_ff.lib $(HANDOFF)/atc_top/
-	@cp constraints/atc_top*.sdc $(HANDOFF)/atc_top/
 	@cp $(SLICE)/final.gds $(HANDOFF)/atc_slice/atc_slice.gds
-	@cp $(SLICE)/final.v $(HANDOFF)/atc_slice/atc_slice.v
-	@cp $(SLICE)/final.spef $(HANDOFF)/atc_slice/atc_slice.spef
-	@cp $(SLICE)/atc_slice.lef $(SLICE)/atc_slice_ss.lib $(SLICE)/atc_slice_tt.lib $(SLICE)/atc_slice_ff.lib $(HANDOFF)/atc_slice/
-	@cp constraints/atc_slice*.sdc $(HANDOFF)/atc_slice/
-	@cp views/droop_sensor/* $(HANDOFF)/droop_sensor/
+
+	@echo "hand-off  LEF"
+	@$(PYTHON) scripts/handoff_lef.py --lef $(TOP)/atc_top.lef --def $(TOP)/final.def \
+	  --out $(HANDOFF)/atc_top/atc_top.lef | tee $(HANDOFF_LOGS)/lef.log
+	@cp $(SLICE)/atc_slice.lef $(HANDOFF)/atc_slice/
+
+	@echo "hand-off  Liberty, netlists, SPEF"
+	@for level in $(HANDOFF_LEVELS); do \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+	  for corner in ss tt ff; do \
+	    cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/; \
+	    cp $(BUILD)/$$level/abstract_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
+	  done; \
+	done
+
+	@echo "hand-off  constraints and budgets"
+	@for level in $(HANDOFF_LEVELS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    cat constraints/$${level}_$$mode.sdc constraints/$${level}_drivers.sdc constraints/$$level.sdc \
+	      > $(HANDOFF)/$$level/$${level}_$$mode.sdc; \
+	  done; \
+	  cp $(HANDOFF)/$$level/$${level}_func.sdc $(HANDOFF)/budgets/$$level.sdc; \
+	done
+
+	@echo "hand-off  sensor"
+	@cp $(SENSOR_LEF) $(SENSOR_LIB) $(SENSOR_FAST_LIB) views/droop_sensor/droop_sensor_tt.lib \
+	  $(SENSOR_MODELS) $(HANDOFF)/droop_sensor/
+
+	@$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF)
 	@echo "hand-off views in $(HANDOFF)"
+
+# Per-corner SPEF: each corner's view session extracts the routed database
+# afresh. The kit has one set of extraction rules, so the corners' parasitics
+# are equal.
+$(SLICE)/abstract_ss.spef: $(SLICE)/atc_slice.lef ;
+$(SLICE)/abstract_tt.spef: $(SLICE)/atc_slice_tt.lib ;
+$(SLICE)/abstract_ff.spef: $(SLICE)/atc_slice_ff.lib ;
+$(TOP)/abstract_ss.spef: $(TOP)/atc_top.lef ;
+$(TOP)/abstract_tt.spef: $(TOP)/atc_top_tt.lib ;
+$(TOP)/abstract_ff.spef: $(TOP)/atc_top_ff.lib ;
+
+# The top's abstract and SS timing view loaded in a fresh session as a parent
+# design loads them, with a one-instance parent netlist
+handoff-load: $(HANDOFF)/MANIFEST
+	@mkdir -p $(HANDOFF_LOGS)
+	@BLOCK_NAME=atc_top BLOCK_LEF=$(HANDOFF)/atc_top/atc_top.lef BLOCK_LIB=$(HANDOFF)/atc_top/atc_top_ss.lib \
+	CELL_LIBS="$(SLOW_CELL_LIBS)" PARENT_NETLIST=$(HANDOFF_LOGS)/load_parent.v \
+	LOAD_INPUT="cl_req_data[0]" LOAD_OUTPUT="cl_rsp_data[0]" \
+	$(LAYOUT_CMD) scripts/handoff_load.tcl > $(HANDOFF_LOGS)/load.log 2>&1; status=$$?; \
+	grep "^load:" $(HANDOFF_LOGS)/load.log; \
+	if [ $$status -ne 0 ]; then tail -5 $(HANDOFF_LOGS)/load.log; exit 1; fi
+
+$(HANDOFF)/MANIFEST:
+	@echo "no hand-off views: run make handoff first"; exit 1
 
 # ============================================================================
 # Pictures
@@ -511,7 +563,7 @@ ci:
 	@failed=""; \
 	for target in $(CI_CHECKS); do \
 	  echo "=== $$target"; \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  $(MAKE) --no-print-directory $$target ABSTRACT_DB=4_place.odb || failed="$$failed $$target"; \
 	done; \
 	$(MAKE) --no-print-directory check-floorplan LEVEL=atc_slice || failed="$$failed check-floorplan"; \
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \

@@ -165,7 +165,8 @@ The findings and their disposition are listed in the following table.
      - The answer engine wins, a miss is taken every other cycle at most
        while a chain is answered, and four closed chains wait before the
        inbound stream is held. The plan now states it.
-     - plan section on the miss table
+     - bench ``test=full`` (32 chains of four waiters whose completions
+       arrive together)
    * - T4
      - The top's own cells (67,210) stay far above the size check's 45,000
        and the requirements' estimate of 15,000.
@@ -179,13 +180,16 @@ The findings and their disposition are listed in the following table.
      - low
      - The table now gives the walk, the full fill FIFO and 32 walks in
        order.
-     - none (a statement)
+     - bench ``test=invalidate`` (every Invalidate Completion within 1,424
+       cycles of a walk, 1,024 and a margin of 400). The full-FIFO and
+       32-walk figures are arithmetic only.
    * - T6
      - The floorplan history's first band heights did not add up to the
        first die.
      - low
      - Corrected to 24.84 um and 12.96 um.
-     - none (a statement)
+     - recomputed: 24.84 + 2 x 136.08 + 6.48 + 12.96 = 316.44 um, the
+       first die's height in run R08
    * - T7
      - A reset port change late in the 1 ns budget can take one edge more
        than the interface's edge counts.
@@ -193,4 +197,5 @@ The findings and their disposition are listed in the following table.
      - The interface states that the counts hold for a change at least 1 ns
        ahead of the edge. The plan states the test controls' constants in
        every mode.
-     - none (a statement)
+     - bench ``test=core_reset`` (readies low from the second reset edge);
+       sign-off slack check of the reset ports' 1 ns budget (run R10)

@@ -3,39 +3,80 @@ Kilikpass-ATC integration notes
 ======================================
 
 Kilikpass-ATC is delivered as one hard block, ``atc_top``, that holds four
-copies of the hardened slice ``atc_slice``, two miss-table SRAMs and the droop
-sensor. This note gives what the chip team needs to place, power, clock and
-time the block. The ports, messages and registers are in the Kilikpass-ATC
-interface specification, and the structure in the Kilikpass-ATC design plan.
+copies of the hardened slice ``atc_slice``, two miss-table SRAMs
+(``fakeram7_128x64``) and the droop sensor. Each slice holds four way SRAMs
+(``fakeram_256x128``). The ports, messages and registers are specified in the
+Kilikpass-ATC interface specification, and the structure in the Kilikpass-ATC
+design plan.
+
+The figures below come from the layout of run R10 unless a section says
+otherwise. The block is not signed off (section 10), and the layout will be
+rebuilt before release, so every figure taken from a layout is provisional
+until the release's own run replaces it.
 
 1 Outline and pins
 ==================
 
 The block is a rectangle of 269.1 x 322.92 um (width to height 1 : 1.2). The
-pins are grouped by edge as listed below.
+signal pins lie on the die edge on M3 and M5 (north and south edges) and on
+M4 and M6 (east and west edges), as listed below. Positions are measured
+along the edge from the south-west corner.
 
-=========== =============================================================
-Edge        Pins
-=========== =============================================================
-north       ``cl_*`` (client ports, centered over the spine), ``core_clk``,
-            ``core_rst_n``
-south       ``ats_in_*``, ``ats_out_*``, ``ahb_*``, ``fabric_clk``,
-            ``fabric_rst_n``
-east        ``sns_alarm``
-west        ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-=========== =============================================================
+=========== ==================================== =========== ==================
+Edge        Pins                                 Layers      Span (um)
+=========== ==================================== =========== ==================
+north       ``cl_req_*``, ``cl_rsp_*``           M3, M5      74.6 to 194.5
+north       ``core_clk``, ``core_rst_n``         M3          134.1, 138.5
+south       ``ats_in_*``, ``ats_out_*``          M3, M5      70.2 to 268.5
+south       ``ahb_*``                            M3, M5      0.6 to 264.9
+south       ``fabric_clk``, ``fabric_rst_n``     M5, M3      132.9, 138.4
+east        ``sns_alarm``                        M6          129.7
+west        ``scan_in``, ``scan_out``            M4, M6      0.8 to 322.1
+west        ``scan_en``, ``test_mode``           M6          163.1, 135.4
+=========== ==================================== =========== ==================
 
 The GPU's MMU must sit next to the north edge, because the client ports keep
 only 400 ps of the 1 ns cycle for the logic outside. The PCIe controller can
 sit across the die, with 550 ps on the ATS streams.
 
-2 Layers
-========
+The slice is 108.0 x 136.08 um. Its 485 signal pins are on M4 on the edge
+that faces the spine in every copy, and its supply pins are M6 bars across
+the slice. It routes on M1 to M6 only. The four copies are placed as
+``u_slice_0`` (R0, north-west), ``u_slice_1`` (MY, north-east),
+``u_slice_2`` (MX, south-west) and ``u_slice_3`` (R180, south-east).
 
-The block routes its signals on M1 to M7. One M7 track in three, the tracks at
-0.144 + k x 0.192 um, is left free over the whole block for chip buses that
-pass over it. M8 and M9 carry power only. Over the sensor at the center of the
-block, M1 to M4 carry no signal wiring.
+2 Layers and chip buses
+=======================
+
+The block routes its signals on M1 to M7. M8 and M9 carry power only, and
+over the sensor at the center of the block M1 to M4 carry no signal wiring.
+
+M7 is vertical, with a 0.064 um pitch. The block's M7 track pattern leaves
+out the tracks at 0.144 + k x 0.192 um (one in three) over the whole die, so
+the block's own signal wires use only the other two. The M7 power straps of
+the block (VDD and VSS, 0.544 um wide, 0.192 um apart, a pair every
+10.752 um) cross some of the free tracks. The resulting M7 tracks are listed
+below, counted on the hand-off abstract of the run R10 layout.
+
+=============================================== ========== ========
+Tracks                                          Count      Share
+=============================================== ========== ========
+M7 tracks over the die                          4,205      100%
+free tracks (not in the block's pattern)        1,403      33.4%
+free tracks crossed by a block power strap      150        3.6%
+free tracks open over the whole height          1,253      29.8%
+=============================================== ========== ========
+
+The chip's buses can therefore use 1,253 vertical M7 tracks, not a full
+third. No two adjacent tracks are open, so a bus runs on every third track
+and its wires keep the block's spacing.
+
+The abstract (``atc_top.lef``) shows these tracks as the chip router needs
+them. Its M7 obstruction covers the block's own tracks over the whole height
+and every power strap as drawn, and leaves the open tracks clear. M1 to M6,
+M8 and M9 are closed over the whole die. The router's own abstract closes
+M7 over the whole die too, so ``make handoff`` rewrites that layer from the
+routed layout.
 
 3 Power
 =======
@@ -43,78 +84,393 @@ block, M1 to M4 carry no signal wiring.
 3.1 Supplies
 ------------
 
-The block has three supplies. VDD and VSS feed the logic, the SRAMs and the
-sensor's logic interface. ``VDD_SNS`` is the sensor's quiet supply at core
-voltage. It must come from a bump of its own, and it reaches the sensor only
-through the block's M8 and M9 straps above the sensor.
+The block has three supplies, listed below with their pins in the abstract.
+
+============= =================================================== ==============
+Supply        Feeds                                               Pins
+============= =================================================== ==============
+``VDD``       logic, SRAMs, sensor logic interface                11 M9 straps
+``VSS``       ground of all of the above                          11 M9 straps
+``VDD_SNS``   the sensor's quiet supply, at core voltage          2 M9 straps
+============= =================================================== ==============
+
+The VDD and VSS straps are 1.6 um wide and run the full height in pairs
+1.0 um apart, one pair every 25 um. The pair of the center column is cut from
+141.4 to 181.4 um over the sensor. The two ``VDD_SNS`` straps are 1.6 um wide,
+23.2 um long (148.6 to 171.8 um) and stand at 126.6 and 141.0 um. They are
+joined through the block's own M8 straps, so ``VDD_SNS`` must come from a
+bump of its own and never from the VDD grid.
 
 3.2 Bump model
 --------------
 
-The static IR-drop limits are 3% on VDD and VSS, shared as 2.0% for the top
-level and 1.0% inside a slice, and 2% on ``VDD_SNS``. The design assumes the
-following bumps, and the grid takes each one at several points along the
-straps under its pad, not at a single point.
+The design assumes the bumps below. The grid takes each bump at several
+points along the straps under its pad, not at a single point.
 
 =============== =================================================================
 Item            Assumption
 =============== =================================================================
-Bump sites      a 25 um grid centred on the die, with sites whose 16 um pad
-                would leave the die not used
+Bump sites      a 25 um grid centered on the die (11 x 13 sites), with sites
+                whose 16 um pad would leave the die not used
 VDD, VSS bumps  on alternate sites (a checkerboard), so each rail repeats every
-                50 um in both directions
-``VDD_SNS``     the centre site, over the sensor
+                50 um in both directions: 72 VDD and 70 VSS bumps
+``VDD_SNS``     the center site, over the sensor
 Pads            16 um square, on the M9 straps
 =============== =================================================================
 
-The block's M9 straps stand in VDD and VSS pairs at a 25 um pitch, one pair
-centred under each column of sites, so every pad lands on a strap of its own
-rail. The sign-off IR-drop analysis feeds each rail at three points along each
-strap under each of its pads (``signoff/atc_top.bumps.toml``, generated from
-the routed layout by ``make bumps-top``).
+Every pad lands on a strap of its own rail. The sign-off IR-drop analysis
+feeds each rail at three points along each strap under each of its pads (214
+points on VDD, 210 on VSS and 3 on ``VDD_SNS``, in
+``signoff/atc_top.bumps.toml``, which ``make bumps-top`` generates from the
+routed layout). The center pad covers the ``VDD_SNS`` strap at 141.0 um, so
+only that strap is fed from the bump.
 
 A bump pattern with a larger pitch, or single-point feeds, raises the drop.
 The design review found about 2.4% at the top with one feed point per bump,
 against about 1.3% with the feed points spread under each pad.
 
-4 Clocks and resets
-===================
+3.3 IR-drop budget
+------------------
+
+The drops of the two levels add, so the specification's 3% limit on VDD and
+VSS is shared between them as listed below. ``VDD_SNS`` feeds only the sensor
+and keeps its own limit.
+
+============= ============== ======================== =========================
+Supply        Limit          Share                    Run R10
+============= ============== ======================== =========================
+VDD           3%             top 2.0%, slice 1.0%     top 2.50%, slice 0.27%
+VSS           3%             top 2.0%, slice 1.0%     top 2.27%, slice 0.27%
+``VDD_SNS``   2%             top only                 0.35%
+============= ============== ======================== =========================
+
+The top's drop misses its share at the sensor's own pins only (section 10).
+Elsewhere the top drops at most 1.84% on VDD and 1.77% on VSS. The analysis
+uses 3.5 mW for each ``fakeram_256x128``, 1.5 mW for each
+``fakeram7_128x64`` and 1.5 mW for the sensor. The top draws 159.6 mW on the
+sustained workload.
+
+4 Clocks
+========
 
 ``core_clk`` (1.0 GHz) and ``fabric_clk`` (400 MHz) are asynchronous to each
-other, and the block needs no phase relation between them. Both resets are
-asynchronous and are synchronized inside the block. Both clocks must run while
-a reset is asserted. A core reset alone keeps the state that the host relies
-on across it, so it may be used to recover the core domain without a reset of
-the PCIe link.
+other, and the block needs no phase relation between them. Each has one pin
+(section 1) and a tree of its own inside the block. The insertion delays of
+the run R10 layout at SS, with the 5% derate and extracted parasitics, are
+listed below. The mean is taken over every register of the clock, and the
+port registers are those that capture an input port or drive an output port.
 
-In the scan modes both clocks run at 100 MHz with ``test_mode`` = 1. Scan
-shift uses ``scan_en`` = 1.
+============== ============== =================== ===================
+Clock          Mean arrival   Port inputs (early) Port outputs (late)
+============== ============== =================== ===================
+``core_clk``   401.1 ps       369.4 to 380.8 ps   424.5 to 435.4 ps
+``fabric_clk`` 106.6 ps       98.0 to 98.2 ps     114.3 to 117.5 ps
+============== ============== =================== ===================
 
-5 Timing views
+Without the derates the port registers of ``core_clk`` lie from 388.8 to
+414.7 ps, within 14 ps of the mean, and those of ``fabric_clk`` from 103.2 to
+111.9 ps, within 6 ps of the mean. The port
+budgets of section 7 count from the mean arrival, so the chip must time its
+own registers against the block's clock pin plus the mean arrival.
+
+Inside the top, ``core_clk`` reaches the slices' clock pins from 115.8 ps and
+the miss-table SRAMs up to 476.2 ps (the flow's final report). Inside a slice,
+registers see 92.8 to 229.6 ps from the slice pin, the way SRAMs being the
+latest.
+
+5 Resets
+========
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous, and each
+is synchronized inside the block. Both clocks must run while either reset is
+asserted, for at least four edges of each clock. A port change takes effect
+within the edge counts of the interface specification (section 1.2) when it
+comes at least 1 ns ahead of a clock edge.
+
+The rules that the chip's reset controller must follow are listed below.
+The full table of state kept by each reset is in the interface specification,
+section 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Behaviour
+   * - Both resets (power-on)
+     - Every state is cleared.
+   * - Core reset alone
+     - The translation state is cleared and the state that the host relies
+       on is kept. The AHB-Lite slave is served throughout. It can recover
+       the core domain without a reset of the PCIe link.
+   * - Fabric reset alone
+     - The AHB-Lite slave and the sensor registers are reset and translation
+       goes on. A core-register write in progress takes effect wholly or not
+       at all.
+   * - First cycles after a core reset
+     - ``cl_req_ready``, ``ats_in_ready``, ``cl_rsp_valid`` and
+       ``ats_out_valid`` stay 0 for 272 ``core_clk`` cycles after the
+       release, while the slices clear their rows.
+   * - First cycles after a fabric reset
+     - HREADYOUT stays low until the register handshake reads idle.
+
+No port accepts a transfer while the logic behind it is in reset, so the
+first transfer after a release can come in any cycle once the ready above is
+high.
+
+6 Test
+======
+
+In the scan modes ``test_mode`` is 1 and both clocks run at 100 MHz.
+``scan_en`` is 1 in shift and 0 in capture. With ``test_mode`` high the reset
+synchronizers pass the reset ports straight to the logic, every clock gate
+passes its clock, and the sensor's code, code-valid and alarm outputs are
+replaced by 0 before any register or port sees them, so the sensor's analog
+state never reaches a chain.
+
+There are twelve chains, each inside one clock domain. Their lengths in the
+run R10 layout (``scan_chains.txt`` of each level) are listed below.
+
+=============== =========================== ============== ==========
+Chains          Path                        Clock          Flops
+=============== =========================== ============== ==========
+0 to 7          two through each slice      ``core_clk``   1,960 or
+                (0 and 1 through                           1,961
+                ``u_slice_0``, and so on)
+8, 9, 10        top                         ``core_clk``   5,349,
+                                                           5,350,
+                                                           5,350
+11              top                         ``fabric_clk`` 87
+=============== =========================== ============== ==========
+
+The longest chain takes 5,350 shift cycles, 53.5 us at 100 MHz. The reset
+synchronizers are not scanned.
+
+7 Port budgets
 ==============
 
-The slice's timing views are written from its placed or routed database, one
-corner in each session, from constraints without a driving cell on the ports.
-Each slice port leaves the top 550 ps of the cycle for its flop and the wire
-to the slice pin.
+7.1 Top
+-------
 
-6 Hand-off views
-================
+Every budget counts from the mean clock arrival at the block's registers
+(section 4). The chip drives every input from a BUFx4 cell next to the block
+and loads every output with 5 fF. The top's budgets are listed below.
 
-``make handoff`` builds the hand-off views from the committed sources and
-collects them in ``build/handoff``, one folder for each level and one for
-the sensor's views. The timing views of each level are written in a session
-of their own for each corner, from the constraints without the port
-drivers. The SRAMs and the sensor have no layout in the GDS and keep their
-LEF views, so the chip's GDS must take them from their owners.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 18 20
 
-==================== ===========================================================
-View                 Content
-==================== ===========================================================
-GDS                  ``atc_top`` with the four slices merged
-LEF                  abstracts of ``atc_top`` and ``atc_slice``, sensor LEF
-Liberty              ``atc_top`` and ``atc_slice`` at SS, TT and FF, sensor
-Netlist              final Verilog of both levels
-SPEF                 extracted parasitics of both levels
-SDC                  constraints of each level in each mode
-==================== ===========================================================
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Mode
+   * - ``cl_*``
+     - core_clk
+     - 400 ps
+     - 400 ps
+     - func
+   * - ``ats_*``
+     - core_clk
+     - 550 ps
+     - 550 ps
+     - func
+   * - ``ahb_*``
+     - fabric_clk
+     - 1,100 ps
+     - 1,100 ps
+     - func
+   * - ``sns_alarm``
+     - fabric_clk
+     - \-
+     - 1,100 ps
+     - func
+   * - ``scan_in[10:0]``, ``scan_out[10:0]``
+     - core_clk
+     - 100 ps
+     - 100 ps
+     - func
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - fabric_clk
+     - 100 ps
+     - 100 ps
+     - func
+   * - ``scan_in``, ``scan_out``
+     - as above
+     - 3,000 ps
+     - 3,000 ps
+     - capture, shift
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - none
+     - 1,000 ps maximum delay, no hold check
+     - \-
+     - func
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - none
+     - 3,000 ps maximum delay, no hold check
+     - \-
+     - capture, shift
+
+Every minimum delay is 0. ``test_mode`` and ``scan_en`` are constants in
+each mode and carry no budget. The paths between the two clocks are bounded
+to 1,000 ps and have no hold check, because every crossing is a synchronized
+handshake.
+
+7.2 Slice
+---------
+
+Every slice pin is registered on both sides, and the top keeps 550 ps of the
+cycle for its flop and the wire to the slice pin. The slice's budgets,
+against its own mean clock arrival, are listed below. Each input is driven by
+a BUFx4 cell and each output is loaded with 3 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 20 20
+
+   * - Group
+     - Pins (inputs, then outputs)
+     - Input delay
+     - Output delay
+   * - Lookup and response
+     - ``req_valid``, ``req_data``, ``rsp_credit``, then ``req_credit``,
+       ``rsp_valid``, ``rsp_data``
+     - 550 ps
+     - 550 ps
+   * - Miss
+     - ``miss_credit``, then ``miss_valid``, ``miss_data``
+     - 550 ps
+     - 550 ps
+   * - Fill and invalidation
+     - ``fill_valid``, ``fill_data``, ``inv_valid``, ``inv_data``, then
+       ``fill_credit``, ``inv_done``
+     - 550 ps
+     - 550 ps
+   * - Counters and configuration
+     - ``cnt_sel``, ``cfg_enable``, ``cfg_merge``, then ``cnt_value``
+     - 550 ps
+     - 550 ps
+   * - Reset
+     - ``rst_n``
+     - 550 ps
+     - \-
+   * - Scan
+     - ``scan_in``, then ``scan_out``
+     - 550 ps in func, 3,000 ps in capture and shift
+     - 550 ps in func, 3,000 ps in capture and shift
+
+The budgets of both levels are handed over as the SDC that each level was
+closed with (section 11).
+
+8 Corners and derates
+=====================
+
+The timing views and the sign-off timing use the corners and margins below.
+The views are written one corner a session, from the functional mode's
+constraints without the port drivers, so that no driving cell is counted
+into the clock arcs.
+
+=========== ========== ============ ==================================
+Corner      Voltage    Temperature  Use
+=========== ========== ============ ==================================
+SS          0.63 V     100 C        setup, Liberty ``*_ss.lib``
+TT          0.70 V     25 C         Liberty ``*_tt.lib``
+FF          0.77 V     0 C          hold, Liberty ``*_ff.lib``
+=========== ========== ============ ==================================
+
+Cells and wires take a 5% derate, early and late. The SRAMs and the sensor
+have one timing view for every corner, so their cells take 10%. The setup
+uncertainty is 30 ps on ``core_clk`` and 75 ps on ``fabric_clk``, and the
+hold uncertainty 8 ps. The kit has one set of extraction rules, so the SPEF
+of the three corners carry the same parasitics. The views hold the
+functional mode only, and they leave out path exceptions given with
+``-through`` or ``-to``, which can make them tighter than the block.
+
+9 Estimates
+===========
+
+The SRAM views of the kit are typical only, and the sensor's view gives one
+set of figures for every corner. Every figure that includes an SRAM or a
+sensor path is therefore an estimate: the SS and FF slack of the slices'
+array read and compare path and of the miss table, the SS and FF timing
+views of both levels, the flat timing across the levels, the sensor
+interface timing and the IR drop, whose SRAM and sensor currents are fixed
+values. The SRAMs and the sensor have no layout in the kit. The hand-off GDS is
+the signed-off GDS, in which their cells are empty, and the chip's GDS must
+take their layout from their owners, placed by their LEF views.
+
+10 Known limits
+===============
+
+The block is not signed off. The open items, each with its figure from run
+R10, are listed below.
+
+=============================== =============================================
+Item                            State
+=============================== =============================================
+top size                        66,779 own cells against the sign-off size
+                                check's 45,000
+top static IR drop              VDD 2.50% and VSS 2.27% against 2.0%, both at
+                                the sensor's pins, because the top's M7 to M9
+                                straps stop at the sensor's halo
+slew on the test controls       35 pins over the 0.2 ns limit, worst 0.49 ns,
+                                on the ``scan_in[11]``, ``scan_en`` and
+                                ``test_mode`` nets
+sign-off placement check        a fault of the check on the top's rows, which
+                                skip the heights beside the sensor. The flow's
+                                own placement check passes and stands in.
+M7 tracks for chip buses        29.8% open over the whole height, against a
+                                third, because the M7 power straps cross 150
+                                free tracks (section 2)
+lookup rate                     3.36 lookups per cycle when each request's
+                                slice is random, and for about 900 cycles
+                                after a fill less than the plan states, when
+                                the ports spread over all slices
+=============================== =============================================
+
+11 Hand-off files
+=================
+
+``make handoff`` builds the views below from the final databases of both
+levels into ``build/handoff``, and ends with ``build/handoff/MANIFEST``,
+which gives each file's size and SHA-256 sum and the commit that the views
+were built from, with whether the checkout matched it. ``make handoff-load``
+then loads the top's abstract and SS timing view in a fresh session as a
+parent design does (the kit's LEF and Liberty, ``atc_top.lef``,
+``atc_top_ss.lib`` and a one-instance parent netlist), links it and times a
+client input and a client output through the view. Its ``load:`` lines are
+written for the release record.
+
+The files are listed below, with ``LEVEL`` standing for ``atc_top`` and
+``atc_slice``, ``CORNER`` for ``ss``, ``tt`` and ``ff``, and ``MODE`` for
+``func``, ``capture`` and ``shift``.
+
+=================================== ============================================
+File                                Content
+=================================== ============================================
+``LEVEL/LEVEL.gds``                 layout, the top with the four slices
+                                    merged, SRAMs and sensor as outline and
+                                    pins only
+``LEVEL/LEVEL.lef``                 abstract, the top's with the open M7
+                                    tracks and the VDD, VSS and ``VDD_SNS``
+                                    pins
+``LEVEL/LEVEL_CORNER.lib``          timing view
+``LEVEL/LEVEL.v``                   netlist, the top's with the slices as
+                                    instances
+``LEVEL/LEVEL_CORNER.spef``         parasitics, the top's with the slices as
+                                    instances
+``LEVEL/LEVEL_MODE.sdc``            constraints of the mode
+``budgets/LEVEL.sdc``               the functional constraints that the level
+                                    was closed with, port budgets included
+``droop_sensor/*``                  the sensor's LEF, Liberty at SS, TT and FF,
+                                    and its simulation model, as the design
+                                    used them
+``MANIFEST``                        size and SHA-256 sum of every file, and the
+                                    source commit
+=================================== ============================================
+
+Each SDC file is the mode's own file followed by the port drivers and the
+constraints shared by every mode, in the order that the flow reads them. The
+port budgets are set with the sign-off command's mean-arrival helper
+(``/opt/signoff/sdc.tcl``), which the chip's timer must also load, or replace
+by ``-clock`` budgets shifted by the mean arrival of section 4.

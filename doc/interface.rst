@@ -318,6 +318,71 @@ beat. A message that had not started is parsed normally. An Invalidate
 Request whose header had been accepted is completed after the clear, even when
 its second beat was cut.
 
+4.7 Other meeting points
+------------------------
+
+The remaining places where two requests meet on one address or resource are
+listed below with their outcome. Where the table says that the order is free,
+either order is correct and a testbench must accept both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two ports send to one slice in the same cycle
+     - One is granted and the other waits in its queue entry for that slice.
+       The grant order between ports is round robin, so a waiting port is
+       granted within seven grants of that slice. The order in which the
+       two are answered is free.
+   * - Two ports miss on one page
+     - As for two misses from one port (section 4.2). The second miss joins
+       the first one's slot, whatever the ports and the cycles between them,
+       and both are answered from one completion.
+   * - A miss on a page whose slot an Invalidate Request has marked
+     - The miss joins the slot. If the slot is stale, its completion is
+       dropped and the request is sent again, and the joined miss is answered
+       from the completion of the new request. If it is no-fill, the joined
+       miss is answered from the completion, which is not cached.
+   * - A miss that opens a slot while an Invalidate Request marks the slots
+     - The slot is not marked, because its request is sent after the
+       invalidation. Its completion is used normally.
+   * - A lookup and a fill, merge or split that use one row of a way
+     - The lookup reads the row either wholly before or wholly after the
+       operation's write, because all the ways that change are written in
+       one cycle. Which of the two it sees is free. A lookup that reads
+       before the write of a fill misses and is answered through a new
+       Translation Request (section 4.3). A lookup of a run that the fill
+       evicts hits before the write and misses after it.
+   * - A lookup and an invalidation that cuts its run
+     - Before the invalidation's write the lookup can hit the old run, and
+       its response then leaves before the Invalidate Completion (section
+       4.4). After the write it misses, or hits the piece that was kept.
+   * - A CONFIG write during traffic
+     - The new value applies to every lookup accepted at a client port, and
+       every completion accepted on ``ats_in_``, after the write's transfer
+       has completed on AHB-Lite (HREADYOUT high). For those accepted before,
+       the old or the new value may apply, each request being handled
+       wholly with one of them.
+   * - A SNAPSHOT write during traffic
+     - CNT_STALE and CNT_UNEXPECTED are captured in the core cycle that
+       takes the write. CNT_HIT to CNT_DROP are captured after it, one at a
+       time in that order, eight core cycles apart, each as the sum of the
+       four slices in one cycle. An event that falls between two captures is
+       counted in the later counters only, so the eight values are exact
+       only when no traffic runs. The write completes after the last capture.
+   * - A read of STATUS or of a counter during traffic
+     - STATUS returns the state of one core cycle during the access. A
+       counter returns its snapshot register, which only a SNAPSHOT write
+       changes.
+   * - An SNS_CTRL write while the sensor runs
+     - The sensor's control pins take the new value at the ``fabric_clk``
+       edge that ends the write's data phase. A code that the sensor marks
+       valid before then was measured with the old setting.
+   * - A write of 1 to SNS_ALARM[0] in the cycle of a new alarm
+     - The new alarm wins, and SNS_ALARM[0] stays 1.
+
 5 Registers
 ===========
 
@@ -358,7 +423,7 @@ A read of SNAPSHOT returns 0, and writes to read-only registers are ignored.
 Fabric-domain registers answer a read after one wait state and a write with
 none. The counters are 32 bits and wrap. CNT_HIT to CNT_DROP are sums over the four
 slices. A counter register reads the value captured by the last SNAPSHOT
-write, so all eight are taken in the same core cycle.
+write. The captures are spread over about 50 core cycles (section 4.7).
 
 With CONFIG.enable = 0, every lookup misses and no fill is cached, while
 invalidations still apply. With CONFIG.merge = 0, fills are never merged.
