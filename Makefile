@@ -20,7 +20,7 @@ include tools/tools.mk
         flat-timing sensor-timing check-timing-cases \
         equiv-slice xcheck xcheck-bad check-floorplan check-floorplan-cases check-views \
         scan-shift-slice scan-shift-top bumps-top check-bumps-cases \
-        early-slice early-top pictures model bench ci signoff clean FORCE
+        early-slice early-top pictures model bench r1-seeds ci signoff clean FORCE
 
 all: gds-slice
 
@@ -501,6 +501,11 @@ model:
 
 bench:
 	@SIM="$(SIM)" $(PYTHON) scripts/run_bench.py --out $(BUILD)/bench --jobs $(THREADS)
+
+# The R1 lookup loss with every port spread over the four slices, at twelve
+# seeds. The bench's own run binds each port to one slice.
+r1-seeds:
+	@SIM="$(SIM)" $(PYTHON) scripts/r1_seeds.py --out $(BUILD)/r1_seeds --jobs $(THREADS)
 
 # CI takes the slice through global placement and runs every check on its
 # own, so that one failure does not hide the next.

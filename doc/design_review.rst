@@ -31,7 +31,8 @@ The findings and their disposition are listed in the following table.
      - The fill engine also wins when its head is an invalidation or has waited
        16 cycles, and a walk takes at most one array cycle in two while lookups
        wait. The plan states the lookup loss and the longest invalidation time.
-     - bench ``test=invalidate``; pipeline model
+     - bench ``test=invalidate``; pipeline model; ``make r1-seeds`` (ports
+       spread over the slices, twelve seeds)
    * - R2
      - A 2 MB completion for page 5 races an invalidation of page 9 of the same
        region. Page-based stale marking misses it, and page 9 is cached with
