@@ -73,7 +73,7 @@
       "+test=workload",
       "+test=fills",
       "+test=full",
-      "+test=invalidate",
+      "+test=invalidate +r1_ports=spread",
       "+test=ordering",
       "+test=core_reset",
       "+test=fabric_reset",

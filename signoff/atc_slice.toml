@@ -95,3 +95,20 @@ workload = "test=workload"
 what   = "constant_output"
 names  = ["rsp_data[0]", "rsp_data[1]"]
 reason = "the slice answers only hits, whose status is success; the bus keeps the field because the top's response format carries the fault status of miss answers"
+
+# ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+# Six of the draw survive the bench (28 of 30 and 16 of 20 caught). None is
+# caught by a legal test, for these reasons, which are argued from the RTL
+# and not proved:
+#   6    fill counter carry: needs 65,535 fills in one slice, beyond the
+#        bench's time
+#   25, 102, 110  state == IDLE on the loads of op_mask, op_base and
+#        op_delta: read only in the gap and write cycles, and the fill FIFO's
+#        head is the same from setup to its pop while the top keeps to the
+#        fill credits
+#   104  !op_walk held at 1 for way 2: ways 2 and 3 hold runs inside one
+#        32 KB block, and a walk covers at least 16 aligned pages
+#   109  wait_count[0] in the hold states: read only in READ, which every
+#        fill reaches from IDLE with the count at 0

@@ -171,3 +171,16 @@ names  = [
           "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
 ]
 reason = "SEQ and NONSEQ transfers are served alike, so only htrans[1] matters, and the writable register fields take hwdata[1:0] and hwdata[15:8] only"
+
+# ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+# Three of the draw survive the bench (28 of 30 and 19 of 20 caught). None is
+# caught by a legal test, for these reasons, which are argued from the RTL
+# and not proved:
+#   7    stage_fill without reset: differs for one cycle in reset, and the
+#        way registers that it drives are written before they are read
+#   14   bit 20 of the SNAPSHOT write reply: the AHB slave drives HRDATA to 0
+#        on every write, so the bit never reaches a port
+#   108  state == IDLE on the slice fill's operand loads: as the slice's
+#        mutants 25, 102 and 110
