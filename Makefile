@@ -20,7 +20,7 @@ include tools/tools.mk
         flat-timing sensor-timing check-timing-cases \
         equiv-slice equiv-top xcheck xcheck-bad check-floorplan check-floorplan-cases check-views \
         scan-shift-slice scan-shift-top bumps-top check-bumps-cases \
-        early-slice early-top pictures model bench r1-seeds ci signoff clean FORCE
+        early-slice early-top pictures model rate-model bench r1-seeds ci signoff clean FORCE
 
 all: gds-slice
 
@@ -559,6 +559,10 @@ early-top: $(TOP)/synth.v abstract-slice
 # ============================================================================
 model:
 	model/murphi/run.sh $(BUILD)/model
+
+# Cycle models of the lookup rate on random slices
+rate-model:
+	@$(PYTHON) model/rate/rate_model.py
 
 bench:
 	@SIM="$(SIM)" $(PYTHON) scripts/run_bench.py --out $(BUILD)/bench --jobs $(THREADS)

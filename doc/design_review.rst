@@ -6,8 +6,10 @@ The architecture plan was reviewed before design work by reviewers who had no
 part in it and worked from the requirements and the plan alone. A second
 review of the plan followed. Each finding below gives the failing case, its
 severity, the change made and the test or run that covers it. Findings R1 to
-R9 come from the first review, S1 to S5 from the second, and T1 to T7 from
-the review of the changes made for RTL freeze.
+R9 come from the first review, S1 to S5 from the second, T1 to T7 from
+the review of the changes made for RTL freeze, and U1 to U13 from the review
+of the response staging queue, the top's clock gates and the rate on random
+slices (plan sections 2.1, 4.1, 4.2 and 6.3).
 
 1 Findings
 ==========
@@ -200,3 +202,108 @@ The findings and their disposition are listed in the following table.
        every mode.
      - bench ``test=core_reset`` (readies low from the second reset edge);
        sign-off slack check of the reset ports' 1 ns budget (run R10)
+   * - U1
+     - The rate on random slices was derived as 4 - 12/(T + 3), which assumes
+       the backlogs spread evenly over all splits; with the four slices taking
+       a request in the same cycle the rate is about 4 - 12/(2T + 3), so 3.9
+       needs about 58 requests held in any order, not 117.
+     - high
+     - Section 4.2.1 now gives the cycle model's figure.
+     - ``make rate-model`` (58 held: 3.899; the design's ports: 3.679); bench
+       ``test=workload`` (3.683, run R11)
+   * - U2
+     - The pool sizes were judged on single 2,000-cycle windows, which spread
+       by about 0.02 from seed to seed, and the 6-entry pool was rejected on
+       seed 1 alone.
+     - medium
+     - Section 6.3 judges each pool on the mean of three seeds and on its area.
+       The goal figure is still one window at the bench's seed.
+     - run R11 (three seeds per pool); the window length is not changed, since
+       the bench's runs must stay under 40 seconds together
+   * - U3
+     - The goal of 3.9 on random slices is dropped without saying when the
+       outline was frozen, and the miss must stand as an open item.
+     - medium
+     - Section 6.3 states that the outline was frozen with the RTL at commit
+       a07922d; the goal stands in ``signoff/pending`` with its figure and
+       cause, and the README lists it as open.
+     - sign-off goals check (run R11)
+   * - U4
+     - The reason given for the staging queue cites the random-slice rate of
+       run R03, which a model of twelve credits alone does not reproduce.
+     - low
+     - The change rests on the measured rates before and after (3.360 and 3.683
+       at the bench's seed) and on the R1 check with spread ports.
+     - bench ``test=workload``; ``make r1-seeds`` (seeds 4 and 7 missed by 81
+       and 108 before the change, every seed within 6 after)
+   * - U5
+     - A client that holds ``cl_rsp_ready`` low stops every slice whose queue
+       head waits for it and then every port; the plan called this a slow-down
+       and the interface stated no rule.
+     - medium
+     - The interface specification (section 4.1) states the stall and that a
+       client must not make its ready wait on another port's response.
+     - bench ``test=invalidate`` (port 3 stalled with twelve hits queued while
+       an invalidation waits, then released; every request answered once)
+   * - U6
+     - Staging entries, the bypass into the egress register and the skid entry
+       are places where a response looked up before an invalidation can wait.
+     - high
+     - Staging entries carry the drain mark and the drain waits for them
+       (section 4.2).
+     - bench ``test=invalidate`` (no Invalidate Completion while hits read
+       before it are held at a stalled port). The pipeline model does not
+       include the staging queue.
+   * - U7
+     - The staging queue could lose or duplicate a response if its occupancy or
+       the egress space were read a cycle late.
+     - medium
+     - The number of heads taken is counted from the staging queue's own flops,
+       and the egress space comes from the port's flops in the same cycle.
+     - bench scoreboards (every accepted request answered exactly once) in
+       ``test=stress``, ``test=random`` and ``test=full``. No run toggles
+       ``cl_rsp_ready`` at random on every port.
+   * - U8
+     - With two heads taken, the round-robin pointer must move past the second,
+       or the miss-answer queue can wait behind busy slices; two heads are not
+       taken when two staging entries are held.
+     - low
+     - Section 4.2 states both.
+     - not tested by a directed case
+   * - U9
+     - Some gates' enables may arrive late: the egress and skid gates depend on
+       ``cl_rsp_ready``, and a gate's clock arrives earlier than its registers'
+       clocks.
+     - medium
+     - The enables come from flops, except the egress and skid gates, which
+       take the client's ready under its port budget.
+     - sign-off slack check, whose clock-gating checks time every gate's enable
+       at every corner (run R11)
+   * - U10
+     - A bank with reset values keeps its state if reset arrives while its gate
+       is closed.
+     - medium
+     - Each gated bank with a reset takes it through the gate's enable.
+     - ``make xcheck`` (four-state reset check, run R11)
+   * - U11
+     - With ``test_mode`` on the gates' test enable, every gate is open
+       throughout test, so faults in the enable logic are not observed in
+       capture.
+     - low
+     - Kept, as in the slice's FIFOs; the enable logic's faults are left to the
+       sign-off fault check.
+     - sign-off faults check (run R11)
+   * - U12
+     - The gated hold, egress and skid registers of a port have another clock
+       latency than its ungated ingress register.
+     - low
+     - No change; the port budgets are timed with the tree's latencies.
+     - sign-off slack and port checks in every mode (run R11)
+   * - U13
+     - Wording: the skid entry was said to keep the arbiters from ever waiting,
+       the units table's clause on two heads read as the miss-answer queue's,
+       the count of crossing nets left out the response, and 3.68 was given
+       three times.
+     - low
+     - Sections 1, 4.1, 4.2 and 4.2.1 corrected.
+     - \-

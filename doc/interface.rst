@@ -246,8 +246,15 @@ cycles after the edge that accepts the request, when neither the slice nor the
 response port is busy. Each slice accepts one lookup per cycle, so the block
 serves four lookups per cycle when the requests of every port spread evenly
 over the slices. When each request's slice is independent and random, requests
-wait for their slice in the ports' queues, and the rate falls to about 3.35
+wait for their slice in the ports' queues, and the rate falls to about 3.68
 lookups per cycle (testbench run ``test=workload``, which measures both).
+
+A port whose client holds ``cl_rsp_ready`` low keeps its responses in the
+block. Once the queue of a slice holds a response for that port at its head,
+the slice stops, and so does every port that waits for that slice, until the
+client takes responses again. Every accepted request is still answered
+exactly once. A client must therefore not make its ready wait on a response of
+another port.
 
 When several cached runs cover the requested page, the slice returns the run
 held in the lowest-numbered way. Every cached run was given by the host, so

@@ -27,8 +27,8 @@ Figure                                 Value
 ====================================== =========================================
 Lookups                                4 per cycle, one per slice, with each
                                        port's requests spread over the
-                                       slices (3.68 with slices drawn at
-                                       random, section 4.2.1)
+                                       slices (section 4.2.1 for slices drawn
+                                       at random)
 Hit latency                            7 cycles from request to response (9 allowed)
 Cache capacity                         4 slices x 4 ways x 256 runs = 4,096 runs
 Outstanding Translation Requests       32
@@ -249,10 +249,10 @@ client port (8)              ingress register, hold register, egress register
 request crossbar             a virtual output queue of one entry per slice for
                              each port, one round-robin arbiter per slice over
                              the eight ports, lookup credits per slice
-response crossbar            a response queue of 12 per slice, one round-robin
-                             arbiter per port over the four queues and the
-                             miss-answer queue that takes up to two heads a
-                             cycle, a staging queue of three per port
+response crossbar            a response queue of 12 per slice, and for each port
+                             a round-robin arbiter that takes up to two of the
+                             heads of the four queues and the miss-answer queue
+                             a cycle into a staging queue of three
 miss table                   miss FIFOs, 32 request slots in flip-flops, 128
                              waiters in two ``fakeram7_128x64``, answer engine
 ATS request builder          Translation Requests and Invalidate Completions
@@ -278,9 +278,10 @@ entry for the slice, which lives with the crossbar in the spine. A port can
 therefore keep issuing to other slices while one slice is busy. Each slice
 arbiter grants one of the eight ports per cycle while it holds a lookup
 credit, and a port can be granted by several slices in the same cycle. Only
-the ingress request and one taken signal cross between a port and the spine,
-about 1,230 nets for the eight ports, and a hold register behind the ingress
-register keeps ``cl_req_ready`` a flop.
+the ingress request with one taken signal, and the response with its load,
+mark and space signals, cross between a port and the spine, about 1,230 nets
+for the eight ports. A hold register behind the ingress register keeps
+``cl_req_ready`` a flop.
 
 Each slice's responses enter a queue of twelve in the top. Each port's
 arbiter takes up to two of the five heads (four slice queues and the
@@ -292,18 +293,22 @@ seven cycles. One response per cycle still crosses to each port. The lookup
 and response queues hold twelve entries because each credit loop through the
 boundary registers takes about ten cycles, and eight credits held the slices
 to 0.83 lookups per cycle. The egress register has a skid entry behind it, so
-the arbiters never wait for the client's ready.
+the client's ready, which arrives late, reaches no arbiter in its own cycle.
 
 With one head per port and cycle, two slices whose heads were for the same
 port left one of them waiting, and its queue, its credits and then its slice
 stood still behind it. Random slice selection meets this often, and a fill,
 whose two array cycles line up two slices' responses on one port, ran the
 response credits short for several hundred cycles. Taking two heads removes
-the wait unless three heads meet on one port. The staging queue holds three
-because the number of heads that the arbiter may take is counted from its own
-flops: with one entry held, a pair still fits. A queue whose head waits for
-a stalled port still blocks that queue, so a client that stops taking
-responses slows the slices that answer it.
+the wait unless three heads meet on one port, or two while the staging
+queue already holds two. The staging queue holds three because the number of
+heads that the arbiter may take is counted from its own flops: with one entry
+held, a pair still fits. The arbiter's pointer moves past the last head
+taken, so the miss-answer queue is not passed over behind busy slices. Staging
+entries carry the drain mark, so an Invalidate Completion also waits for
+them. A queue whose head waits for a stalled port still blocks that queue,
+and a client that stops taking responses stops, in turn, the slices that
+answer it and the other ports that wait for those slices.
 
 4.2.1 Lookup rate on hashed traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,21 +317,22 @@ Requests reach the slices through the region hash, so a port's slices are
 drawn at random. With every port offering a request every cycle, each
 port's request storage fills, and a slice idles when no port holds a request
 for it. A request enters storage only when another leaves, and its slice is
-random, so the four slices' backlogs wander with no pull back to their mean.
-Their sum is the number T of requests held that any slice can take, and the
-backlogs are then about evenly spread over all splits of T. A slice finds
-its backlog empty with a probability of about 3/(T + 3), so the rate is
-about 4 - 12/(T + 3) lookups per cycle. A rate of 3.9 needs T of about 117,
-that is about 15 requests held by each port in any order.
+random, so the four slices' backlogs wander with little pull back to their
+mean. A cycle model (``make rate-model``), in which the four slices each take
+a request in the same cycle, gives about 4 - 12/(2T + 3) lookups
+per cycle for T requests held that any slice can take. A rate of 3.9 needs T
+of about 58, that is about seven requests held by each port in any order.
 
-The design holds six requests for each port (the ingress and hold registers
-and one queue entry per slice), and the entries by slice serve only their
-own slice, so the workload with random slices reaches 3.68 lookups per
-cycle. The workload that spreads each port's requests over the four slices
-in turn reaches 4.0. A pool of freely ordered requests in each port reaches
-3.9, but its storage does not fit the crossbar region of the frozen outline
-(section 6.3 lists the attempts), so the specification's goal of 3.9 on
-random slices is not met.
+The design holds six requests for each port, but four of them are the queue
+entries by slice, which serve only their own slice, so the workload with
+random slices reaches 3.68 lookups per cycle, the figure that the model of
+these registers also gives. The workload that spreads each port's requests
+over the four slices in turn reaches 4.0. A pool of freely ordered requests
+in each port reaches 3.9, but its storage does not fit the crossbar region of
+the outline frozen with the RTL (section 6.3 lists the attempts), so the
+specification's goal of 3.9 on random slices is not met. One workload window
+is 2,000 cycles, over which the figure spreads by about 0.02 from seed to
+seed.
 
 4.3 Miss table
 --------------
@@ -547,9 +553,11 @@ Commit     Change                           Reason
 ========== ================================ ==========================================
 
 A freely ordered request pool in each port was tried for the rate on random
-slices (section 4.2.1) and not kept. The attempts are listed in the
-following table, each with the response staging queue and measured on the
-workload run at the bench's seed (seed 1) and two more.
+slices (section 4.2.1) and not kept, because the outline was frozen with the
+RTL at commit a07922d and the specification holds the die to it. The
+attempts are listed in the following table, each with the response staging
+queue and measured on the workload run at the bench's seed (seed 1) and two
+more.
 
 ============ ======================= ================ ==========================================
 Pool         Random-slice rate        Own cells        Outcome
@@ -559,8 +567,9 @@ Pool         Random-slice rate        Own cells        Outcome
                                                        the crossbar region of the outline
 8 entries    3.943, 3.874, 3.950      66,287           crossbar region 83.8% full at global
                                                        placement (57.4% without the pool)
-6 entries    3.869, 3.917, 3.886      62,579           short of 3.9 at seed 1, and about 76%
-                                                       of the crossbar region
+6 entries    3.869, 3.917, 3.886      62,579           short of 3.9 on the mean of the three
+                                                       seeds, and about 76% of the crossbar
+                                                       region
 none         3.683                    60,063           kept
 ============ ======================= ================ ==========================================
 
