@@ -175,12 +175,17 @@ reason = "SEQ and NONSEQ transfers are served alike, so only htrans[1] matters, 
 # ----------------------------------------------------------------------------
 # Mutants
 # ----------------------------------------------------------------------------
-# Three of the draw survive the bench (28 of 30 and 19 of 20 caught). None is
+# Five of the draw survive the bench (28 of 30 and 17 of 20 caught). None is
 # caught by a legal test, for these reasons, which are argued from the RTL
-# and not proved:
-#   7    stage_fill without reset: differs for one cycle in reset, and the
+# and not proved (the prover cannot model the design's memories):
+#   2    bit 0 of the response arbiter's masked request stuck at 0: source 0
+#        is then taken only when no source above the pointer asks, which
+#        changes only the order of one port's responses from different
+#        slices, and the interface leaves that order free
+#   6    stage_fill without reset: differs for one cycle in reset, and the
 #        way registers that it drives are written before they are read
-#   14   bit 20 of the SNAPSHOT write reply: the AHB slave drives HRDATA to 0
-#        on every write, so the bit never reaches a port
-#   108  state == IDLE on the slice fill's operand loads: as the slice's
-#        mutants 25, 102 and 110
+#   100  insert_hit stuck at 1 in insert_join: insert_join only qualifies
+#        insert_match[i], which is set only when insert_hit is
+#   106, 108  state == IDLE on the slice fill's operand loads: read only in
+#        the gap and write cycles, and the fill FIFO's head is the same from
+#        setup to its pop while the top keeps to the fill credits
