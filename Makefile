@@ -16,7 +16,7 @@ include tools/tools.mk
 .PHONY: all synth-slice floorplan-slice pdn-slice scan-slice gpl-slice place-slice abstract-slice \
         cts-slice groute-slice route-slice final-slice gds-slice picture-slice \
         synth-top floorplan-top pdn-top scan-top gpl-top place-top cts-top groute-top route-top \
-        final-top gds-top picture-top abstract-top handoff \
+        eco-top final-top gds-top picture-top abstract-top handoff \
         flat-timing sensor-timing check-timing-cases \
         equiv-slice xcheck xcheck-bad check-floorplan check-floorplan-cases check-views \
         scan-shift-slice scan-shift-top bumps-top check-bumps-cases \
@@ -188,6 +188,7 @@ TOP      := $(BUILD)/atc_top
 TOP_RTL  := $(shell $(PYTHON) scripts/rtl_files.py atc_top $(RTL_DIR) --stop atc_slice) $(RTL_DIR)/atc_slice.sv
 TOP_SDC  := constraints/atc_top_func.sdc constraints/atc_top_drivers.sdc constraints/atc_top.sdc
 TOP_SET  := flow/top/settings.tcl
+TEST_TCL := flow/common/test_controls.tcl
 SENSOR_FAST_LIB := views/droop_sensor/droop_sensor_ff.lib
 
 # Spine and port units keep their hierarchy through synthesis, so that the
@@ -211,6 +212,7 @@ place-top:     $(TOP)/4_place.odb
 groute-top:    $(TOP)/6_groute.odb
 cts-top:       $(TOP)/5_cts.odb
 route-top:     $(TOP)/6_route.odb
+eco-top:       $(TOP)/6_eco.odb
 final-top:     $(TOP)/final.odb
 gds-top:       $(TOP)/final.gds
 
@@ -256,7 +258,7 @@ $(TOP)/4_gpl.odb: $(TOP)/4_gpl.md5
 $(TOP)/4_gpl.v $(TOP)/4_gpl.def: $(TOP)/4_gpl.odb ;
 
 # Repair and detailed placement
-$(TOP)/4_place.md5: $(TOP)/4_gpl.odb flow/common/place.tcl $(STITCH_TCL) $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS)
+$(TOP)/4_place.md5: $(TOP)/4_gpl.odb flow/common/place.tcl $(STITCH_TCL) $(TEST_TCL) $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS)
 $(TOP)/4_place.odb: $(TOP)/4_place.md5
 	@echo "layout  $(notdir $@)"
 	@$(TOP_RUN) $(TOP)/4_place.log flow/common/place.tcl > /dev/null \
@@ -269,7 +271,7 @@ TOP_CORNERS   = $(TOP_ENV) FAST_LIB_FILES="$(TOP_FAST_LIBS)"
 TOP_VIEWS_ALL = $(TOP_VIEWS) $(SENSOR_FAST_LIB) $(SLICE)/atc_slice_ff.lib
 
 # Clock tree
-$(TOP)/5_cts.md5: $(TOP)/4_place.odb flow/common/cts.tcl $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS_ALL)
+$(TOP)/5_cts.md5: $(TOP)/4_place.odb flow/common/cts.tcl $(TEST_TCL) $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS_ALL)
 $(TOP)/5_cts.odb: $(TOP)/5_cts.md5
 	@echo "layout  $(notdir $@)"
 	@$(TOP_CORNERS) $(LAYOUT_CMD) $(LAYOUT_LOG) $(TOP)/5_cts.log flow/common/cts.tcl > /dev/null \
@@ -291,11 +293,19 @@ $(TOP)/6_route.odb: $(TOP)/6_route.md5
 	@$(TOP_CORNERS) $(LAYOUT_CMD) $(LAYOUT_LOG) $(TOP)/6_route.log flow/common/detailed_route.tcl > /dev/null \
 	  || (tail -5 $(TOP)/6_route.log; exit 1)
 
+# Slew repair on the routed layout, with the test controls switching
+$(TOP)/6_eco.odb: private THREADS = $(ROUTE_THREADS)
+$(TOP)/6_eco.md5: $(TOP)/6_route.odb flow/common/eco.tcl $(TEST_TCL) $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS_ALL)
+$(TOP)/6_eco.odb: $(TOP)/6_eco.md5
+	@echo "layout  $(notdir $@)"
+	@$(TOP_CORNERS) $(LAYOUT_CMD) $(LAYOUT_LOG) $(TOP)/6_eco.log flow/common/eco.tcl > /dev/null \
+	  || (tail -5 $(TOP)/6_eco.log; exit 1)
+
 # Fill and final database
-$(TOP)/final.md5: $(TOP)/6_route.odb flow/common/finish.tcl $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS_ALL)
+$(TOP)/final.md5: $(TOP)/6_eco.odb flow/common/finish.tcl $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS_ALL)
 $(TOP)/final.odb: $(TOP)/final.md5
 	@echo "layout  $(notdir $@)"
-	@$(TOP_CORNERS) $(LAYOUT_CMD) $(LAYOUT_LOG) $(TOP)/final.log flow/common/finish.tcl > /dev/null \
+	@$(TOP_CORNERS) ROUTED_DB=6_eco.odb $(LAYOUT_CMD) $(LAYOUT_LOG) $(TOP)/final.log flow/common/finish.tcl > /dev/null \
 	  || (tail -5 $(TOP)/final.log; exit 1)
 $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
 

@@ -162,7 +162,8 @@ report_worst_slack -min -digits 1 >> $reports/5_cts_before_repair.txt
 # Repair and legalization
 # ----------------------------------------------------------------------------
 if {[info exists case_port_repair] && $case_port_repair} {
-  repair_with_test_controls $case_port_slew_margin
+  source $::env(FLOW_DIR)/common/test_controls.tcl
+  repair_test_controls $test_controls $case_port_slew_margin
 } else {
   repair_design
 }

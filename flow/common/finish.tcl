@@ -3,7 +3,11 @@
 # Filler cells, final database, netlist and reports
 # ============================================================================
 
+# A level with an ECO stage names its database.
 set input_db 6_route.odb
+if {[info exists ::env(ROUTED_DB)]} {
+  set input_db $::env(ROUTED_DB)
+}
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/open.tcl
 set_propagated_clock [all_clocks]

@@ -20,9 +20,13 @@ if {$::env(STITCH_TCL) ne ""} {
 if {[info exists port_buffers] && $port_buffers} {
   buffer_ports
 }
+if {[info exists case_port_repair] && $case_port_repair} {
+  source $::env(FLOW_DIR)/common/test_controls.tcl
+  buffer_test_ports $test_ports $test_port_buffer
+}
 estimate_parasitics -placement
 if {[info exists case_port_repair] && $case_port_repair} {
-  repair_with_test_controls $case_port_slew_margin
+  repair_test_controls $test_controls $case_port_slew_margin
 } else {
   repair_design
 }

@@ -185,7 +185,12 @@ set_io_pin_constraint -pin_names [get_ports {cl_* core_clk core_rst_n}] \
   -region top:[join $north_pins -]
 set_io_pin_constraint -pin_names [get_ports {ats_* ahb_* fabric_clk fabric_rst_n}] -region bottom:*
 set_io_pin_constraint -pin_names [get_ports sns_alarm] -region right:*
-set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region left:*
+# The test pins stand at the west end of the south band, the only rows near
+# the west edge, so that each port's buffer sits beside its pin. Along the
+# slices the nearest rows were 100 um and more inside, and the long wires from
+# the pins broke the slew limit.
+set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] \
+  -region left:[expr {$core_margin + 0.5}]-[expr {$south_band - 0.5}]
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v
 
 write_db $::env(RESULTS)/2_floorplan.odb

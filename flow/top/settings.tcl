@@ -26,7 +26,12 @@ set fixed_cells      {*.u_bypass.*}
 
 set slice_master     atc_slice
 set slice_halo       1.08
-set row_min_width    4.0
+# Rows under 3.5 um go, which takes the pieces beside the slices (0.432 um)
+# but keeps the two beside the sensor (3.8 and 3.9 um). Without those, no row
+# stands at the sensor's heights, and OpenROAD's check_placement, which counts
+# a region cell's row from the core's bottom as if every height had one, runs
+# past the end of its row list.
+set row_min_width    3.5
 
 # Sensor at the die centre, origin on the 0.192 um by 0.064 um grid of its view
 set sensor_master    droop_sensor
@@ -100,6 +105,15 @@ set m9_offset        7.17
 set tap_distance     25
 set supply_nets      {VDD VSS VDD_SNS}
 
+# Logic supplies across the sensor. One M8 strap goes into each gap above a
+# quiet supply strap, from the lowest up. The M7 straps stand in the gaps
+# between the quiet supply's M7 bars, at these offsets from the sensor's west
+# edge. The one at 15.0 sits over the middle of the sensor's bars.
+set sensor_m8_nets      {VDD VSS VDD VSS}
+set sensor_m7_straps    {VDD 7.4 VSS 9.4 VDD 15.0 VSS 20.5 VDD 26.0 VSS 28.0}
+set bridge_spacing      1.0
+set sensor_bridge_reach 30.0
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -118,12 +132,15 @@ set scan_strip       2.16
 set place_density    0.62
 set cell_padding     0
 # The test controls get their buffer trees here and after the clock tree,
-# under case analysis. Routing later stretched the scan_en branches to 0.28 ns
-# against the 0.2 ns limit, so these repairs keep 20% of each slew limit in
-# hand. Every port gets a buffer of its own.
+# with their case analysis lifted, and the routed layout gets an ECO round on
+# extracted wires. Routing stretched the scan_en branches to 0.28 ns against
+# the 0.2 ns limit, so these repairs keep 20% of each slew limit in hand.
+# Every port gets a buffer of its own, the test ports one beside the pin.
 set case_port_repair      1
 set case_port_slew_margin 20
 set port_buffers          1
+set test_ports            {scan_en test_mode scan_in*}
+set test_port_buffer      BUFx8_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -153,5 +170,6 @@ set test_controls    {scan_en test_mode}
 # repaired at placement, the test controls' trees with the case analysis in
 # place, and checked again on the routed layout.
 set route_repair_design 0
+set eco_slew_margin     0
 set fill_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                       FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,99 @@
+# ============================================================================
+# eco.tcl
+# Slew repair on the routed layout with extracted wires
+# ============================================================================
+
+set input_db 6_route.odb
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/test_controls.tcl
+set_propagated_clock [all_clocks]
+
+set reports $::env(RESULTS)/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Extracted wires
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS)/6_eco.spef
+read_spef $::env(RESULTS)/6_eco.spef
+report_test_limits $test_controls $reports/6_eco_before.txt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_test_controls $test_controls $eco_slew_margin
+
+# Only new and resized cells may move, so every other placed cell is locked
+# while they are legalized.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+adopt_into_groups
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The wires of every net on a new, resized or moved cell are drawn again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq
+      [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets routed again"
+
+# Extraction drops the router's patches from the session's database, so an
+# ECO that changed nothing passes the routed database on as it is.
+if {[dict size $touched] == 0} {
+  file copy -force $::env(RESULTS)/6_route.odb $::env(RESULTS)/6_eco.odb
+  exit
+}
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $reports/6_eco_drc.rpt -verbose 1
+check_placement
+
+write_db $::env(RESULTS)/6_eco.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS)/6_eco.spef
+read_spef $::env(RESULTS)/6_eco.spef
+report_test_limits $test_controls $reports/6_eco_after.txt
+report_worst_slack -max -digits 1 > $reports/6_eco_slack.txt
+report_tns -digits 1 >> $reports/6_eco_slack.txt
+report_worst_slack -min -digits 1 >> $reports/6_eco_slack.txt
