@@ -45,7 +45,8 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-adopt_into_groups
+# New buffers join no region: a region's member placed outside it fails the
+# placement check, and the locked cells leave the regions no room.
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
