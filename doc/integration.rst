@@ -52,24 +52,27 @@ The block routes its signals on M1 to M7. M8 and M9 carry power only, and
 over the sensor at the center of the block M1 to M4 carry no signal wiring.
 
 M7 is vertical, with a 0.064 um pitch. The block's M7 track pattern leaves
-out the tracks at 0.144 + k x 0.192 um (one in three) over the whole die, so
-the block's own signal wires use only the other two. The M7 power straps of
-the block (VDD and VSS, 0.544 um wide, 0.192 um apart, a pair every
-10.752 um) cross some of the free tracks. The resulting M7 tracks are listed
-below, counted on the hand-off abstract of the run R10 layout.
+out a third of the tracks over the whole die, and the block's own signal
+wires use only the others. The M7 power straps (VDD and VSS, 0.544 um wide,
+0.192 um apart, a pair every 10.752 um, and the straps and quiet supply bars
+over the sensor) lie on the block's tracks. A free track keeps at least
+0.072 um, the M7 spacing beside a strap this wide, between a 0.032 um wire on
+it and every strap. The free tracks are spread evenly over the open runs
+between the straps, two or three pitches apart, so the pattern repeats with
+the strap pitch away from the sensor. The resulting M7 tracks are listed
+below, counted on the power grid of the floorplan.
 
 =============================================== ========== ========
 Tracks                                          Count      Share
 =============================================== ========== ========
 M7 tracks over the die                          4,205      100%
-free tracks (not in the block's pattern)        1,403      33.4%
-free tracks crossed by a block power strap      150        3.6%
-free tracks open over the whole height          1,253      29.8%
+free tracks (not in the block's pattern)        1,417      33.7%
+free tracks under or beside a block strap       0          0%
+free tracks open over the whole height          1,417      33.7%
 =============================================== ========== ========
 
-The chip's buses can therefore use 1,253 vertical M7 tracks, not a full
-third. No two adjacent tracks are open, so a bus runs on every third track
-and its wires keep the block's spacing.
+No two free tracks are adjacent, so a bus wire keeps the block's spacing to
+the block's wires on the tracks beside it.
 
 The abstract (``atc_top.lef``) shows these tracks as the chip router needs
 them. Its M7 obstruction covers the block's own tracks over the whole height
@@ -419,9 +422,11 @@ slew on the test controls       35 pins over the 0.2 ns limit, worst 0.49 ns,
 sign-off placement check        a fault of the check on the top's rows, which
                                 skip the heights beside the sensor. The flow's
                                 own placement check passes and stands in.
-M7 tracks for chip buses        29.8% open over the whole height, against a
-                                third, because the M7 power straps cross 150
-                                free tracks (section 2)
+M7 tracks for chip buses        29.8% open over the whole height on the
+                                run R10 layout, against a third. The new
+                                track pattern gives 33.7% on the power grid
+                                (section 2), and the routed layout has not
+                                been rebuilt on it.
 lookup rate                     3.36 lookups per cycle when each request's
                                 slice is random, and for about 900 cycles
                                 after a fill less than the plan states, when

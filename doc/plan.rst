@@ -526,9 +526,11 @@ The client pins are within 120 um of the die center on the north edge, the
 ATS and AHB-Lite pins and ``fabric_clk`` on the south edge, ``sns_alarm`` on
 the east edge, and the scan pins on the west edge.
 
-The top routes on M1 to M7. The M7 track pattern leaves out the tracks at
-0.144 + k x 0.192 um, one in three, for chip buses. M8 and M9 carry power
-only, and the sensor's ``VDD_SNS`` has its own M8 and M9 straps over the
+The top routes on M1 to M7. The M7 track pattern leaves out 1,417 of the
+4,205 tracks (33.7%) for chip buses, two or three pitches apart in the open
+runs between the M7 straps, and each stays clear of every strap by the M7
+spacing to a minimum-width wire (0.072 um beside a 0.544 um strap). M8 and M9
+carry power only, and the sensor's ``VDD_SNS`` has its own M8 and M9 straps over the
 macro.
 
 6.3 RTL freeze

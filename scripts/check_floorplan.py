@@ -5,7 +5,9 @@
 # ============================================================================
 
 import argparse
+import bisect
 import fnmatch
+import math
 import os
 import re
 import shlex
@@ -39,7 +41,7 @@ SENSOR_CENTRE_UM = 0.2
 SLVT_SHARE = 25.0
 ASPECT = 1.2
 ASPECT_TOLERANCE = 0.01
-M7_KEEP_EVERY = 3
+M7_RESERVED_SHARE = 1 / 3
 
 LEVELS = {
     "atc_slice": {
@@ -96,9 +98,10 @@ def lef_tokens(text):
     return text.replace(";", " ; ").split()
 
 
-def read_lefs(paths):
+def read_lefs(paths, vias=None):
     macros = {}
     layers = {}
+    vias = {} if vias is None else vias
     for path in paths:
         if not Path(path).is_file():
             raise CannotRun(f"LEF {path} not found")
@@ -110,6 +113,10 @@ def read_lefs(paths):
                 while not (tokens[index] == "END" and tokens[index + 1] == word):
                     index += 1
                 index += 2
+            elif word in ("VIARULE", "NONDEFAULTRULE") and tokens[index + 2] != ";":
+                index = skip_block(tokens, index)
+            elif word == "VIA" and tokens[index + 2] != ";":
+                index = read_via(tokens, index, vias)
             elif word == "LAYER" and index + 1 < len(tokens) and tokens[index + 1] != ";":
                 index = read_layer(tokens, index, layers)
             elif word == "MACRO":
@@ -126,13 +133,73 @@ def read_layer(tokens, index, layers):
     layer = {}
     index += 2
     while index < len(tokens) and not (tokens[index] == "END" and tokens[index + 1] == name):
-        if tokens[index] in ("TYPE", "DIRECTION"):
-            layer[tokens[index]] = tokens[index + 1]
-        elif tokens[index] == "PITCH":
-            layer["PITCH"] = float(tokens[index + 1])
+        word = tokens[index]
+        if word == "PROPERTY":
+            index += 2
+            value = tokens[index]
+            if value.startswith('"') and (value == '"' or not value.endswith('"')):
+                index += 1
+                while not tokens[index].endswith('"'):
+                    index += 1
+            index += 1
+            continue
+        if word in ("TYPE", "DIRECTION"):
+            layer[word] = tokens[index + 1]
+        elif word in ("PITCH", "WIDTH", "MINWIDTH") and tokens[index + 2] == ";":
+            layer[word] = float(tokens[index + 1])
+        elif word == "SPACING" and tokens[index + 2] == ";":
+            layer["SPACING"] = max(layer.get("SPACING", 0.0), float(tokens[index + 1]))
+        elif word == "SPACINGTABLE" and tokens[index + 1] == "PARALLELRUNLENGTH":
+            end = tokens.index(";", index)
+            words = tokens[index + 2:end]
+            first = words.index("WIDTH")
+            lengths = [float(value) for value in words[:first]]
+            rows = []
+            for row in " ".join(words[first:]).split("WIDTH")[1:]:
+                values = [float(value) for value in row.split()]
+                rows.append((values[0], values[1:]))
+            layer["SPACINGTABLE"] = (lengths, rows)
+            index = end
         index += 1
     layers[name] = layer
     return index + 2
+
+
+def skip_block(tokens, index):
+    name = tokens[index + 1]
+    index += 2
+    while not (tokens[index] == "END" and tokens[index + 1] == name):
+        index += 1
+    return index + 2
+
+
+def read_via(tokens, index, vias):
+    name = tokens[index + 1]
+    shapes = {}
+    layer = None
+    index += 2
+    while not (tokens[index] == "END" and tokens[index + 1] == name):
+        if tokens[index] == "LAYER":
+            layer = tokens[index + 1]
+        elif tokens[index] == "RECT":
+            shapes.setdefault(layer, []).append(
+                normal(tuple(float(value) for value in tokens[index + 1:index + 5])))
+            index += 4
+        index += 1
+    vias[name] = shapes
+    return index + 2
+
+
+def layer_spacing(layer, width, length):
+    """Spacing to a shape of this width over this parallel run, as the deck's
+    table gives it: the last row and column that the width and run exceed."""
+    spacing = layer.get("SPACING", 0.0)
+    if "SPACINGTABLE" in layer:
+        lengths, rows = layer["SPACINGTABLE"]
+        column = max([0] + [number for number, value in enumerate(lengths) if length > value])
+        row = max([0] + [number for number, (value, _) in enumerate(rows) if width > value])
+        spacing = max(spacing, rows[row][1][column])
+    return spacing
 
 
 def read_site(tokens, index, macros):
@@ -220,6 +287,7 @@ class Design:
         self.blockages = []
         self.regions = {}
         self.sections = set()
+        self.section_text = {}
 
 
 def unescape(name):
@@ -244,6 +312,7 @@ def read_def(path):
     for match in section.finditer(text):
         sections[match.group(1)] = match.group(2)
     design.sections = set(sections)
+    design.section_text = sections
     header = section.sub("", text)
 
     for line in statements(header):
@@ -338,6 +407,244 @@ def read_def(path):
             "rects": [normal(rect) for rect in rects],
         })
     return design
+
+
+# ----------------------------------------------------------------------------
+# Metal of one layer
+# ----------------------------------------------------------------------------
+# Shapes are (x low, y low, x high, y high) in DEF units.
+PATH_START = ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW", "SHIELD")
+PIN_TURNS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (-y, -x), "FE": lambda x, y: (y, x),
+}
+
+
+def points_box(values):
+    xs, ys = values[0::2], values[1::2]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
+def via_shapes(design, lef_vias, layer):
+    """Rectangles of the layer in every via, about the via's origin."""
+    scale = design.dbu
+    shapes = {name: [tuple(round(value * scale) for value in rect) for rect in rects.get(layer, [])]
+              for name, rects in lef_vias.items()}
+    for item in statements(design.section_text.get("VIAS", "")):
+        match = re.match(r"-\s+(\S+)(.*)", item, re.S)
+        if not match:
+            raise CannotRun(f"unparsed via: {item[:60]}")
+        name, body = match.groups()
+        rects = []
+        for kind, name_layer, values in re.findall(r"\+\s*(RECT|POLYGON)\s+(\S+)([^+]*)", body):
+            numbers = [int(value) for value in re.findall(r"-?\d+", re.sub(r"MASK\s+\d+", "", values))]
+            if name_layer == layer:
+                rects.append(points_box(numbers))
+        if "VIARULE" in body:
+            fields = {key: value.split() for key, value in
+                      re.findall(r"\+\s*(CUTSIZE|LAYERS|CUTSPACING|ENCLOSURE|ROWCOL|ORIGIN|OFFSET)"
+                                 r"\s+([^+]*)", body)}
+            bottom, _, top = fields["LAYERS"]
+            if layer in (bottom, top):
+                cut_x, cut_y = map(int, fields["CUTSIZE"])
+                space_x, space_y = map(int, fields["CUTSPACING"])
+                rows, columns = map(int, fields.get("ROWCOL", ["1", "1"]))
+                enclosure = list(map(int, fields["ENCLOSURE"]))
+                offset = list(map(int, fields.get("OFFSET", ["0"] * 4)))
+                origin_x, origin_y = map(int, fields.get("ORIGIN", ["0", "0"]))
+                side = 0 if layer == bottom else 2
+                half_x = (columns * cut_x + (columns - 1) * space_x) / 2 + enclosure[side]
+                half_y = (rows * cut_y + (rows - 1) * space_y) / 2 + enclosure[side + 1]
+                centre_x = origin_x + offset[side]
+                centre_y = origin_y + offset[side + 1]
+                rects.append((centre_x - half_x, centre_y - half_y, centre_x + half_x, centre_y + half_y))
+        shapes[name] = rects
+    return shapes
+
+
+def wiring_shapes(design, section, layer, vias, widths, special):
+    """Wires and vias of the layer in the NETS or SPECIALNETS section."""
+    rules = {}
+    for item in statements(design.section_text.get("NONDEFAULTRULES", "")):
+        match = re.match(r"-\s+(\S+)", item)
+        if match:
+            rules[match.group(1)] = {name: int(width) for name, width in
+                                     re.findall(r"\+\s*LAYER\s+(\S+)\s+WIDTH\s+(\d+)", item)}
+    shapes = []
+    for item in statements(design.section_text.get(section, "")):
+        rule = re.search(r"\+\s*NONDEFAULTRULE\s+(\S+)", item)
+        net_widths = dict(widths, **rules.get(rule.group(1), {})) if rule else widths
+        tokens = item.replace("(", " ( ").replace(")", " ) ").split()
+        current, width, last, index = None, 0, None, 0
+        while index < len(tokens):
+            word = tokens[index]
+            if word in PATH_START:
+                index += 2 if word == "SHIELD" else 1
+                current = tokens[index]
+                index += 1
+                if special:
+                    width = int(tokens[index])
+                    index += 1
+                else:
+                    width = net_widths.get(current, 0)
+                last = None
+            elif word == "+" and tokens[index + 1] in ("SHAPE", "STYLE", "MASK") and current:
+                index += 3
+            elif word == "+" and tokens[index + 1] in ("RECT", "POLYGON"):
+                end = index + 3
+                while end < len(tokens) and tokens[end] != "+":
+                    end += 1
+                numbers = [int(value) for value in tokens[index + 3:end] if re.fullmatch(r"-?\d+", value)]
+                if tokens[index + 2] == layer:
+                    shapes.append(points_box(numbers))
+                current, index = None, end
+            elif word == "+":
+                current, index = None, index + 2
+            elif current is None:
+                index += 1
+            elif word == "(":
+                end = tokens.index(")", index)
+                values = tokens[index + 1:end]
+                x = last[0] if values[0] == "*" else int(values[0])
+                y = last[1] if values[1] == "*" else int(values[1])
+                extension = int(values[2]) if len(values) > 2 else (0 if special else width // 2)
+                point = (x, y, extension)
+                if last is not None and current == layer:
+                    half = width // 2
+                    if x == last[0]:
+                        shapes.append((x - half, min(y, last[1]) - (last[2] if y > last[1] else extension),
+                                       x + half, max(y, last[1]) + (extension if y > last[1] else last[2])))
+                    else:
+                        shapes.append((min(x, last[0]) - (last[2] if x > last[0] else extension), y - half,
+                                       max(x, last[0]) + (extension if x > last[0] else last[2]), y + half))
+                last = point
+                index = end + 1
+            elif word == "RECT" and tokens[index + 1] == "(":
+                end = tokens.index(")", index)
+                low_x, low_y, high_x, high_y = (int(value) for value in tokens[index + 2:end])
+                if current == layer and last is not None:
+                    shapes.append((last[0] + low_x, last[1] + low_y, last[0] + high_x, last[1] + high_y))
+                index = end + 1
+            elif word == "VIRTUAL":
+                end = tokens.index(")", index)
+                values = tokens[index + 2:end]
+                last = (int(values[0]), int(values[1]), 0)
+                index = end + 1
+            elif word in ("MASK", "TAPERRULE"):
+                index += 2
+            elif word == "TAPER":
+                index += 1
+            elif word == "DO" and last is not None:
+                columns, rows = int(tokens[index + 1]), int(tokens[index + 3])
+                step_x, step_y = int(tokens[index + 5]), int(tokens[index + 6])
+                for column in range(columns):
+                    for row in range(rows):
+                        if column or row:
+                            for rect in vias.get(tokens[index - 1], []):
+                                shapes.append((last[0] + column * step_x + rect[0], last[1] + row * step_y + rect[1],
+                                               last[0] + column * step_x + rect[2], last[1] + row * step_y + rect[3]))
+                index += 7
+            else:
+                if word not in vias:
+                    raise CannotRun(f"unknown via {word} in {section}")
+                if last is not None:
+                    for rect in vias[word]:
+                        shapes.append((last[0] + rect[0], last[1] + rect[1],
+                                       last[0] + rect[2], last[1] + rect[3]))
+                index += 1
+    return shapes
+
+
+def macro_shapes(design, macros, layer):
+    """Pins and obstructions of the layer in every placed component."""
+    scale = design.dbu
+    shapes = []
+    for component in design.components:
+        macro = macros.get(component["master"])
+        if macro is None:
+            raise CannotRun(f"no LEF view of {component['master']}")
+        rects = list(macro.obstructions.get(layer, []))
+        for pin in macro.pins.values():
+            rects += pin["shapes"].get(layer, [])
+        if rects and component["placed"] is None:
+            raise CannotRun(f"{component['name']} is not placed")
+        for rect in rects:
+            shapes.append(tuple(round(value * scale) for value in transform(rect, component, macro)))
+    return shapes
+
+
+def pin_shapes(design, layer):
+    """Top-level pin shapes of the layer."""
+    shapes = []
+    for item in statements(design.section_text.get("PINS", "")):
+        place = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", item)
+        for rect in re.findall(rf"\+\s*LAYER\s+{layer}\s+(?:MASK\s+\d+\s+)?(?:SPACING\s+\d+\s+|"
+                               rf"DESIGNRULEWIDTH\s+\d+\s+)?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*"
+                               rf"\(\s*(-?\d+)\s+(-?\d+)\s*\)", item):
+            if not place or place.group(3) not in PIN_TURNS:
+                raise CannotRun(f"{layer} pin without a placement: {item[:60]}")
+            turn = PIN_TURNS[place.group(3)]
+            low = turn(int(rect[0]), int(rect[1]))
+            high = turn(int(rect[2]), int(rect[3]))
+            x, y = int(place.group(1)), int(place.group(2))
+            shapes.append(normal((x + low[0], y + low[1], x + high[0], y + high[1])))
+    return shapes
+
+
+def open_tracks(design, layers, lef_vias, macros, name="M7"):
+    """Tracks of a layer left out of the level's grid, and those of them that no
+    shape of the layer covers or comes within the deck's spacing of, over the
+    whole die. A track under a layer blockage that spans the whole die is left
+    out of the grid as well."""
+    layer = layers.get(name)
+    if not layer or "PITCH" not in layer or "DIRECTION" not in layer or "WIDTH" not in layer:
+        raise CannotRun(f"tech LEF gives no {name} pitch, width and direction")
+    if layer["DIRECTION"] != "VERTICAL":
+        raise CannotRun(f"{name} is not vertical")
+    dbu = design.dbu
+    pitch = round(layer["PITCH"] * dbu)
+    grids = [track for track in design.tracks if name in track["layers"] and track["axis"] == "X"]
+    if not grids:
+        raise CannotRun(f"no {name} TRACKS X in the DEF")
+    present = set()
+    for track in grids:
+        for number in range(track["count"]):
+            present.add(round(track["start"] + number * track["step"]))
+    die = design.die
+    height = die[3] - die[1]
+    for blockage in design.blockages:
+        if blockage["layer"] != name:
+            continue
+        for rect in blockage["rects"]:
+            if rect[3] - rect[1] < height - EPSILON:
+                continue
+            present -= {p for p in present if rect[0] * dbu <= p <= rect[2] * dbu}
+
+    origin = min(round(track["start"]) for track in grids) % pitch
+    positions = [p for p in range(origin, round(die[2] * dbu) + 1, pitch) if p >= round(die[0] * dbu)]
+    reserved = [p for p in positions if p not in present]
+
+    vias = via_shapes(design, lef_vias, name)
+    widths = {name: round(layer["WIDTH"] * dbu)}
+    shapes = (wiring_shapes(design, "SPECIALNETS", name, vias, widths, True) +
+              wiring_shapes(design, "NETS", name, vias, widths, False) +
+              macro_shapes(design, macros, name) + pin_shapes(design, name))
+
+    # A bus wire of the minimum width on a reserved track, along the whole die
+    wire = layer.get("MINWIDTH", layer["WIDTH"])
+    half = round(wire * dbu / 2)
+    blocked = set()
+    for x0, y0, x1, y1 in shapes:
+        shape_width = min(x1 - x0, y1 - y0) / dbu
+        gap = round(layer_spacing(layer, max(shape_width, wire), (y1 - y0) / dbu) * dbu)
+        first = bisect.bisect_right(reserved, x0 - gap - half)
+        last = bisect.bisect_left(reserved, x1 + gap + half)
+        blocked.update(reserved[first:last])
+    free = [p for p in reserved if p not in blocked]
+    return {"positions": positions, "present": present, "reserved": reserved,
+            "blocked": blocked, "free": free, "shapes": shapes, "pitch": pitch}
 
 
 # ============================================================================
@@ -503,12 +810,13 @@ class Report:
 
 
 class Context:
-    def __init__(self, level, design, macros, layers, settings):
+    def __init__(self, level, design, macros, layers, settings, vias=None):
         self.level = level
         self.design = design
         self.macros = macros
         self.layers = layers
         self.settings = settings
+        self.vias = vias or {}
 
     def macro(self, name):
         if name not in self.macros:
@@ -849,50 +1157,17 @@ def check_routing_layers(context):
 
 
 def check_m7_reservation(context):
-    layer = context.layers.get("M7")
-    if not layer or "PITCH" not in layer or "DIRECTION" not in layer:
-        raise CannotRun("tech LEF gives no M7 pitch and direction")
-    axis = "X" if layer["DIRECTION"] == "VERTICAL" else "Y"
-    dbu = context.design.dbu
-    pitch = round(layer["PITCH"] * dbu)
-    grids = [track for track in context.design.tracks
-             if "M7" in track["layers"] and track["axis"] == axis]
-    if not grids:
-        raise CannotRun(f"no M7 TRACKS {axis} in the DEF")
-    present = set()
-    for track in grids:
-        for number in range(track["count"]):
-            present.add(round(track["start"] + number * track["step"]))
-    die = context.design.die
-    low, high = (die[0], die[2]) if axis == "X" else (die[1], die[3])
-    length = (die[3] - die[1]) if axis == "X" else (die[2] - die[0])
-
-    # A track under an M7 blockage for the whole die is free as well.
-    for blockage in context.design.blockages:
-        if blockage["layer"] != "M7":
-            continue
-        for rect in blockage["rects"]:
-            span = (rect[3] - rect[1]) if axis == "X" else (rect[2] - rect[0])
-            if span < length - EPSILON:
-                continue
-            start, end = (rect[0], rect[2]) if axis == "X" else (rect[1], rect[3])
-            present -= {p for p in present if start * dbu <= p <= end * dbu}
-
-    origin = min(round(track["start"]) for track in grids) % pitch
-    positions = range(origin, round(high * dbu) + 1, pitch)
-    positions = [p for p in positions if p >= round(low * dbu)]
-    run, longest, free = 0, 0, 0
-    for position in positions:
-        if position in present:
-            run += 1
-            longest = max(longest, run)
-        else:
-            run = 0
-            free += 1
-    share = 100.0 * free / len(positions)
-    figure = (f"{free} of {len(positions)} M7 tracks free ({share:.1f} %), "
-              f"longest run of used tracks {longest} (limit {M7_KEEP_EVERY - 1})")
-    return longest <= M7_KEEP_EVERY - 1, figure
+    tracks = open_tracks(context.design, context.layers, context.vias, context.macros)
+    total = len(tracks["positions"])
+    free = tracks["free"]
+    needed = math.ceil(total * M7_RESERVED_SHARE - EPSILON)
+    gaps = [(b - a) // tracks["pitch"] for a, b in zip(free, free[1:])]
+    figure = (f"{len(free)} of {total} M7 tracks free over the whole height "
+              f"({100.0 * len(free) / total:.1f} %, limit {needed}); "
+              f"{len(tracks['reserved'])} left out of the grid, {len(tracks['blocked'])} of them "
+              f"under or beside M7 metal; free tracks {min(gaps, default=0)} to "
+              f"{max(gaps, default=0)} pitches apart")
+    return len(free) >= needed, figure
 
 
 def check_slvt(context):
@@ -1113,7 +1388,8 @@ def main():
     print(f"floorplan check {args.level}: {args.placed_def}")
     report = Report()
     try:
-        macros, layers = read_lefs(lefs)
+        vias = {}
+        macros, layers = read_lefs(lefs, vias)
         design = read_def(args.placed_def)
         settings = read_settings(settings_path)
     except CannotRun as error:
@@ -1123,7 +1399,7 @@ def main():
         report.line("inputs", False, f"DEF holds {design.name}, not {args.level}")
         return 1
 
-    context = Context(args.level, design, macros, layers, settings)
+    context = Context(args.level, design, macros, layers, settings, vias)
     site = settings.get("site", "")
     if site not in macros:
         report.line("inputs", False, f"cannot run: no LEF SITE size for '{site}'")

@@ -7,58 +7,16 @@
 whole die, M7 included, so a chip router could not use the M7 tracks that the
 block leaves free. This rewrites the abstract's M7 obstruction from the
 routed DEF: the block's own tracks are closed over the die, the free tracks
-stay open, and every M7 shape of the block that lies on a free track (the
-power straps) is closed as drawn."""
+stay open, and every M7 shape of the block on or beside a free track (power
+straps, the sensor's quiet supply bars) is closed as drawn."""
 
 import argparse
+import bisect
 import re
 import sys
 
-
-def read_tracks(lines, layer):
-    """Track patterns of the layer, in DEF units, and the DEF's units."""
-    units = None
-    patterns = []
-    for line in lines:
-        words = line.split()
-        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
-            units = int(words[3])
-        elif words[:1] == ["TRACKS"] and words[-2:] == [layer, ";"]:
-            patterns.append((words[1], int(words[2]), int(words[4]), int(words[6])))
-        elif words[:1] in (["COMPONENTS"], ["NETS"]):
-            break
-    return units, patterns
-
-
-def read_shapes(lines, layer, half):
-    """Shapes of the layer in the routed DEF as (x low, x high, y low, y high)."""
-    shapes = []
-    section = None
-    stripe = re.compile(rf"\b{layer} (\d+) (?:\+ SHAPE \w+ )?\( (\d+) (\d+) \) \( (\S+) (\S+) \)")
-    route = re.compile(rf"\b{layer} \( (\d+) (\d+)(?: \d+)? \) \( (\S+) (\S+)(?: \d+)? \)")
-    for line in lines:
-        if line.startswith("SPECIALNETS"):
-            section = "special"
-        elif line.startswith("NETS"):
-            section = "nets"
-        elif line.startswith("END SPECIALNETS") or line.startswith("END NETS"):
-            section = None
-        if section == "special":
-            for width, x1, y1, x2, y2 in stripe.findall(line):
-                x2 = x1 if x2 == "*" else x2
-                y2 = y1 if y2 == "*" else y2
-                stripe_half = int(width) // 2
-                low_x, high_x = sorted((int(x1), int(x2)))
-                low_y, high_y = sorted((int(y1), int(y2)))
-                shapes.append((low_x - stripe_half, high_x + stripe_half, low_y, high_y))
-        elif section == "nets":
-            for x1, y1, x2, y2 in route.findall(line):
-                x2 = x1 if x2 == "*" else x2
-                y2 = y1 if y2 == "*" else y2
-                low_x, high_x = sorted((int(x1), int(x2)))
-                low_y, high_y = sorted((int(y1), int(y2)))
-                shapes.append((low_x - half, high_x + half, low_y - half, high_y + half))
-    return shapes
+from check_floorplan import (KIT_LEFS, SENSOR_LEF, SLICE_LEF, CannotRun, layer_spacing, open_tracks,
+                             read_def, read_lefs)
 
 
 def main():
@@ -67,35 +25,30 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the level")
     parser.add_argument("--layer", default="M7")
     parser.add_argument("--width", type=float, default=0.032, help="track wire width, um")
+    parser.add_argument("--view", action="append", help="tech and macro LEF, repeated")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    with open(args.def_file) as handle:
-        lines = handle.readlines()
-    units, patterns = read_tracks(lines, args.layer)
-    vertical = [pattern for pattern in patterns if pattern[0] == "X"]
-    if not units or not vertical:
-        sys.exit(f"handoff_lef.py: no {args.layer} TRACKS X in {args.def_file}")
-
-    # Pitch and free positions
-    used = set()
-    for _, start, count, pattern_step in vertical:
-        used.update(start + number * pattern_step for number in range(count))
-    ordered = sorted(used)
-    pitch = min(b - a for a, b in zip(ordered, ordered[1:]))
+    views = args.view or [str(path) for path in KIT_LEFS + [SENSOR_LEF, SLICE_LEF]]
+    try:
+        vias = {}
+        macros, layers = read_lefs(views, vias)
+        design = read_def(args.def_file)
+        tracks = open_tracks(design, layers, vias, macros, args.layer)
+    except CannotRun as error:
+        sys.exit(f"handoff_lef.py: {error}")
+    units = round(design.dbu)
+    pitch = tracks["pitch"]
+    positions = tracks["positions"]
+    free = tracks["reserved"]
+    if not free:
+        sys.exit("handoff_lef.py: no free track in the pattern")
 
     lef = open(args.lef).read()
     size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef)
     die_width = round(float(size.group(1)) * units)
     die_height = round(float(size.group(2)) * units)
-    origin = min(used) % pitch
-    positions = range(origin, die_width, pitch)
-    free = [position for position in positions if position not in used]
-    if not free:
-        sys.exit("handoff_lef.py: no free track in the pattern")
-
     half = round(args.width * units / 2)
-    shapes = read_shapes(lines, args.layer, half)
 
     # Closed columns over the block's own tracks
     rects = []
@@ -106,12 +59,15 @@ def main():
         if high > low:
             rects.append((low, 0, high, die_height))
 
-    # Block shapes that cover a free track
-    blocked = set()
-    for low_x, high_x, low_y, high_y in shapes:
-        touched = [position for position in free if low_x < position + half and high_x > position - half]
-        if touched:
-            blocked.update(touched)
+    # Block shapes on or beside a free track, as drawn. The spacing is the
+    # one that the floorplan check applies, so both count the same tracks.
+    layer = layers[args.layer]
+    for low_x, low_y, high_x, high_y in tracks["shapes"]:
+        width = min(high_x - low_x, high_y - low_y) / units
+        gap = round(layer_spacing(layer, max(width, args.width), (high_y - low_y) / units) * units)
+        first = bisect.bisect_right(free, low_x - gap - half)
+        last = bisect.bisect_left(free, high_x + gap + half)
+        if last > first:
             rects.append((low_x, low_y, high_x, high_y))
 
     body = "".join(f"     RECT  {a / units:g} {b / units:g} {c / units:g} {d / units:g} ;\n"
@@ -123,11 +79,12 @@ def main():
     with open(args.out, "w") as handle:
         handle.write(lef)
 
+    blocked = len(tracks["blocked"])
     print(f"{args.layer} tracks: {len(positions)}, free {len(free)} "
           f"({100.0 * len(free) / len(positions):.1f} %), "
-          f"free and crossed by block shapes {len(blocked)}, "
-          f"open over the whole height {len(free) - len(blocked)} "
-          f"({100.0 * (len(free) - len(blocked)) / len(positions):.1f} %)")
+          f"free and under or beside block shapes {blocked}, "
+          f"open over the whole height {len(free) - blocked} "
+          f"({100.0 * (len(free) - blocked) / len(positions):.1f} %)")
 
 
 if __name__ == "__main__":

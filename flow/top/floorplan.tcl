@@ -58,19 +58,6 @@ initialize_floorplan -site $site \
                    [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# M7 keeps two tracks of every three for this level. The grid is built anew
-# with two patterns three pitches apart, so the third track never exists here.
-set m7 [[$db getTech] findLayer M7]
-odb::dbTrackGrid_destroy [$block findTrackGrid $m7]
-set m7_grid [odb::dbTrackGrid_create $block $m7]
-set step    [ord::microns_to_dbu [expr {3 * $m7_pitch}]]
-set count_x [expr {int(($die_width - $m7_offset) / (3 * $m7_pitch))}]
-set count_y [expr {int(($die_height - $m7_offset) / $m7_pitch)}]
-foreach start [list $m7_offset [expr {$m7_offset + $m7_pitch}]] {
-  $m7_grid addGridPatternX [ord::microns_to_dbu $start] $count_x $step
-}
-$m7_grid addGridPatternY [ord::microns_to_dbu $m7_offset] $count_y [ord::microns_to_dbu $m7_pitch]
-
 # ----------------------------------------------------------------------------
 # Sensor
 # ----------------------------------------------------------------------------
@@ -127,6 +114,163 @@ foreach name [instances_of $miss_ram_master] y $miss_ram_y {
   [$block findInst $name] setPlacementStatus FIRM
 }
 check_macros
+
+# ----------------------------------------------------------------------------
+# M7 tracks
+# ----------------------------------------------------------------------------
+# A third of the M7 tracks is left out of this level's grid for chip buses.
+# Such a track must stay clear of every M7 strap over the whole height, with
+# the deck's spacing from the strap to a minimum-width bus wire, so the tracks
+# are picked inside the open runs between straps, evenly along each run.
+set m7       [[$db getTech] findLayer M7]
+set pitch    [ord::microns_to_dbu $m7_pitch]
+set first    [ord::microns_to_dbu $m7_offset]
+set period   [ord::microns_to_dbu $m7_strap_pitch]
+set tracks   [expr {([ord::microns_to_dbu $die_width] - $first) / $pitch + 1}]
+if {$period % $pitch} {
+  error "M7 strap pitch $m7_strap_pitch um is not a multiple of the track pitch"
+}
+
+# Strap windows
+set strap_width [ord::microns_to_dbu $m7_width]
+set bus_half    [expr {[$m7 getMinWidth] / 2}]
+set long        [ord::microns_to_dbu $die_height]
+proc strap_window {x0 x1 layer bus_half long} {
+  set gap [expr {[$layer findV55Spacing [expr {$x1 - $x0}] $long] + $bus_half}]
+  list [expr {$x0 - $gap}] [expr {$x1 + $gap}]
+}
+
+# The core pairs are continued one period beyond each die edge. They cover no
+# track there, but they bound the edge runs, so the edges repeat the period.
+set windows {}
+set core_x0 [ord::microns_to_dbu [expr {$core_margin + $m7_strap_offset}]]
+set core_x1 [ord::microns_to_dbu [expr {$die_width - $core_margin}]]
+set pair    [ord::microns_to_dbu [expr {$m7_width + $m7_spacing}]]
+for {set centre [expr {$core_x0 - $period}]} {$centre - $strap_width / 2 <= $core_x1 + $period} \
+    {incr centre $period} {
+  foreach x [list $centre [expr {$centre + $pair}]] {
+    lappend windows [strap_window [expr {$x - $strap_width / 2}] [expr {$x + $strap_width / 2}] \
+                       $m7 $bus_half $long]
+  }
+}
+
+set sensor_x0 [ord::microns_to_dbu $sensor_x]
+foreach {net offset} $sensor_m7_straps {
+  set x [expr {$sensor_x0 + [ord::microns_to_dbu $offset]}]
+  lappend windows [strap_window [expr {$x - $strap_width / 2}] [expr {$x + $strap_width / 2}] \
+                     $m7 $bus_half $long]
+}
+
+# M7 pins and obstructions of every placed macro, such as the sensor's quiet
+# supply bars
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set shapes {}
+  foreach pin [$inst getITerms] {
+    foreach shape [$pin getGeometries] {
+      lassign $shape layer rect
+      if {[$layer getName] eq "M7"} {
+        lappend shapes [list [$rect xMin] [$rect xMax]]
+      }
+    }
+  }
+  set transform [$inst getTransform]
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    if {[[$obstruction getTechLayer] getName] eq "M7"} {
+      set rect [odb::Rect [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+      $transform apply $rect
+      lappend shapes [list [$rect xMin] [$rect xMax]]
+    }
+  }
+  foreach shape $shapes {
+    lappend windows [strap_window {*}$shape $m7 $bus_half $long]
+  }
+}
+
+# Open runs between the windows, in track numbers
+set lowest  [expr {min(0, int(floor(double([lindex [lsort -integer -index 0 $windows] 0 0] - $first) / $pitch)))}]
+set highest [expr {max($tracks - 1, int(ceil(double([lindex [lsort -integer -index 1 $windows] end 1] - $first) / $pitch)))}]
+set runs {}
+set run {}
+for {set track $lowest} {$track <= $highest} {incr track} {
+  set x [expr {$first + $track * $pitch}]
+  set open 1
+  foreach window $windows {
+    if {$x > [lindex $window 0] && $x < [lindex $window 1]} {
+      set open 0
+      break
+    }
+  }
+  if {$open} {
+    lappend run $track
+  } elseif {[llength $run]} {
+    lappend runs $run
+    set run {}
+  }
+}
+if {[llength $run]} {
+  lappend runs $run
+}
+
+# Reserved tracks, spread evenly along each run. The density starts at a
+# third of the die over its open tracks and rises until a third is reserved.
+set open_tracks 0
+foreach run $runs {
+  foreach track $run {
+    if {$track >= 0 && $track < $tracks} {
+      incr open_tracks
+    }
+  }
+}
+set needed  [expr {($tracks + 2) / 3}]
+set density [expr {double($needed) / $open_tracks}]
+while {1} {
+  set reserved [dict create]
+  foreach run $runs {
+    set length [llength $run]
+    set picks  [expr {int(ceil($length * $density))}]
+    for {set pick 0} {$pick < $picks} {incr pick} {
+      set track [lindex $run [expr {int(($pick + 0.5) * $length / $picks)}]]
+      if {$track >= 0 && $track < $tracks} {
+        dict set reserved $track 1
+      }
+    }
+  }
+  if {[dict size $reserved] >= $needed || $density >= 0.5} {
+    break
+  }
+  set density [expr {$density * 1.01}]
+}
+if {[dict size $reserved] < $needed} {
+  error "only [dict size $reserved] of $tracks M7 tracks can be reserved clear of the straps"
+}
+
+# One pattern per offset in the strap period, split where the sensor's straps
+# change the choice
+odb::dbTrackGrid_destroy [$block findTrackGrid $m7]
+set m7_grid  [odb::dbTrackGrid_create $block $m7]
+set per_period [expr {$period / $pitch}]
+set patterns 0
+for {set offset 0} {$offset < $per_period} {incr offset} {
+  set start -1
+  for {set track $offset} {$track < $tracks + $per_period} {incr track $per_period} {
+    set kept [expr {$track < $tracks && ![dict exists $reserved $track]}]
+    if {$kept && $start < 0} {
+      set start $track
+    } elseif {!$kept && $start >= 0} {
+      $m7_grid addGridPatternX [expr {$first + $start * $pitch}] \
+        [expr {($track - $start) / $per_period}] $period
+      incr patterns
+      set start -1
+    }
+  }
+}
+set count_y [expr {int(($die_height - $m7_offset) / $m7_pitch)}]
+$m7_grid addGridPatternY $first $count_y $pitch
+puts "M7 tracks: $tracks, reserved [dict size $reserved]\
+ ([format %.1f [expr {100.0 * [dict size $reserved] / $tracks}]] %), $patterns patterns"
 
 # ----------------------------------------------------------------------------
 # Unit regions

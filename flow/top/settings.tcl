@@ -66,7 +66,7 @@ set client_pin_span  120.0
 set pin_layers_h     {M4 M6}
 set pin_layers_v     {M3 M5}
 
-# One M7 track in three is left for chip buses passing over.
+# A third of the M7 tracks, clear of the straps, is left for chip buses.
 set m7_pitch         0.064
 set m7_offset        0.016
 

@@ -1,5 +1,6 @@
 # Deliberate test input for the floorplan check, not a design view.
 # A top excerpt that meets every top target: the base of the top cases.
+# Its M7 TRACKS X lines are written by tests/floorplan/good_top_tracks.py.
 # level: atc_top
 # args: --slice-lef tests/cases/floorplan/atc_slice_outline.lef
 VERSION 5.8 ;
@@ -10,8 +11,37 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 256500 307800 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 4710 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 306450 FS DO 4710 BY 1 STEP 54 0 ;
-TRACKS X 16 DO 1335 STEP 192 LAYER M7 ;
-TRACKS X 80 DO 1335 STEP 192 LAYER M7 ;
+TRACKS X 16 DO 717 STEP 192 LAYER M7 ;
+TRACKS X 80 DO 619 STEP 192 LAYER M7 ;
+TRACKS X 119120 DO 30 STEP 192 LAYER M7 ;
+TRACKS X 125072 DO 673 STEP 192 LAYER M7 ;
+TRACKS X 137872 DO 607 STEP 192 LAYER M7 ;
+TRACKS X 118992 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 119184 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 119376 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 119568 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 124944 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 125136 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 125328 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 125520 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 131088 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 131280 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 131472 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 137040 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 137232 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 137424 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 137616 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 254480 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 254608 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 254864 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 254992 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 255248 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 255376 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 255632 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 255760 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 256016 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 256144 DO 1 STEP 64 LAYER M7 ;
+TRACKS X 256400 DO 1 STEP 64 LAYER M7 ;
 TRACKS Y 16 DO 4809 STEP 64 LAYER M7 ;
 COMPONENTS 18 ;
     - u_slice_0 atc_slice + FIXED ( 2592 151200 ) N ;
