@@ -30,7 +30,60 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_test_controls $test_controls $eco_slew_margin
+
+# A full repair_design here rebuffered hundreds of nets into the slices and
+# left the router with over a thousand violations, so the ECO only sizes up
+# the buffer or inverter that drives each net with a slew miss, two sizes a
+# round, and lets detailed placement move the grown cells a little.
+set sizes {
+  BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
+  INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13
+}
+for {set round 0} {$round < 3} {incr round} {
+  unset_case_analysis [get_ports $test_controls]
+  set report $reports/6_eco_round$round.txt
+  report_check_types -max_slew -violators -digits 3 > $report
+  set drivers [dict create]
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set name [lindex $line 0]
+    set object [get_pins -quiet $name]
+    if {$object eq ""} {
+      set object [get_ports -quiet $name]
+    }
+    foreach net [get_nets -quiet -of_objects $object] {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  close $stream
+  restore_constraints
+
+  set resized 0
+  foreach inst [dict keys $drivers] {
+    set master [get_property [get_cells $inst] ref_name]
+    if {![regexp {^((BUF|INV)x[0-9a-z]+)(_ASAP7_75t_.+)$} $master -> size kind flavor]} {
+      puts "eco: $inst ($master) is not a buffer or inverter, left as it is"
+      continue
+    }
+    set family [lsearch -all -inline $sizes ${kind}*]
+    set index [lsearch $family $size]
+    set bigger [lindex $family [expr {min($index + 2, [llength $family] - 1)}]]
+    if {$bigger eq $size} {
+      continue
+    }
+    replace_cell [get_cells $inst] ${bigger}$flavor
+    incr resized
+  }
+  puts "eco round $round: [dict size $drivers] drivers of slew misses, $resized sized up"
+  if {$resized == 0} {
+    break
+  }
+}
 
 # Only new and resized cells may move, so every other placed cell is locked
 # while they are legalized.

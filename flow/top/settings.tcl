@@ -131,13 +131,13 @@ set scan_strip       2.16
 # No padding here: the spine is short of area, not of routing between cells.
 set place_density    0.62
 set cell_padding     0
-# The test controls get their buffer trees here and after the clock tree,
-# with their case analysis lifted, and the routed layout gets an ECO round on
-# extracted wires. Routing stretched the scan_en branches to 0.28 ns against
-# the 0.2 ns limit, so these repairs keep 20% of each slew limit in hand.
-# Every port gets a buffer of its own, the test ports one beside the pin.
+# The test controls get their buffer trees here, after the clock tree and at
+# global route, with their case analysis lifted, and the routed layout gets
+# an ECO round on extracted wires. Routing stretched the test trees' long
+# wires from 0.16 to 0.27 ns, so these repairs keep 40% of each slew limit in
+# hand. Every port gets a buffer of its own, the test ports one beside the pin.
 set case_port_repair      1
-set case_port_slew_margin 20
+set case_port_slew_margin 40
 set port_buffers          1
 set test_ports            {scan_en test_mode scan_in*}
 set test_port_buffer      BUFx8_ASAP7_75t_R
@@ -170,6 +170,5 @@ set test_controls    {scan_en test_mode}
 # repaired at placement, the test controls' trees with the case analysis in
 # place, and checked again on the routed layout.
 set route_repair_design 0
-set eco_slew_margin     0
 set fill_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                       FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
