@@ -32,27 +32,33 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # A full repair_design here rebuffered hundreds of nets into the slices and
-# left the router with over a thousand violations, so the ECO only sizes up
-# the buffer or inverter that drives each net with a slew miss, two sizes a
-# round, and lets detailed placement move the grown cells a little.
+# left the router with over a thousand violations, so the ECO only resizes
+# the cells on each net with a slew miss, by a few sizes a round, buffers output
+# ports beside their pins, and lets detailed placement move them a little.
 set sizes {
   BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
   INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13
 }
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
   unset_case_analysis [get_ports $test_controls]
   set report $reports/6_eco_round$round.txt
   report_check_types -max_slew -violators -digits 3 > $report
   set drivers [dict create]
+  set loads [dict create]
+  set ports {}
   set stream [open $report]
   foreach line [split [read $stream] \n] {
     if {![string match *VIOLATED* $line]} {
       continue
     }
     set name [lindex $line 0]
-    set object [get_pins -quiet $name]
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set object [get_pins -quiet $pattern]
     if {$object eq ""} {
-      set object [get_ports -quiet $name]
+      set object [get_ports -quiet $pattern]
+      lappend ports $name
+    } elseif {[get_property $object direction] eq "input"} {
+      dict set loads [get_full_name [get_cells -of_objects $object]] 1
     }
     foreach net [get_nets -quiet -of_objects $object] {
       foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
@@ -63,27 +69,63 @@ for {set round 0} {$round < 3} {incr round} {
   close $stream
   restore_constraints
 
+  # A buffer or inverter driver grows by three sizes. A net driven from a
+  # slice pin cannot, so its buffer loads shrink by two sizes instead.
   set resized 0
   foreach inst [dict keys $drivers] {
     set master [get_property [get_cells $inst] ref_name]
-    if {![regexp {^((BUF|INV)x[0-9a-z]+)(_ASAP7_75t_.+)$} $master -> size kind flavor]} {
-      puts "eco: $inst ($master) is not a buffer or inverter, left as it is"
+    if {[regexp {^((BUF|INV)x[0-9a-z]+)(_ASAP7_75t_.+)$} $master -> size kind flavor]} {
+      set family [lsearch -all -inline $sizes ${kind}*]
+      set index [lsearch $family $size]
+      set other [lindex $family [expr {min($index + 3, [llength $family] - 1)}]]
+    } else {
+      set other ""
+      foreach load [dict keys $loads] {
+        set load_master [get_property [get_cells $load] ref_name]
+        if {![regexp {^((BUF|INV)x[0-9a-z]+)(_ASAP7_75t_.+)$} $load_master -> load_size kind load_flavor]} {
+          continue
+        }
+        set family [lsearch -all -inline $sizes ${kind}*]
+        set smaller [lindex $family [expr {max([lsearch $family $load_size] - 2, 0)}]]
+        if {$smaller ne $load_size} {
+          replace_cell [get_cells $load] ${smaller}$load_flavor
+          incr resized
+        }
+      }
       continue
     }
-    set family [lsearch -all -inline $sizes ${kind}*]
-    set index [lsearch $family $size]
-    set bigger [lindex $family [expr {min($index + 2, [llength $family] - 1)}]]
-    if {$bigger eq $size} {
+    if {$other eq $size} {
+      puts "eco: $inst ($master) is at its largest size"
       continue
     }
-    replace_cell [get_cells $inst] ${bigger}$flavor
+    replace_cell [get_cells $inst] ${other}$flavor
+    puts "eco: $inst $master to [get_property [get_cells $inst] ref_name]"
     incr resized
   }
-  puts "eco round $round: [dict size $drivers] drivers of slew misses, $resized sized up"
+
+  # An output port whose wire runs long gets a buffer beside its pin.
+  if {$round == 0} {
+    set core [$block getCoreArea]
+    set inset [ord::microns_to_dbu 1.0]
+    foreach name $ports {
+      lassign [[$block findBTerm $name] getFirstPinLocation] found x y
+      set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+      set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+      set plain [string map {[ _ ] {}} $name]
+      insert_buffer -net [get_nets $name] -buffer_cell BUFx4_ASAP7_75t_R \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_port_$plain -net_name eco_port_$plain
+      incr resized
+    }
+  }
+  puts "eco round $round: [dict size $drivers] drivers of slew misses, $resized cells resized or added"
   if {$resized == 0} {
     break
   }
 }
+
+# Setup misses left by routing, on the extracted wires
+repair_timing -setup -setup_margin 20
 
 # Only new and resized cells may move, so every other placed cell is locked
 # while they are legalized.

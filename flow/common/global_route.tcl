@@ -43,14 +43,6 @@ if {![info exists route_repair_design] || $route_repair_design} {
 }
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-
-# Timing repair rebuffers branches of the test controls' trees, which were
-# then left with 0.36 ns at the scan enable pins, so a level that repairs its
-# test controls repairs them again here.
-if {[info exists case_port_repair] && $case_port_repair} {
-  source $::env(FLOW_DIR)/common/test_controls.tcl
-  repair_test_controls $test_controls $case_port_slew_margin
-}
 adopt_into_groups
 detailed_placement
 global_route -end_incremental

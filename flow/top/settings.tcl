@@ -133,11 +133,12 @@ set place_density    0.62
 set cell_padding     0
 # The test controls get their buffer trees here, after the clock tree and at
 # global route, with their case analysis lifted, and the routed layout gets
-# an ECO round on extracted wires. Routing stretched the test trees' long
-# wires from 0.16 to 0.27 ns, so these repairs keep 40% of each slew limit in
-# hand. Every port gets a buffer of its own, the test ports one beside the pin.
+# an ECO round on extracted wires. These repairs keep 20% of each slew limit
+# in hand: 40% chained 30 small buffers on the core reset's 300 um net and
+# missed its 1 ns budget by 150 ps. Every port gets a buffer of its own, the
+# test ports one beside the pin.
 set case_port_repair      1
-set case_port_slew_margin 40
+set case_port_slew_margin 20
 set port_buffers          1
 set test_ports            {scan_en test_mode scan_in*}
 set test_port_buffer      BUFx8_ASAP7_75t_R
