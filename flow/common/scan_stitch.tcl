@@ -43,7 +43,7 @@ proc clock_port {iterm} {
 
 # Port that drives a net, through the buffers that placement added
 proc source_port {net} {
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
@@ -204,9 +204,11 @@ foreach inst [$block getInsts] {
     if {![regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
       continue
     }
+    # A block's scan input that reaches no scan port would leave its chain
+    # open, as the eight-buffer limit once did for the far slices.
     set port [source_port [$iterm getNet]]
     if {![regexp {^scan_in\[(\d+)\]$} $port -> chain]} {
-      continue
+      error "scan stitch: [$inst getName]/$pin reaches no scan input port"
     }
     set output [$inst findITerm "scan_out\[$bit\]"]
     set out_net [$output getNet]
