@@ -9,30 +9,33 @@ copies of the hardened slice ``atc_slice``, two miss-table SRAMs
 Kilikpass-ATC interface specification, and the structure in the Kilikpass-ATC
 design plan.
 
-The figures below come from the layout of run R10 unless a section says
-otherwise. The block is not signed off (section 10), and the layout will be
-rebuilt before release, so every figure taken from a layout is provisional
-until the release's own run replaces it.
+The figures below come from the layout of run R12, built from commit
+cda6620, unless a section says otherwise. That layout is final for both
+levels, and the slice in it is the same, byte for byte, as that of run R10.
+The block is not signed off yet (section 10), and figures that only the
+sign-off run measures are named with the run that gave them.
 
 1 Outline and pins
 ==================
 
 The block is a rectangle of 269.1 x 322.92 um (width to height 1 : 1.2). The
 signal pins lie on the die edge on M3 and M5 (north and south edges) and on
-M4 and M6 (east and west edges), as listed below. Positions are measured
-along the edge from the south-west corner.
+M4 and M6 (east and west edges), as listed below from the routed DEF.
+Positions are pin centers, measured along the edge from the south-west
+corner. The scan and test pins stand at the west end of the south band,
+beside the control region that holds their first buffers.
 
 =========== ==================================== =========== ==================
 Edge        Pins                                 Layers      Span (um)
 =========== ==================================== =========== ==================
 north       ``cl_req_*``, ``cl_rsp_*``           M3, M5      74.6 to 194.5
-north       ``core_clk``, ``core_rst_n``         M3          134.1, 138.5
-south       ``ats_in_*``, ``ats_out_*``          M3, M5      70.2 to 268.5
+north       ``core_clk``, ``core_rst_n``         M5, M3      138.9, 117.2
+south       ``ats_in_*``, ``ats_out_*``          M3, M5      84.4 to 268.5
 south       ``ahb_*``                            M3, M5      0.6 to 264.9
-south       ``fabric_clk``, ``fabric_rst_n``     M5, M3      132.9, 138.4
-east        ``sns_alarm``                        M6          129.7
-west        ``scan_in``, ``scan_out``            M4, M6      0.8 to 322.1
-west        ``scan_en``, ``test_mode``           M6          163.1, 135.4
+south       ``fabric_clk``, ``fabric_rst_n``     M3, M5      122.3, 117.3
+east        ``sns_alarm``                        M4          123.6
+west        ``scan_in``, ``scan_out``            M4, M6      1.6 to 23.2
+west        ``scan_en``, ``test_mode``           M4          23.2, 22.4
 =========== ==================================== =========== ==================
 
 The GPU's MMU must sit next to the north edge, because the client ports keep
@@ -53,14 +56,16 @@ over the sensor at the center of the block M1 to M4 carry no signal wiring.
 
 M7 is vertical, with a 0.064 um pitch. The block's M7 track pattern leaves
 out a third of the tracks over the whole die, and the block's own signal
-wires use only the others. The M7 power straps (VDD and VSS, 0.544 um wide,
-0.192 um apart, a pair every 10.752 um, and the straps and quiet supply bars
-over the sensor) lie on the block's tracks. A free track keeps at least
-0.072 um, the M7 spacing beside a strap this wide, between a 0.032 um wire on
-it and every strap. The free tracks are spread evenly over the open runs
-between the straps, two or three pitches apart, so the pattern repeats with
-the strap pitch away from the sensor. The resulting M7 tracks are listed
-below, counted on the power grid of the floorplan.
+wires use only the others. The M7 power straps lie on the block's tracks.
+They are the VDD and VSS pairs (0.544 um wide, 0.192 um apart, a pair every
+10.752 um) and, over the sensor, six VDD and VSS straps of the same width
+and the quiet supply's bars. A free track keeps at least 0.072 um, the M7
+spacing beside a strap this wide, between a 0.032 um wire on it and every
+strap. The free tracks are spread evenly over the open runs between the
+straps, two or three pitches apart, so the pattern repeats with the strap
+pitch away from the sensor. The resulting M7 tracks are listed below,
+counted on the hand-off abstract of run R12. The floorplan reserves the same
+1,417 tracks.
 
 =============================================== ========== ========
 Tracks                                          Count      Share
@@ -98,11 +103,13 @@ Supply        Feeds                                               Pins
 ============= =================================================== ==============
 
 The VDD and VSS straps are 1.6 um wide and run the full height in pairs
-1.0 um apart, one pair every 25 um. The pair of the center column is cut from
-141.4 to 181.4 um over the sensor. The two ``VDD_SNS`` straps are 1.6 um wide,
-23.2 um long (148.6 to 171.8 um) and stand at 126.6 and 141.0 um. They are
-joined through the block's own M8 straps, so ``VDD_SNS`` must come from a
-bump of its own and never from the VDD grid.
+1.0 um apart, one pair every 25 um. The pins of the center column's pair are
+cut from 141.4 to 181.4 um. The pair itself continues over the sensor as
+block wiring between the two ``VDD_SNS`` straps, and the abstract closes
+M9 there. The two ``VDD_SNS`` straps are 1.6 um wide, 23.2 um long (148.6 to
+171.8 um) and stand at 126.6 and 141.0 um. They are joined through the
+block's own M8 straps, so ``VDD_SNS`` must come from a bump of its own and
+never from the VDD grid.
 
 3.2 Bump model
 --------------
@@ -122,11 +129,11 @@ Pads            16 um square, on the M9 straps
 =============== =================================================================
 
 Every pad lands on a strap of its own rail. The sign-off IR-drop analysis
-feeds each rail at three points along each strap under each of its pads (214
+feeds each rail at three points along each strap under each of its pads (216
 points on VDD, 210 on VSS and 3 on ``VDD_SNS``, in
 ``signoff/atc_top.bumps.toml``, which ``make bumps-top`` generates from the
-routed layout). The center pad covers the ``VDD_SNS`` strap at 141.0 um, so
-only that strap is fed from the bump.
+routed layout of run R12). The center pad covers the ``VDD_SNS`` strap at
+141.0 um, so only that strap is fed from the bump.
 
 A bump pattern with a larger pitch, or single-point feeds, raises the drop.
 The design review found about 2.4% at the top with one feed point per bump,
@@ -140,18 +147,22 @@ VSS is shared between them as listed below. ``VDD_SNS`` feeds only the sensor
 and keeps its own limit.
 
 ============= ============== ======================== =========================
-Supply        Limit          Share                    Run R10
+Supply        Limit          Share                    Measured
 ============= ============== ======================== =========================
-VDD           3%             top 2.0%, slice 1.0%     top 2.50%, slice 0.27%
-VSS           3%             top 2.0%, slice 1.0%     top 2.27%, slice 0.27%
+VDD           3%             top 2.0%, slice 1.0%     top 1.39%, slice 0.27%
+VSS           3%             top 2.0%, slice 1.0%     top 1.59%, slice 0.27%
 ``VDD_SNS``   2%             top only                 0.35%
 ============= ============== ======================== =========================
 
-The top's drop misses its share at the sensor's own pins only (section 10).
-Elsewhere the top drops at most 1.84% on VDD and 1.77% on VSS. The analysis
+The top's figures are those of the sign-off IR check on the power grid of
+this layout, measured on the previous RTL with this grid, and the slice's
+are those of run R10. The sign-off run in progress on run R12 will measure
+the top again. The grid carries VDD and VSS across the sensor (design plan, section
+6.2), so the top's drop no longer peaks at the sensor's pins. Both rails now
+peak at the miss-table SRAM ``u_miss_table.u_waiter_a.u_ram``. The analysis
 uses 3.5 mW for each ``fakeram_256x128``, 1.5 mW for each
-``fakeram7_128x64`` and 1.5 mW for the sensor. The top draws 159.6 mW on the
-sustained workload.
+``fakeram7_128x64`` and 1.5 mW for the sensor. The top drew 159.6 mW on the
+sustained workload in the sign-off run of run R10.
 
 4 Clocks
 ========
@@ -159,27 +170,35 @@ sustained workload.
 ``core_clk`` (1.0 GHz) and ``fabric_clk`` (400 MHz) are asynchronous to each
 other, and the block needs no phase relation between them. Each has one pin
 (section 1) and a tree of its own inside the block. The insertion delays of
-the run R10 layout at SS, with the 5% derate and extracted parasitics, are
-listed below. The mean is taken over every register of the clock, and the
-port registers are those that capture an input port or drive an output port.
+the run R12 layout at SS are listed below from the flow's reports. The tree
+figures are those of the clock tree builder, before routing. The range over
+all clock pins is that of the flow's final report, with the 5% derate and
+extracted parasitics, and the port reference is the late arrival at the
+register that the port budgets count from (section 7).
 
-============== ============== =================== ===================
-Clock          Mean arrival   Port inputs (early) Port outputs (late)
-============== ============== =================== ===================
-``core_clk``   401.1 ps       369.4 to 380.8 ps   424.5 to 435.4 ps
-``fabric_clk`` 106.6 ps       98.0 to 98.2 ps     114.3 to 117.5 ps
-============== ============== =================== ===================
+============== ================ ========== ========================== =========
+Clock          Tree latency     Tree skew  All clock pins (final)     Port
+                                                                      reference
+============== ================ ========== ========================== =========
+``core_clk``   266.6 to 477.7   211.1 ps   126.0 ps (slice pins) to   461.8 ps
+               ps                          522.3 ps (miss-table
+                                           SRAMs)
+``fabric_clk`` 125.0 to 128.2   3.1 ps     58.4 ps (sensor interface  127.9 ps
+               ps                          register) to 163.6 ps
+                                           (sensor clock pin)
+============== ================ ========== ========================== =========
 
-Without the derates the port registers of ``core_clk`` lie from 388.8 to
-414.7 ps, within 14 ps of the mean, and those of ``fabric_clk`` from 103.2 to
-111.9 ps, within 6 ps of the mean. The port
-budgets of section 7 count from the mean arrival, so the chip must time its
-own registers against the block's clock pin plus the mean arrival.
+The tree skew includes the clock gates, which ``core_clk`` reaches up to
+226.6 ps before its last register. Over the registers alone, the timer puts
+those of ``core_clk`` within 117.3 ps of each other after the clock tree,
+and those of ``fabric_clk`` within 25.5 ps, derates included. The port budgets count from the mean arrival, which the sign-off
+command's helper takes at the register nearest the mean of all registers,
+so the chip must time its own registers against the block's clock pin plus
+that arrival. The spread of the port registers alone was not measured on
+run R12, because only a timing run of its own gives it.
 
-Inside the top, ``core_clk`` reaches the slices' clock pins from 115.8 ps and
-the miss-table SRAMs up to 476.2 ps (the flow's final report). Inside a slice,
-registers see 92.8 to 229.6 ps from the slice pin, the way SRAMs being the
-latest.
+Inside a slice, registers see 92.8 to 229.6 ps from the slice pin, the way
+SRAMs being the latest.
 
 5 Resets
 ========
@@ -232,7 +251,7 @@ replaced by 0 before any register or port sees them, so the sensor's analog
 state never reaches a chain.
 
 There are twelve chains, each inside one clock domain. Their lengths in the
-run R10 layout (``scan_chains.txt`` of each level) are listed below.
+run R12 layout (``scan_chains.txt`` of each level) are listed below.
 
 =============== =========================== ============== ==========
 Chains          Path                        Clock          Flops
@@ -240,14 +259,26 @@ Chains          Path                        Clock          Flops
 0 to 7          two through each slice      ``core_clk``   1,960 or
                 (0 and 1 through                           1,961
                 ``u_slice_0``, and so on)
-8, 9, 10        top                         ``core_clk``   5,349,
-                                                           5,350,
-                                                           5,350
+8, 9, 10        top                         ``core_clk``   5,829,
+                                                           5,830,
+                                                           5,830
 11              top                         ``fabric_clk`` 87
 =============== =========================== ============== ==========
 
-The longest chain takes 5,350 shift cycles, 53.5 us at 100 MHz. The reset
+The longest chain takes 5,830 shift cycles, 58.3 us at 100 MHz. The reset
 synchronizers are not scanned.
+
+In the run R12 layout, chains 0 to 3 are open at the top. The scan inputs
+of ``u_slice_0`` and ``u_slice_1`` are driven from ``scan_in[0]`` to
+``scan_in[3]``, but their scan outputs drive nothing, and ``scan_out[0]``
+to ``scan_out[3]`` are tied low. The top's record of chains lists only
+chains 4 to 7 through the slices (section 10).
+
+Each test input (``scan_en``, ``test_mode`` and ``scan_in``) drives a
+BUFx8 buffer of its own, placed in the control region's south band next to
+the west edge, from which its tree is built. In run R12, 6 of these 14
+buffers lie within 3 um of their pin, and the others lie up to 28 um along
+the band (``scan_in[0]``).
 
 7 Port budgets
 ==============
@@ -405,33 +436,33 @@ take their layout from their owners, placed by their LEF views.
 10 Known limits
 ===============
 
-The block is not signed off. The open items, each with its figure from run
-R10, are listed below.
+The block is not signed off. The sign-off run on the run R12 layout is in
+progress, and the open items are listed below.
 
 =============================== =============================================
 Item                            State
 =============================== =============================================
-top size                        66,779 own cells against the sign-off size
-                                check's 45,000
-top static IR drop              VDD 2.50% and VSS 2.27% against 2.0%, both at
-                                the sensor's pins, because the top's M7 to M9
-                                straps stop at the sensor's halo
-slew on the test controls       35 pins over the 0.2 ns limit, worst 0.49 ns,
-                                on the ``scan_in[11]``, ``scan_en`` and
-                                ``test_mode`` nets
-sign-off placement check        a fault of the check on the top's rows, which
-                                skip the heights beside the sensor. The flow's
-                                own placement check passes and stands in.
-M7 tracks for chip buses        29.8% open over the whole height on the
-                                run R10 layout, against a third. The new
-                                track pattern gives 33.7% on the power grid
-                                (section 2), and the routed layout has not
-                                been rebuilt on it.
-lookup rate                     3.36 lookups per cycle when each request's
-                                slice is random, and for about 900 cycles
-                                after a fill less than the plan states, when
-                                the ports spread over all slices
+lookup rate                     3.683 lookups per cycle when each request's
+                                slice is random, against 3.9 (design plan,
+                                section 4.2.1)
+slew on the test controls       6 pins over the 0.2 ns limit in the flow's
+                                report after the ECO, worst 0.245 ns, on one
+                                ``scan_en`` branch of the request crossbar
+                                and on two slew buffers. The sign-off figure
+                                will come from the run in progress.
+surviving mutants               5 at the top and 6 in the slice survive the
+                                bench, each listed with its reason in the
+                                level's sign-off configuration
+scan chains 0 to 3              open at the top in run R12 (section 6)
 =============================== =============================================
+
+The items that run R10 left open are closed. The top has 60,063 own cells at
+synthesis, within the size check's 75,000 (1.5 times the planned 50,000).
+The static IR drop holds its shares (section 3.3). The rows beside the
+sensor are now kept (design plan, section 6.2), so every height of the core
+has a row and the sign-off placement check can index them. The M7 pattern
+leaves 33.7% of the tracks open over the whole height in the routed
+layout's abstract (section 2).
 
 11 Hand-off files
 =================
@@ -439,12 +470,15 @@ lookup rate                     3.36 lookups per cycle when each request's
 ``make handoff`` builds the views below from the final databases of both
 levels into ``build/handoff``, and ends with ``build/handoff/MANIFEST``,
 which gives each file's size and SHA-256 sum and the commit that the views
-were built from, with whether the checkout matched it. ``make handoff-load``
-then loads the top's abstract and SS timing view in a fresh session as a
+were built from, with whether the checkout matched it. The hand-off of run
+R12 holds 32 files, built from a clean checkout of commit cda6620.
+``make handoff-load`` then loads the top's abstract and SS timing view in a fresh session as a
 parent design does (the kit's LEF and Liberty, ``atc_top.lef``,
 ``atc_top_ss.lib`` and a one-instance parent netlist), links it and times a
 client input and a client output through the view. Its ``load:`` lines are
-written for the release record.
+written for the release record. On run R12 it linked all 1,563 signal pins
+and passed, with 379.6 ps of slack on ``cl_req_data[0]`` and 489.9 ps on
+``cl_rsp_data[0]`` at SS.
 
 The files are listed below, with ``LEVEL`` standing for ``atc_top`` and
 ``atc_slice``, ``CORNER`` for ``ss``, ``tt`` and ``ff``, and ``MODE`` for
@@ -468,8 +502,9 @@ File                                Content
 ``budgets/LEVEL.sdc``               the functional constraints that the level
                                     was closed with, port budgets included
 ``droop_sensor/*``                  the sensor's LEF, Liberty at SS, TT and FF,
-                                    and its simulation model, as the design
-                                    used them
+                                    its simulation model and the model's
+                                    code source package, as the design used
+                                    them
 ``MANIFEST``                        size and SHA-256 sum of every file, and the
                                     source commit
 =================================== ============================================
@@ -478,4 +513,4 @@ Each SDC file is the mode's own file followed by the port drivers and the
 constraints shared by every mode, in the order that the flow reads them. The
 port budgets are set with the sign-off command's mean-arrival helper
 (``/opt/signoff/sdc.tcl``), which the chip's timer must also load, or replace
-by ``-clock`` budgets shifted by the mean arrival of section 4.
+by ``-clock`` budgets shifted by the port reference of section 4.

@@ -511,6 +511,12 @@ table with its two SRAMs, the ordering unit, the command queue, the register
 bridge and core registers, the sensor interface and the reset control. Each
 slice's boundary registers sit in the region beside its pin edge.
 
+Rows narrower than 3.5 um are removed. That takes the 0.432 um pieces beside
+the slices but keeps the rows between the sensor's halo and the slices'
+halos, which are 3.94 um wide on the west side and 3.83 um on the east side.
+Every height of the core therefore has a row, which the placement checks
+need, because they index rows by height.
+
 The plan first gave the north band 24.84 um and the south band 12.96 um, in a
 die of 263.7 x 316.44 um with a 42.336 um spine. Once the queue entries moved into
 the spine, 4.32 um moved from the north band to the south band (run R06).
@@ -523,15 +529,29 @@ global route leaves 10 gcell edges over capacity, which detailed routing
 clears.
 
 The client pins are within 120 um of the die center on the north edge, the
-ATS and AHB-Lite pins and ``fabric_clk`` on the south edge, ``sns_alarm`` on
-the east edge, and the scan pins on the west edge.
+ATS and AHB-Lite pins and ``fabric_clk`` on the south edge, and ``sns_alarm``
+on the east edge. The scan and test pins stand on the west edge at the west
+end of the south band (1.6 to 23.2 um from the south-west corner), where the
+control region reaches the edge, so that each test input's buffer can be
+placed beside its pin.
 
 The top routes on M1 to M7. The M7 track pattern leaves out 1,417 of the
 4,205 tracks (33.7%) for chip buses, two or three pitches apart in the open
-runs between the M7 straps, and each stays clear of every strap by the M7
-spacing to a minimum-width wire (0.072 um beside a 0.544 um strap). M8 and M9
-carry power only, and the sensor's ``VDD_SNS`` has its own M8 and M9 straps over the
-macro.
+runs between the M7 straps, and each stays clear of every strap, those over
+the sensor included, by the M7 spacing to a minimum-width wire (0.072 um
+beside a 0.544 um strap). In the routed layout of run R12 all 1,417 stay
+open over the whole height. M8 and M9 carry power only, and the sensor's
+``VDD_SNS`` has its own M8 and M9 straps over the macro.
+
+The logic supplies cross the sensor as well. Without them the sensor's VDD
+and VSS bars drew their current through long M7 straps, and the top's drop
+peaked at the sensor's pins (run R10). The center column's M9 pair continues
+over the macro between the two ``VDD_SNS`` straps. Three M8 straps of each
+supply cross the halo out to the M9 pairs on either side. They are the cut
+core straps, joined again where the quiet supply leaves room, and new straps
+in the gaps above the ``VDD_SNS`` M8 straps. One VSS strap finds no room
+above the ``VDD_SNS`` strap that ends at 157.4 um. Six M7 straps (three VDD,
+three VSS) stack down onto the sensor's M6 bars.
 
 6.3 RTL freeze
 --------------
