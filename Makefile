@@ -601,12 +601,13 @@ ci:
 # the project's own checks. Each runs on its own, so one failure does not
 # hide the next.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 OWN_CHECKS   := scan-shift-slice scan-shift-top xcheck flat-timing sensor-timing
 
 signoff: handoff
 	@failed=""; \
 	for level in atc_slice atc_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \

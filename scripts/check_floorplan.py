@@ -1275,7 +1275,7 @@ class Netlist:
                 stops.append(("flop", inst, None))
             elif macro.cls.startswith("BLOCK") and pin.startswith("scan_in"):
                 stops.append(("block", inst, pin))
-            elif depth < 8 and self.single_path(inst):
+            elif depth < 64 and self.single_path(inst):
                 output = self.net_of.get((inst, self.single_path(inst)))
                 if output:
                     stops += self.next_stops(output, depth + 1)
