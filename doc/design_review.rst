@@ -227,7 +227,7 @@ The findings and their disposition are listed in the following table.
      - Section 6.3 states that the outline was frozen with the RTL at commit
        a07922d; the goal stands in ``signoff/pending`` with its figure and
        cause, and the README lists it as open.
-     - sign-off goals check (run R11)
+     - sign-off goals check (run R12)
    * - U4
      - The reason given for the staging queue cites the random-slice rate of
        run R03, which a model of twelve credits alone does not reproduce.
@@ -278,27 +278,26 @@ The findings and their disposition are listed in the following table.
      - The enables come from flops, except the egress and skid gates, which
        take the client's ready under its port budget.
      - sign-off slack check, whose clock-gating checks time every gate's enable
-       at every corner (run R11)
+       at every corner (run R12)
    * - U10
      - A bank with reset values keeps its state if reset arrives while its gate
        is closed.
      - medium
      - Each gated bank with a reset takes it through the gate's enable.
-     - ``make xcheck`` (four-state reset check, run R11)
+     - ``make xcheck`` (four-state reset check, run R12)
    * - U11
      - With ``test_mode`` on the gates' test enable, every gate is open
        throughout test, so faults in the enable logic are not observed in
        capture.
      - low
-     - Kept, as in the slice's FIFOs; the enable logic's faults are left to the
-       sign-off fault check.
-     - sign-off faults check (run R11)
+     - Kept, as in the slice's FIFOs.
+     - not tested: no fault simulation of the top's scan patterns is run
    * - U12
      - The gated hold, egress and skid registers of a port have another clock
        latency than its ungated ingress register.
      - low
      - No change; the port budgets are timed with the tree's latencies.
-     - sign-off slack and port checks in every mode (run R11)
+     - sign-off slack and port checks in every mode (run R12)
    * - U13
      - Wording: the skid entry was said to keep the arbiters from ever waiting,
        the units table's clause on two heads read as the miss-answer queue's,

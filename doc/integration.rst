@@ -149,15 +149,13 @@ and keeps its own limit.
 ============= ============== ======================== =========================
 Supply        Limit          Share                    Measured
 ============= ============== ======================== =========================
-VDD           3%             top 2.0%, slice 1.0%     top 1.39%, slice 0.27%
-VSS           3%             top 2.0%, slice 1.0%     top 1.59%, slice 0.27%
+VDD           3%             top 2.0%, slice 1.0%     top 1.82%, slice 0.21%
+VSS           3%             top 2.0%, slice 1.0%     top 1.76%, slice 0.27%
 ``VDD_SNS``   2%             top only                 0.35%
 ============= ============== ======================== =========================
 
-The top's figures are those of the sign-off IR check on the power grid of
-this layout, measured on the previous RTL with this grid, and the slice's
-are those of run R10. The sign-off run in progress on run R12 will measure
-the top again. The grid carries VDD and VSS across the sensor (design plan, section
+The figures are those of the sign-off IR check of run R12 at both levels.
+The grid carries VDD and VSS across the sensor (design plan, section
 6.2), so the top's drop no longer peaks at the sensor's pins. Both rails now
 peak at the miss-table SRAM ``u_miss_table.u_waiter_a.u_ram``. The analysis
 uses 3.5 mW for each ``fakeram_256x128``, 1.5 mW for each
@@ -268,11 +266,8 @@ Chains          Path                        Clock          Flops
 The longest chain takes 5,830 shift cycles, 58.3 us at 100 MHz. The reset
 synchronizers are not scanned.
 
-In the run R12 layout, chains 0 to 3 are open at the top. The scan inputs
-of ``u_slice_0`` and ``u_slice_1`` are driven from ``scan_in[0]`` to
-``scan_in[3]``, but their scan outputs drive nothing, and ``scan_out[0]``
-to ``scan_out[3]`` are tied low. The top's record of chains lists only
-chains 4 to 7 through the slices (section 10).
+Every chain of the run R12 layout is closed: ``make scan-shift-top``
+shifts a pattern through all twelve.
 
 Each test input (``scan_en``, ``test_mode`` and ``scan_in``) drives a
 BUFx8 buffer of its own, placed in the control region's south band next to
@@ -436,8 +431,8 @@ take their layout from their owners, placed by their LEF views.
 10 Known limits
 ===============
 
-The block is not signed off. The sign-off run on the run R12 layout is in
-progress, and the open items are listed below.
+The block is not signed off at the top. The open items of run R12 are
+listed below.
 
 =============================== =============================================
 Item                            State
@@ -445,15 +440,15 @@ Item                            State
 lookup rate                     3.683 lookups per cycle when each request's
                                 slice is random, against 3.9 (design plan,
                                 section 4.2.1)
-slew on the test controls       6 pins over the 0.2 ns limit in the flow's
-                                report after the ECO, worst 0.245 ns, on one
-                                ``scan_en`` branch of the request crossbar
-                                and on two slew buffers. The sign-off figure
-                                will come from the run in progress.
+slew on the test controls       8 pins over the 0.2 ns limit at SS in the
+                                sign-off check, worst 0.518 ns at
+                                ``scan_out[3]``, on the north slices' scan
+                                outputs to the south-west corner, and
+                                ``fabric_rst_n`` reaches its synchronizers
+                                with no port buffer
 surviving mutants               5 at the top and 6 in the slice survive the
                                 bench, each listed with its reason in the
                                 level's sign-off configuration
-scan chains 0 to 3              open at the top in run R12 (section 6)
 =============================== =============================================
 
 The items that run R10 left open are closed. The top has 60,063 own cells at
