@@ -31,16 +31,78 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Repeaters on a long wire, placed on the path from its driver up or down to
+# the far end's height and then across to it. Each joins the group of the
+# region that holds its place, since a region is closed to other cells and
+# the legalizer moved a lone port buffer of run R12 from beside its pin to the
+# nearest free site outside every region, 230 um away. An output port gets
+# its last repeater beside the pin; a cell's input pin gets none there.
+proc path_repeaters {net_name load spacing buffer} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set inset [ord::microns_to_dbu 1.0]
+  set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
+  if {$driver eq ""} {
+    return 0
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found drv_x drv_y
+  if {$load eq ""} {
+    lassign [[$block findBTerm $net_name] getFirstPinLocation] found end_x end_y
+    set end_x [expr {min(max($end_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set end_y [expr {min(max($end_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  } else {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found end_x end_y
+  }
+  set up     [expr {abs($end_y - $drv_y)}]
+  set across [expr {abs($end_x - $drv_x)}]
+  set length [expr {$up + $across}]
+  set segments [expr {max(1, int(ceil(double($length) / [ord::microns_to_dbu $spacing])))}]
+  set last [expr {$load eq "" ? $segments : $segments - 1}]
+  set plain [string map {[ _ ] {} / _} $net_name]
+  set added 0
+  # From the far end back towards the driver, each new repeater drives the last.
+  for {set k $last} {$k >= 1} {incr k -1} {
+    set distance [expr {double($length) * $k / $segments}]
+    if {$distance <= $up} {
+      set x $drv_x
+      set y [expr {$drv_y + ($end_y > $drv_y ? 1 : -1) * $distance}]
+    } else {
+      set x [expr {$drv_x + ($end_x > $drv_x ? 1 : -1) * ($distance - $up)}]
+      set y $end_y
+    }
+    set x [expr {int(min(max($x, [$core xMin] + $inset), [$core xMax] - $inset))}]
+    set y [expr {int(min(max($y, [$core yMin] + $inset), [$core yMax] - $inset))}]
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    if {$load eq ""} {
+      set inst [insert_buffer -net [get_nets $net_name] -buffer_cell $buffer -location $location \
+        -buffer_name eco_port_${plain}_$k -net_name eco_port_${plain}_$k]
+    } else {
+      set inst [insert_buffer -load_pins $load -buffer_cell $buffer -location $location \
+        -buffer_name eco_wire_${plain}_$k -net_name eco_wire_${plain}_$k]
+    }
+    set group [group_at $block $x $y]
+    if {$group ne "NULL"} {
+      $group addInst [sta::sta_to_db_inst $inst]
+    }
+    set load [get_pins -of_objects $inst -filter "direction == input"]
+    incr added
+  }
+  puts "eco: $net_name gets $added repeaters over [format %.1f [ord::dbu_to_microns $length]] um"
+  return $added
+}
+
 # A full repair_design here rebuffered hundreds of nets into the slices and
 # left the router with over a thousand violations, so the ECO only resizes
-# the cells on each net with a slew miss, by a few sizes a round, buffers output
-# ports beside their pins, and lets detailed placement move them a little.
+# the cells on each net with a slew miss, by a few sizes a round, puts
+# repeaters on the long wires of output ports and of logic gates with one
+# load, and lets detailed placement move them a little.
 set sizes {
   BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
   INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13
 }
 for {set round 0} {$round < 5} {incr round} {
   unset_case_analysis [get_ports $test_controls]
+  set_max_transition $::eco_slew_target [current_design]
   set report $reports/6_eco_round$round.txt
   report_check_types -max_slew -violators -digits 3 > $report
   set drivers [dict create]
@@ -57,12 +119,18 @@ for {set round 0} {$round < 5} {incr round} {
     if {$object eq ""} {
       set object [get_ports -quiet $pattern]
       lappend ports $name
-    } elseif {[get_property $object direction] eq "input"} {
-      dict set loads [get_full_name [get_cells -of_objects $object]] 1
+    }
+    set load ""
+    if {[get_ports -quiet $pattern] eq "" && [get_property $object direction] eq "input"} {
+      set load [get_full_name [get_cells -of_objects $object]]
     }
     foreach net [get_nets -quiet -of_objects $object] {
       foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        set driver_cell [get_full_name [get_cells -of_objects $driver]]
+        dict set drivers $driver_cell 1
+        if {$load ne ""} {
+          dict set loads $driver_cell $load 1
+        }
       }
     }
   }
@@ -70,7 +138,8 @@ for {set round 0} {$round < 5} {incr round} {
   restore_constraints
 
   # A buffer or inverter driver grows by three sizes. A net driven from a
-  # slice pin cannot, so its buffer loads shrink by two sizes instead.
+  # slice pin cannot, so its buffer loads on that net shrink by two sizes
+  # instead.
   set resized 0
   foreach inst [dict keys $drivers] {
     set master [get_property [get_cells $inst] ref_name]
@@ -78,9 +147,24 @@ for {set round 0} {$round < 5} {incr round} {
       set family [lsearch -all -inline $sizes ${kind}*]
       set index [lsearch $family $size]
       set other [lindex $family [expr {min($index + 3, [llength $family] - 1)}]]
+    } elseif {![[[sta::sta_to_db_inst [get_cells $inst]] getMaster] isBlock]} {
+      # A logic gate cannot grow by the buffer rule: a long wire from it to
+      # one load gets repeaters.
+      set out [get_pins -of_objects [get_cells $inst] -filter "direction == output"]
+      set net [get_nets -of_objects [lindex $out 0]]
+      set net_loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $net_loads] == 1} {
+        incr resized [path_repeaters [get_full_name $net] $net_loads $::port_repeater_spacing $::port_repeater_buffer]
+      } else {
+        puts "eco: $inst ($master) drives [llength $net_loads] loads and is left"
+      }
+      continue
     } else {
       set other ""
-      foreach load [dict keys $loads] {
+      if {![dict exists $loads $inst]} {
+        continue
+      }
+      foreach load [dict keys [dict get $loads $inst]] {
         set load_master [get_property [get_cells $load] ref_name]
         if {![regexp {^((BUF|INV)x[0-9a-z]+)(_ASAP7_75t_.+)$} $load_master -> load_size kind load_flavor]} {
           continue
@@ -103,19 +187,11 @@ for {set round 0} {$round < 5} {incr round} {
     incr resized
   }
 
-  # An output port whose wire runs long gets a buffer beside its pin.
+  # An output port with a slew miss gets repeaters on its wire, at most
+  # port_repeater_spacing apart, the last beside the pin.
   if {$round == 0} {
-    set core [$block getCoreArea]
-    set inset [ord::microns_to_dbu 1.0]
     foreach name $ports {
-      lassign [[$block findBTerm $name] getFirstPinLocation] found x y
-      set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
-      set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
-      set plain [string map {[ _ ] {}} $name]
-      insert_buffer -net [get_nets $name] -buffer_cell BUFx4_ASAP7_75t_R \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name eco_port_$plain -net_name eco_port_$plain
-      incr resized
+      incr resized [path_repeaters $name "" $::port_repeater_spacing $::port_repeater_buffer]
     }
   }
   puts "eco round $round: [dict size $drivers] drivers of slew misses, $resized cells resized or added"
@@ -145,6 +221,11 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $changed {
+  if {[string match eco_port_* [$inst getName]]} {
+    puts "eco: [$inst getName] [[$inst getMaster] getName] at [$inst getLocation]"
+  }
 }
 
 # The wires of every net on a new, resized or moved cell are drawn again.

@@ -23,6 +23,12 @@ if {[info exists port_buffers] && $port_buffers} {
 if {[info exists case_port_repair] && $case_port_repair} {
   source $::env(FLOW_DIR)/common/test_controls.tcl
   buffer_test_ports $test_ports $test_port_buffer
+  # buffer_ports leaves out an input whose loads are kept from change, as
+  # the reset inputs are at the reset bypass multiplexers (RSZ-0085), and
+  # sign-off wants a buffer on every port.
+  if {[info exists kept_load_ports]} {
+    buffer_test_ports $kept_load_ports $test_port_buffer
+  }
 }
 estimate_parasitics -placement
 if {[info exists case_port_repair] && $case_port_repair} {

@@ -13,6 +13,22 @@
 # the control region, 110 um from the pin, and their input slew reached
 # 340 ps.
 
+# Group of the region whose boundary holds a point, in database units, or NULL
+proc group_at {block x y} {
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return $group
+      }
+    }
+  }
+  return "NULL"
+}
+
 # Group of the region nearest a point, in database units
 proc nearest_group {block x y} {
   set best "NULL"

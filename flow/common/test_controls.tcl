@@ -34,16 +34,9 @@ proc buffer_test_ports {patterns buffer} {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name test_port_$plain -net_name test_port_$plain]
     set_dont_touch $inst
-    foreach group [$block getGroups] {
-      set region [$group getRegion]
-      if {$region eq "NULL"} {
-        continue
-      }
-      foreach box [$region getBoundaries] {
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-          $group addInst [sta::sta_to_db_inst $inst]
-        }
-      }
+    set group [group_at $block $x $y]
+    if {$group ne "NULL"} {
+      $group addInst [sta::sta_to_db_inst $inst]
     }
     incr added
   }

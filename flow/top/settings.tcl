@@ -142,6 +142,16 @@ set case_port_slew_margin 20
 set port_buffers          1
 set test_ports            {scan_en test_mode scan_in*}
 set test_port_buffer      BUFx8_ASAP7_75t_R
+set kept_load_ports       {core_rst_n fabric_rst_n}
+# The ECO puts repeaters on an output port's wire at most this far apart
+# (um): north slices' scan outputs run about 270 um to the test pins, and one
+# buffer beside the pin left 0.50 ns at the port in run R12.
+set port_repeater_spacing 70
+set port_repeater_buffer  BUFx8_ASAP7_75t_R
+# The ECO repairs slew against this limit (ps), 20% inside the 200 ps of the
+# constraints: sign-off read a port at 201 ps that the flow's extraction put
+# under 200.
+set eco_slew_target       160
 
 # ----------------------------------------------------------------------------
 # Clock tree
