@@ -175,17 +175,18 @@ reason = "SEQ and NONSEQ transfers are served alike, so only htrans[1] matters, 
 # ----------------------------------------------------------------------------
 # Mutants
 # ----------------------------------------------------------------------------
-# Five of the draw survive the bench (28 of 30 and 17 of 20 caught). None is
-# caught by a legal test, for these reasons, which are argued from the RTL
-# and not proved (the prover cannot model the design's memories):
+# The draw changes with the RTL. On the RTL of commit 87b5051 five survived
+# the bench (28 of 30 and 17 of 20 caught); one of them, 111 (slice 3's
+# feed register holding the cache enable at 1), was caught once the register
+# test disables the cache with a cached region on every slice. The others
+# are caught by no legal test, for these reasons, which are argued from the
+# RTL and not proved (the prover cannot model the design's memories):
 #   2    bit 0 of the response arbiter's masked request stuck at 0: source 0
 #        is then taken only when no source above the pointer asks, which
 #        changes only the order of one port's responses from different
 #        slices, and the interface leaves that order free
 #   6    stage_fill without reset: differs for one cycle in reset, and the
 #        way registers that it drives are written before they are read
-#   100  insert_hit stuck at 1 in insert_join: insert_join only qualifies
-#        insert_match[i], which is set only when insert_hit is
 #   106, 108  state == IDLE on the slice fill's operand loads: read only in
 #        the gap and write cycles, and the fill FIFO's head is the same from
 #        setup to its pop while the top keeps to the fill credits
