@@ -572,6 +572,10 @@ Commit     Change                           Reason
 9bc4c15    two responses a cycle per port   the response queues' head-of-line blocking
            into a staging queue of three    on random slices (3.36 lookups per cycle in
                                             run R03) and after fills (run R11)
+87b5051    each counter snapshot word a     the sign-off command's RTL reader took the
+           register of its own generate     array, written from eight gated clocks, as a
+           block, same behaviour            memory that it cannot map (rtl check error,
+                                            run R13)
 ========== ================================ ==========================================
 
 A freely ordered request pool in each port was tried for the rate on random
