@@ -29,6 +29,28 @@ proc group_at {block x y} {
   return "NULL"
 }
 
+# Group of the region nearest a point, if its boundary comes within limit of
+# it, or NULL; database units
+proc group_within {block x y limit} {
+  set best "NULL"
+  set best_distance [expr {$limit + 1}]
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+      set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+      if {$dx + $dy < $best_distance} {
+        set best_distance [expr {$dx + $dy}]
+        set best $group
+      }
+    }
+  }
+  return $best
+}
+
 # Group of the region nearest a point, in database units
 proc nearest_group {block x y} {
   set best "NULL"

@@ -148,10 +148,14 @@ set kept_load_ports       {core_rst_n fabric_rst_n}
 # buffer beside the pin left 0.50 ns at the port in run R12.
 set port_repeater_spacing 70
 set port_repeater_buffer  BUFx8_ASAP7_75t_R
+# Missing loads of one net within this span (um) share their repeaters.
+set load_group_span       20
 # The ECO repairs slew against this limit (ps), 20% inside the 200 ps of the
 # constraints: sign-off read a port at 201 ps that the flow's extraction put
 # under 200.
 set eco_slew_target       160
+# Nets driven from a slice pin are repaired only above this slew (ps).
+set eco_block_slew_limit  200
 
 # ----------------------------------------------------------------------------
 # Clock tree
