@@ -15,20 +15,20 @@ atc_slice,setup_slack_ns,0.080971
 atc_slice,synth_cells,11647
 atc_slice,timed_endpoints,25791
 atc_slice,wire_length_um,146079
-atc_top,bench_cycles,7856
+atc_top,bench_cycles,7846
 atc_top,bench_hit_latency_max,7
-atc_top,bench_lookups_per_cycle,4
-atc_top,bench_lookups_per_cycle_random,3.36
-atc_top,cell_area_um2,12218.1
+atc_top,bench_lookups_per_cycle,3.998
+atc_top,bench_lookups_per_cycle_random,3.683
+atc_top,cell_area_um2,13429.3
 atc_top,core_area_um2,85617.9
 atc_top,die_area_um2,86897.8
-atc_top,excepted_endpoints,7014
+atc_top,excepted_endpoints,7526
 atc_top,exceptions,12
-atc_top,hold_slack_ns,0.010287
+atc_top,hold_slack_ns,0.00888
 atc_top,max_delays_ns,4
 atc_top,period_ns,1
-atc_top,power_mw,159.614
-atc_top,setup_slack_ns,0.063823
-atc_top,synth_cells,67043
-atc_top,timed_endpoints,102730
-atc_top,wire_length_um,658770
+atc_top,power_mw,151.2
+atc_top,setup_slack_ns,0.016918
+atc_top,synth_cells,60281
+atc_top,timed_endpoints,111939
+atc_top,wire_length_um,687976
