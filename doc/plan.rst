@@ -533,14 +533,18 @@ ATS and AHB-Lite pins and ``fabric_clk`` on the south edge, and ``sns_alarm``
 on the east edge. The scan and test pins stand on the west edge at the west
 end of the south band (1.6 to 23.2 um from the south-west corner), where the
 control region reaches the edge, so that each test input's buffer can be
-placed beside its pin.
+placed beside its pin. The reset inputs get such a buffer beside their pins
+too. The scan outputs of the north slices' chains run about 270 um to these
+pins; the ECO on the routed layout puts repeaters at most 70 um apart on
+them, and on any other long wire whose driver cannot grow, so that no pin
+exceeds the 0.2 ns slew limit (run R13).
 
 The top routes on M1 to M7. The M7 track pattern leaves out 1,417 of the
 4,205 tracks (33.7%) for chip buses, two or three pitches apart in the open
 runs between the M7 straps, and each stays clear of every strap, those over
 the sensor included, by the M7 spacing to a minimum-width wire (0.072 um
-beside a 0.544 um strap). In the routed layout of run R12 all 1,417 stay
-open over the whole height. M8 and M9 carry power only, and the sensor's
+beside a 0.544 um strap). In the routed layouts of runs R12 and R13 all
+1,417 stay open over the whole height. M8 and M9 carry power only, and the sensor's
 ``VDD_SNS`` has its own M8 and M9 straps over the macro.
 
 The logic supplies cross the sensor as well. Without them the sensor's VDD
