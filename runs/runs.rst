@@ -137,5 +137,39 @@ run did not measure the figure.
      - 11,647 and 67,050 (own)
      - 72,727 (top, slices included)
 
-R01 and R02 ran with ``FILL_DEPTH`` = 8, R05 to R10 with 12. Hold of R01 to
+   * - R11
+     - 534e4dd, 9bc4c15
+     - atc_top
+     - RTL changes, synthesis, bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 60,063 (own)
+     - \-
+   * - R12
+     - cda6620, 7c4dbc0
+     - atc_slice, atc_top
+     - GDS of both levels; slice sign-off PASS; the top's whole run did not end
+     - slice +81.0 (sign-off), top +22.9 (flow)
+     - 0
+     - slice +10.1, top +3.8 (flow, FF)
+     - top 132 gcell edges at global route, 0 after detailed route
+     - 0
+     - 11,647 and 60,063 (own)
+     - \-
+   * - R13
+     - 7ad8f13
+     - atc_slice, atc_top
+     - ``make signoff`` from an empty build: GDS, hand-off and whole sign-off runs of both levels
+     - slice +81.0, top +16.9 (sign-off)
+     - 0
+     - slice +10.1, top +8.9 (FF)
+     - top 697 gcell edges at global route, 0 after detailed route
+     - 0 (router and sign-off DRC)
+     - 11,631 and 60,063 (own)
+     - 73,953 (top, slices included)
+
+R01 and R02 ran with ``FILL_DEPTH`` = 8, R05 to R13 with 12. Hold of R01 to
 R06 is reported before the clock tree and without hold repair.
