@@ -9,11 +9,13 @@ copies of the hardened slice ``atc_slice``, two miss-table SRAMs
 Kilikpass-ATC interface specification, and the structure in the Kilikpass-ATC
 design plan.
 
-The figures below come from the layout of run R12, built from commit
-cda6620, unless a section says otherwise. That layout is final for both
-levels, and the slice in it is the same, byte for byte, as that of run R10.
-The block is not signed off yet (section 10), and figures that only the
-sign-off run measures are named with the run that gave them.
+The figures below come from the layout of run R13, built by ``make
+signoff`` from a clean checkout of commit 7ad8f13, unless a section says
+otherwise. That layout is the release 1.0 layout of both levels, and the
+slice in it is the same, byte for byte, as that of runs R10 and R12.
+The slice is signed off (SIGNOFF PASS); the top is not: its sign-off run
+gave SIGNOFF OPEN with one item open, the lookup rate on hashed traffic
+(section 10), and every other check passed.
 
 1 Outline and pins
 ==================
@@ -64,7 +66,7 @@ spacing beside a strap this wide, between a 0.032 um wire on it and every
 strap. The free tracks are spread evenly over the open runs between the
 straps, two or three pitches apart, so the pattern repeats with the strap
 pitch away from the sensor. The resulting M7 tracks are listed below,
-counted on the hand-off abstract of run R12. The floorplan reserves the same
+counted on the hand-off abstract of run R13. The floorplan reserves the same
 1,417 tracks.
 
 =============================================== ========== ========
@@ -132,8 +134,9 @@ Every pad lands on a strap of its own rail. The sign-off IR-drop analysis
 feeds each rail at three points along each strap under each of its pads (216
 points on VDD, 210 on VSS and 3 on ``VDD_SNS``, in
 ``signoff/atc_top.bumps.toml``, which ``make bumps-top`` generates from the
-routed layout of run R12). The center pad covers the ``VDD_SNS`` strap at
-141.0 um, so only that strap is fed from the bump.
+routed layout; the layouts of runs R12 and R13 give the same file). The
+center pad covers the ``VDD_SNS`` strap at 141.0 um, so only that strap is
+fed from the bump.
 
 A bump pattern with a larger pitch, or single-point feeds, raises the drop.
 The design review found about 2.4% at the top with one feed point per bump,
@@ -154,13 +157,14 @@ VSS           3%             top 2.0%, slice 1.0%     top 1.76%, slice 0.27%
 ``VDD_SNS``   2%             top only                 0.35%
 ============= ============== ======================== =========================
 
-The figures are those of the sign-off IR check of run R12 at both levels.
+The figures are those of the sign-off IR check of run R13 at both levels.
 The grid carries VDD and VSS across the sensor (design plan, section
-6.2), so the top's drop no longer peaks at the sensor's pins. Both rails now
-peak at the miss-table SRAM ``u_miss_table.u_waiter_a.u_ram``. The analysis
+6.2), so the top's drop no longer peaks at the sensor's pins. Both rails
+peak at the pins of ``u_slice_1`` (12.8 mV on VDD and 12.3 mV on VSS). The analysis
 uses 3.5 mW for each ``fakeram_256x128``, 1.5 mW for each
-``fakeram7_128x64`` and 1.5 mW for the sensor. The top drew 159.6 mW on the
-sustained workload in the sign-off run of run R10.
+``fakeram7_128x64`` and 1.5 mW for the sensor. The top drew 151.2 mW on the
+sustained workload at TT in the sign-off run of run R13, with 28.7 mW for
+each slice.
 
 4 Clocks
 ========
@@ -168,32 +172,34 @@ sustained workload in the sign-off run of run R10.
 ``core_clk`` (1.0 GHz) and ``fabric_clk`` (400 MHz) are asynchronous to each
 other, and the block needs no phase relation between them. Each has one pin
 (section 1) and a tree of its own inside the block. The insertion delays of
-the run R12 layout at SS are listed below from the flow's reports. The tree
+the run R13 layout at SS are listed below from the flow's reports. The tree
 figures are those of the clock tree builder, before routing. The range over
 all clock pins is that of the flow's final report, with the 5% derate and
-extracted parasitics, and the port reference is the late arrival at the
-register that the port budgets count from (section 7).
+extracted parasitics, and the port reference is the late arrival, at SS
+with derates and extracted parasitics, at the register that the port
+budgets count from (section 7): ``u_ats_builder.ats_out_data[53]`` for
+``core_clk`` and ``u_ahb_slave.state[2]`` for ``fabric_clk``.
 
 ============== ================ ========== ========================== =========
 Clock          Tree latency     Tree skew  All clock pins (final)     Port
                                                                       reference
 ============== ================ ========== ========================== =========
-``core_clk``   266.6 to 477.7   211.1 ps   126.0 ps (slice pins) to   461.8 ps
-               ps                          522.3 ps (miss-table
+``core_clk``   238.7 to 439.9   201.2 ps   113.6 ps (slice pins) to   424.8 ps
+               ps                          470.2 ps (miss-table
                                            SRAMs)
-``fabric_clk`` 125.0 to 128.2   3.1 ps     58.4 ps (sensor interface  127.9 ps
-               ps                          register) to 163.6 ps
-                                           (sensor clock pin)
+``fabric_clk`` 164.7 to 167.9   3.2 ps     79.2 ps (register bridge)  171.3 ps
+               ps                          to 177.6 ps
 ============== ================ ========== ========================== =========
 
 The tree skew includes the clock gates, which ``core_clk`` reaches up to
-226.6 ps before its last register. Over the registers alone, the timer puts
-those of ``core_clk`` within 117.3 ps of each other after the clock tree,
-and those of ``fabric_clk`` within 25.5 ps, derates included. The port budgets count from the mean arrival, which the sign-off
-command's helper takes at the register nearest the mean of all registers,
-so the chip must time its own registers against the block's clock pin plus
-that arrival. The spread of the port registers alone was not measured on
-run R12, because only a timing run of its own gives it.
+241.8 ps before its last register (``fabric_clk`` 100.1 ps). Over the
+registers alone, the timer puts those of ``core_clk`` within 169.1 ps of
+each other after the clock tree, and those of ``fabric_clk`` within 29.6 ps,
+derates included. The port budgets count from the mean arrival, which the
+sign-off command's helper takes at the register nearest the mean of all
+registers, so the chip must time its own registers against the block's
+clock pin plus that arrival. The spread of the port registers alone was not
+measured, because only a timing run of its own gives it.
 
 Inside a slice, registers see 92.8 to 229.6 ps from the slice pin, the way
 SRAMs being the latest.
@@ -249,7 +255,7 @@ replaced by 0 before any register or port sees them, so the sensor's analog
 state never reaches a chain.
 
 There are twelve chains, each inside one clock domain. Their lengths in the
-run R12 layout (``scan_chains.txt`` of each level) are listed below.
+run R13 layout (``scan_chains.txt`` of each level) are listed below.
 
 =============== =========================== ============== ==========
 Chains          Path                        Clock          Flops
@@ -266,14 +272,17 @@ Chains          Path                        Clock          Flops
 The longest chain takes 5,830 shift cycles, 58.3 us at 100 MHz. The reset
 synchronizers are not scanned.
 
-Every chain of the run R12 layout is closed: ``make scan-shift-top``
-shifts a pattern through all twelve.
+Every chain of the run R13 layout is closed: ``make scan-shift-top``
+shifts a pattern through all twelve (section 2 of the run R13 record).
 
 Each test input (``scan_en``, ``test_mode`` and ``scan_in``) drives a
 BUFx8 buffer of its own, placed in the control region's south band next to
-the west edge, from which its tree is built. In run R12, 6 of these 14
-buffers lie within 3 um of their pin, and the others lie up to 28 um along
-the band (``scan_in[0]``).
+the west edge, from which its tree is built. In run R13, 5 of these 14
+buffers lie within 3 um of their pin, and the others lie up to 14.8 um from
+it (``scan_in[0]``). The two reset inputs have such a buffer too, 3.2 um
+(``core_rst_n``) and 2.7 um (``fabric_rst_n``) from the pin. The scan
+outputs of the north slices' chains run about 270 um to the south-west
+corner through four repeaters each, the last beside the pin.
 
 7 Port budgets
 ==============
@@ -431,7 +440,7 @@ take their layout from their owners, placed by their LEF views.
 10 Known limits
 ===============
 
-The block is not signed off at the top. The open items of run R12 are
+The block is not signed off at the top. The open items of run R13 are
 listed below.
 
 =============================== =============================================
@@ -439,25 +448,22 @@ Item                            State
 =============================== =============================================
 lookup rate                     3.683 lookups per cycle when each request's
                                 slice is random, against 3.9 (design plan,
-                                section 4.2.1)
-slew on the test controls       8 pins over the 0.2 ns limit at SS in the
-                                sign-off check, worst 0.518 ns at
-                                ``scan_out[3]``, on the north slices' scan
-                                outputs to the south-west corner, and
-                                ``fabric_rst_n`` reaches its synchronizers
-                                with no port buffer
-surviving mutants               5 at the top and 6 in the slice survive the
+                                section 4.2.1); 3.998 with the slices in turn
+surviving mutants               4 at the top and 6 in the slice survive the
                                 bench, each listed with its reason in the
-                                level's sign-off configuration
+                                level's sign-off configuration, argued and
+                                not proved
+scan test                       no fault simulation of the scan patterns is
+                                run
 =============================== =============================================
 
-The items that run R10 left open are closed. The top has 60,063 own cells at
-synthesis, within the size check's 75,000 (1.5 times the planned 50,000).
-The static IR drop holds its shares (section 3.3). The rows beside the
-sensor are now kept (design plan, section 6.2), so every height of the core
-has a row and the sign-off placement check can index them. The M7 pattern
-leaves 33.7% of the tracks open over the whole height in the routed
-layout's abstract (section 2).
+The items that runs R10 and R12 left open are closed: the top has 60,063
+own cells, within the size check's 75,000 (1.5 times the planned 50,000);
+the static IR drop holds its shares (section 3.3); every port has a buffer
+and no pin exceeds the 0.2 ns slew limit at any corner; the rows beside the
+sensor are kept (design plan, section 6.2), so the sign-off placement check
+indexes them; and the M7 pattern leaves 33.7% of the tracks open over the
+whole height in the routed layout's abstract (section 2).
 
 11 Hand-off files
 =================
@@ -466,13 +472,13 @@ layout's abstract (section 2).
 levels into ``build/handoff``, and ends with ``build/handoff/MANIFEST``,
 which gives each file's size and SHA-256 sum and the commit that the views
 were built from, with whether the checkout matched it. The hand-off of run
-R12 holds 32 files, built from a clean checkout of commit cda6620.
+R13 holds 32 files, built from a clean checkout of commit 7ad8f13.
 ``make handoff-load`` then loads the top's abstract and SS timing view in a fresh session as a
 parent design does (the kit's LEF and Liberty, ``atc_top.lef``,
 ``atc_top_ss.lib`` and a one-instance parent netlist), links it and times a
 client input and a client output through the view. Its ``load:`` lines are
-written for the release record. On run R12 it linked all 1,563 signal pins
-and passed, with 379.6 ps of slack on ``cl_req_data[0]`` and 489.9 ps on
+written for the release record. On run R13 it linked all 1,563 signal pins
+and passed, with 328.5 ps of slack on ``cl_req_data[0]`` and 498.5 ps on
 ``cl_rsp_data[0]`` at SS.
 
 The files are listed below, with ``LEVEL`` standing for ``atc_top`` and
