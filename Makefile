@@ -20,7 +20,7 @@ include tools/tools.mk
         flat-timing sensor-timing check-timing-cases \
         equiv-slice equiv-top xcheck xcheck-bad check-floorplan check-floorplan-cases check-views \
         scan-shift-slice scan-shift-top bumps-top check-bumps-cases \
-        early-slice early-top pictures model rate-model bench r1-seeds ci signoff clean FORCE
+        early-slice early-top pictures model rate-model bench r1-seeds rate-seeds ci signoff clean FORCE
 
 all: gds-slice
 
@@ -581,6 +581,11 @@ bench:
 # seeds. The bench's own run binds each port to one slice.
 r1-seeds:
 	@SIM="$(SIM)" $(PYTHON) scripts/r1_seeds.py --out $(BUILD)/r1_seeds --jobs $(THREADS)
+
+# The lookup rate on random slices at twelve seeds, against 3.9 at seed 1,
+# at every seed and on the mean
+rate-seeds:
+	@SIM="$(SIM)" $(PYTHON) scripts/rate_seeds.py --out $(BUILD)/rate_seeds --jobs $(THREADS)
 
 # CI takes the slice through global placement and runs every check on its
 # own, so that one failure does not hide the next.

@@ -36,41 +36,49 @@ def pool_rate(held, cycles, seed):
 
 
 # ----------------------------------------------------------------------------
-# Requests held by slice
+# Request pools of the ports
 # ----------------------------------------------------------------------------
-# Each port holds its ingress and hold registers in order, and one queue
-# entry for each slice. A slice's arbiter takes the queue entry or the
-# ingress request of one port a cycle, in round-robin order.
-def port_rate(cycles, seed):
+# Each port holds its ingress register and a pool of depth requests in any
+# order. A slice's arbiter takes one port a cycle, in round-robin order, and
+# from it the port's pooled request for that slice, else its ingress request.
+# Ready for the next cycle is set while the ingress register will be empty or
+# the pool will have a free entry after this cycle's grants.
+def pool_port_rate(depth, cycles, seed):
     rng = random.Random(seed)
-    queued = [[False] * SLICES for _ in range(PORTS)]
-    waiting = [[rng.randrange(SLICES), rng.randrange(SLICES)] for _ in range(PORTS)]
+    pools = [[] for _ in range(PORTS)]
+    ingress = [rng.randrange(SLICES) for _ in range(PORTS)]
+    ready = [True] * PORTS
     pointer = [0] * SLICES
     warm = cycles // 20
     served = 0
     for cycle in range(cycles):
-        direct = [False] * PORTS
+        direct = [None] * PORTS
+        taken = [[False] * SLICES for _ in range(PORTS)]
         for s in range(SLICES):
             for k in range(PORTS):
                 p = (pointer[s] + k) % PORTS
-                if queued[p][s]:
-                    queued[p][s] = False
-                elif waiting[p] and waiting[p][0] == s and not direct[p]:
-                    direct[p] = True
-                else:
+                pooled = s in pools[p]
+                if not pooled and ingress[p] != s:
                     continue
+                taken[p][s] = True
+                if not pooled:
+                    direct[p] = s
                 pointer[s] = (p + 1) % PORTS
                 if cycle >= warm:
                     served += 1
                 break
         for p in range(PORTS):
-            if direct[p]:
-                waiting[p].pop(0)
-            elif waiting[p] and not queued[p][waiting[p][0]]:
-                queued[p][waiting[p][0]] = True
-                waiting[p].pop(0)
-            if len(waiting[p]) < 2:
-                waiting[p].append(rng.randrange(SLICES))
+            free = len(pools[p]) < depth
+            for s in range(SLICES):
+                if taken[p][s] and direct[p] != s:
+                    pools[p].remove(s)
+            if ingress[p] is not None and (direct[p] == ingress[p] or free):
+                if direct[p] != ingress[p]:
+                    pools[p].append(ingress[p])
+                ingress[p] = None
+            if ready[p] and ingress[p] is None:
+                ingress[p] = rng.randrange(SLICES)
+            ready[p] = ingress[p] is None or len(pools[p]) < depth
     return served / (cycles - warm)
 
 
@@ -84,7 +92,9 @@ def main():
     for held in (32, 48, 58, 64, 96, 117, 128):
         rate = pool_rate(held, args.cycles, args.seed)
         print(f"{held:4d}  {rate:.3f}   {4 - 12 / (2 * held + 3):.3f}")
-    print(f"design's ports, six requests held by slice: {port_rate(args.cycles, args.seed):.3f}")
+    print("pool  ports' pools (held: pool and ingress register of eight ports)")
+    for depth in (6, 7, 8, 9, 10):
+        print(f"{depth:4d}  {pool_port_rate(depth, args.cycles, args.seed):.3f}   held {PORTS * (depth + 1)}")
 
 
 if __name__ == "__main__":
