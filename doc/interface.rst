@@ -175,8 +175,7 @@ bits are stored and returned unchanged (bit 0 read, 1 write, 2 execute,
 3 privileged, 4 global, 5 untranslated only). The client checks them against
 its access.
 
-Every accepted request is answered exactly once. Responses of one port can
-return in any order, and the tag tells them apart. The device does not look at
+Every accepted request is answered exactly once. The device does not look at
 the tag, so several requests may carry the same tag.
 
 2.5 Slice selection
@@ -184,9 +183,33 @@ the tag, so several requests may carry the same tag.
 
 A request is served by the slice that a hash of its PASID and 2 MB region
 selects. The hash is the two low bits of an XOR fold of {pasid, vpn[51:9]} in
-which the eight-bit chunk number k is rotated left by 2k bits. Requests of one
-port to one slice are served in order. Requests to different slices can
-overtake each other.
+which the eight-bit chunk number k is rotated left by 2k bits.
+
+2.6 Request order
+-----------------
+
+Each port holds the requests it has accepted in a request pool of eight
+entries. A slice takes from a port the oldest request in the pool for that
+slice, or the port's newest request directly when the pool holds none for it.
+A request can therefore wait in the pool while any number of later requests
+of its port go to other slices.
+
+The order guaranteed between two requests of one port is listed below. Every
+order marked free can occur, and a testbench must accept it.
+
+================================================ ============= ================
+Event                                            Same slice    Other slices
+================================================ ============= ================
+Lookup in the slice                              request order free
+Miss reaching the miss table (section 4.2)       request order free
+Translation Request on ``ats_out_``              free          free
+Response on ``cl_rsp_``                          free          free
+================================================ ============= ================
+
+Two requests on one page always go to the same slice. Waiting Translation
+Requests leave lowest slot first, whatever the order of their misses, so even
+the misses of one slice can send theirs in either order. Responses are told
+apart by their tags. Requests of different ports have no order among them.
 
 3 ATS messages
 ==============
@@ -246,15 +269,15 @@ cycles after the edge that accepts the request, when neither the slice nor the
 response port is busy. Each slice accepts one lookup per cycle, so the block
 serves four lookups per cycle when the requests of every port spread evenly
 over the slices. When each request's slice is independent and random, requests
-wait for their slice in the ports' queues, and the rate falls to about 3.68
+wait for their slice in the request pools, and the rate falls to about 3.68
 lookups per cycle (testbench run ``test=workload``, which measures both).
 
 A port whose client holds ``cl_rsp_ready`` low keeps its responses in the
 block. Once the queue of a slice holds a response for that port at its head,
-the slice stops, and so does every port that waits for that slice, until the
-client takes responses again. Every accepted request is still answered
-exactly once. A client must therefore not make its ready wait on a response of
-another port.
+the slice stops until the client takes responses again. Requests of every port
+for that slice wait in the request pools, and a port stops accepting requests
+once its pool is full. Every accepted request is still answered exactly once.
+A client must therefore not make its ready wait on a response of another port.
 
 When several cached runs cover the requested page, the slice returns the run
 held in the lowest-numbered way. Every cached run was given by the host, so
@@ -268,6 +291,11 @@ the same page and PASID join the slot's chain while no completion for it has
 arrived, and send nothing. All of them are answered by the one completion. A
 miss that arrives after the completion has no chain to join. It opens a new
 slot, unless the fill has reached the cache first, in which case it hits.
+
+The miss that reaches the miss table first opens the slot. Of two misses of
+one port on one page, this is the earlier one (section 2.6). Misses of one port
+on pages of different slices reach the miss table in either order, so when a
+single slot is free, either of them can take it while the other waits.
 
 4.3 Lookup against fill
 -----------------------
@@ -339,14 +367,16 @@ either order is correct and a testbench must accept both.
    * - Case
      - Outcome
    * - Two ports send to one slice in the same cycle
-     - One is granted and the other waits in its queue entry for that slice.
-       The grant order between ports is round robin, so a waiting port is
-       granted within seven grants of that slice. The order in which the
-       two are answered is free.
+     - One is granted and the other's request waits in its request pool.
+       The grant order between ports is round robin, so a port that holds a
+       request for the slice is granted within seven grants of that slice to
+       other ports, and the slice then takes the port's oldest request for
+       it. The order in which the two are answered is free.
    * - Two ports miss on one page
-     - As for two misses from one port (section 4.2). The second miss joins
-       the first one's slot, whatever the ports and the cycles between them,
-       and both are answered from one completion.
+     - As for two misses from one port (section 4.2). The miss that reaches
+       the miss table second joins the first one's slot, whatever the ports
+       and the cycles between them, and both are answered from one
+       completion. Which port's miss arrives first is free.
    * - A miss on a page whose slot an Invalidate Request has marked
      - The miss joins the slot. If the slot is stale, its completion is
        dropped and the request is sent again, and the joined miss is answered

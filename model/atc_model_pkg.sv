@@ -141,6 +141,14 @@ package atc_model_pkg;
     return folded[1:0];
   endfunction
 
+  // Request order of one port. Lookups, and misses reaching the miss table,
+  // keep request order only between two requests to one slice. Translation
+  // Requests and responses keep none, so a check of order uses this alone.
+  function automatic bit keeps_request_order(logic [19:0] pasid_first, logic [42:0] region_first,
+                                             logic [19:0] pasid_second, logic [42:0] region_second);
+    return slice_of(pasid_first, region_first) == slice_of(pasid_second, region_second);
+  endfunction
+
   // Row of a way: the same fold over nine chunks of {pasid, key}, with a
   // skew of 0 and 1 for the region ways and 0 and 3 for the block ways
   function automatic logic [7:0] way_row(int way, logic [19:0] pasid, logic [51:0] vpn);

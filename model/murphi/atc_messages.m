@@ -56,6 +56,7 @@ type
     nofill  : boolean;
     queued  : boolean;
     sent    : boolean;
+    waiter  : boolean;   -- the modelled port's request is on its chain
   end;
 
   Command : record
@@ -67,15 +68,21 @@ type
   Job : record
     page    : Page;
     ver     : Ver;
+    mine    : boolean;
   end;
 
   Response : record
     page   : Page;
     ver    : Ver;
     marked : boolean;
+    mine   : boolean;   -- answers the modelled port's request
   end;
 
   ParserState : enum { P_IDLE, P_TRANS_CPL, P_INV_REQ, P_DISCARD };
+
+  -- the port's request for a page: in the pool, on a slot, answered, in the
+  -- response path
+  ReqState : enum { R_IDLE, R_POOL, R_SLOT, R_JOB, R_RSP };
 
 var
   -- host
@@ -119,6 +126,12 @@ var
 
   -- versions below this floor had their Invalidate Completion sent
   floor         : array [Page] of 0..MAX_VER+1;
+
+  -- One client port. Page p is served by slice p, so its two requests go to
+  -- different slices and leave the pool in either order.
+  req           : array [Page] of ReqState;
+  req_min       : array [Page] of Ver;   -- after a miss, the oldest valid answer
+  req_oldest    : Page;                  -- while both requests are outstanding
 
 -- ----------------------------------------------------------------------------
 -- Queue helpers
@@ -173,11 +186,12 @@ begin
   undefine rsp[rsp_n];
 end;
 
-procedure push_rsp(page : Page; ver : Ver);
+procedure push_rsp(page : Page; ver : Ver; mine : boolean);
 begin
   rsp[rsp_n].page := page;
   rsp[rsp_n].ver := ver;
   rsp[rsp_n].marked := false;
+  rsp[rsp_n].mine := mine;
   rsp_n := rsp_n + 1;
 end;
 
@@ -211,6 +225,70 @@ end;
 function free_slot_for(page : Page) : boolean;
 begin
   return !exists s : Slot do slot[s].valid & slot[s].page = page endexists;
+end;
+
+function other_page(page : Page) : Page;
+begin
+  return (page + 1) % PAGES;
+end;
+
+-- Version in force at the miss table. An Invalidate Request that it has not
+-- finished parsing still leaves the old translation valid.
+function seen_ver(page : Page) : Ver;
+begin
+  if in_n > 0 & in_chan[0].kind = INV_REQ then
+    if in_chan[0].covers[page] & host_itag[in_chan[0].itag] then
+      if host_itag_map[in_chan[0].itag] then
+        if host_itag_pg[in_chan[0].itag] = page then return host_cur[page] - 1; end;
+      end;
+    end;
+  end;
+  return host_cur[page];
+end;
+
+function waits_on_slot(page : Page) : boolean;
+begin
+  return exists s : Slot do slot[s].valid & slot[s].page = page & slot[s].waiter endexists;
+end;
+
+function jobs_for(page : Page) : 0..JOB_DEPTH;
+var n : 0..JOB_DEPTH;
+begin
+  n := 0;
+  for i := 0 to JOB_DEPTH-1 do
+    if i < jobs_n then
+      if jobs[i].mine & jobs[i].page = page then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+function rsp_for(page : Page) : 0..RSP_DEPTH;
+var n : 0..RSP_DEPTH;
+begin
+  n := 0;
+  for i := 0 to RSP_DEPTH-1 do
+    if i < rsp_n then
+      if rsp[i].mine & rsp[i].page = page then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+-- answer carried for the request of a page, in a job or a response
+function answer_ver(page : Page) : Ver;
+begin
+  for i := 0 to JOB_DEPTH-1 do
+    if i < jobs_n then
+      if jobs[i].mine & jobs[i].page = page then return jobs[i].ver; end;
+    end;
+  end;
+  for i := 0 to RSP_DEPTH-1 do
+    if i < rsp_n then
+      if rsp[i].mine & rsp[i].page = page then return rsp[i].ver; end;
+    end;
+  end;
+  return MAX_VER;
 end;
 
 function invalidation_ready() : boolean;
@@ -272,6 +350,7 @@ begin
     undefine slot[s].nofill;
     undefine slot[s].queued;
     undefine slot[s].sent;
+    undefine slot[s].waiter;
   end;
   undefine itq;
   itq_n := 0;
@@ -288,6 +367,11 @@ begin
   draining := false;
   undefine rsp;
   rsp_n := 0;
+  for p : Page do
+    req[p] := R_IDLE;
+    undefine req_min[p];
+  end;
+  undefine req_oldest;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -375,20 +459,42 @@ ruleset page : Page; i : Itag; whole_region : boolean; remap : boolean do
 end;
 
 -- ----------------------------------------------------------------------------
--- Clients and slice
+-- Client port and slices
 -- ----------------------------------------------------------------------------
 
-ruleset page : Page; ver : Ver do
-  rule "lookup hits"
-    cache[page][ver] & rsp_n < RSP_DEPTH
+-- The pool's age order is kept only for the cover below. Each slice takes
+-- its request whenever it likes, because requests of one port to different
+-- slices may reach the slices and the miss table in either order.
+ruleset page : Page do
+  rule "port accepts a request"
+    req[page] = R_IDLE
   ==>
   begin
-    push_rsp(page, ver);
+    req[page] := R_POOL;
+    if req[other_page(page)] != R_IDLE then req_oldest := other_page(page); end;
   end;
 end;
 
+ruleset page : Page; ver : Ver do
+  rule "slice takes the request and hits"
+    req[page] = R_POOL & cache[page][ver] & rsp_n < RSP_DEPTH
+  ==>
+  begin
+    push_rsp(page, ver, true);
+    req[page] := R_RSP;
+  end;
+
+  rule "another port's lookup hits"
+    cache[page][ver] & rsp_n < RSP_DEPTH
+  ==>
+  begin
+    push_rsp(page, ver, false);
+  end;
+end;
+
+-- One job stands for the whole chain of a slot
 ruleset page : Page; s : Slot do
-  rule "lookup misses and opens a slot"
+  rule "another port's lookup misses and opens a slot"
     (forall v : Ver do !cache[page][v] endforall) &
     free_slot_for(page) & !slot[s].valid & !orphan[s]
   ==>
@@ -399,6 +505,35 @@ ruleset page : Page; s : Slot do
     slot[s].nofill := false;
     slot[s].queued := true;
     slot[s].sent := false;
+    slot[s].waiter := false;
+  end;
+
+  rule "slice takes the request, misses and opens a slot"
+    req[page] = R_POOL &
+    (forall v : Ver do !cache[page][v] endforall) &
+    free_slot_for(page) & !slot[s].valid & !orphan[s]
+  ==>
+  begin
+    slot[s].valid := true;
+    slot[s].page := page;
+    slot[s].stale := false;
+    slot[s].nofill := false;
+    slot[s].queued := true;
+    slot[s].sent := false;
+    slot[s].waiter := true;
+    req[page] := R_SLOT;
+    req_min[page] := seen_ver(page);
+  end;
+
+  rule "slice takes the request, misses and joins the slot"
+    req[page] = R_POOL &
+    (forall v : Ver do !cache[page][v] endforall) &
+    slot[s].valid & slot[s].page = page
+  ==>
+  begin
+    slot[s].waiter := true;
+    req[page] := R_SLOT;
+    req_min[page] := seen_ver(page);
   end;
 end;
 
@@ -433,7 +568,8 @@ rule "answer engine answers one waiter"
   jobs_n > 0 & rsp_n < RSP_DEPTH
 ==>
 begin
-  push_rsp(jobs[0].page, jobs[0].ver);
+  push_rsp(jobs[0].page, jobs[0].ver, jobs[0].mine);
+  if jobs[0].mine then req[jobs[0].page] := R_RSP; end;
   if jobs_n > 1 then
     for i := 0 to JOB_DEPTH-1 do
       if i + 1 < jobs_n then jobs[i] := jobs[i+1]; end;
@@ -452,6 +588,11 @@ ruleset index : 0..RSP_DEPTH-1 do
   ==>
   begin
     assert rsp[index].ver >= floor[rsp[index].page] "response carries an invalidated translation";
+    if rsp[index].mine then
+      req[rsp[index].page] := R_IDLE;
+      undefine req_min[rsp[index].page];
+      undefine req_oldest;
+    end;
     remove_rsp(index);
   end;
 end;
@@ -508,7 +649,9 @@ begin
   else
     jobs[jobs_n].page := page;
     jobs[jobs_n].ver := in_chan[0].ver[page];
+    jobs[jobs_n].mine := slot[s].waiter;
     jobs_n := jobs_n + 1;
+    if slot[s].waiter then req[page] := R_JOB; end;
     if !slot[s].nofill then
       cmdq[cmdq_n].is_inv := false;
       cmdq[cmdq_n].covers := in_chan[0].covers;
@@ -521,6 +664,7 @@ begin
     undefine slot[s].nofill;
     undefine slot[s].queued;
     undefine slot[s].sent;
+    undefine slot[s].waiter;
   end;
   pop_in_chan();
   parser := P_IDLE;
@@ -628,6 +772,7 @@ begin
     undefine slot[s].nofill;
     undefine slot[s].queued;
     undefine slot[s].sent;
+    undefine slot[s].waiter;
   end;
   epoch := 1 - epoch;
   if parser != P_IDLE then parser := P_DISCARD; end;
@@ -646,6 +791,11 @@ begin
   draining := false;
   undefine rsp;
   rsp_n := 0;
+  for p : Page do
+    req[p] := R_IDLE;
+    undefine req_min[p];
+  end;
+  undefine req_oldest;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -662,9 +812,28 @@ invariant "data: nothing invalidated and completed is held"
     held(p, v) -> v >= floor[p]
   endforall endforall;
 
+invariant "order: each request of the port is answered exactly once"
+  forall p : Page do
+    waits_on_slot(p) = (req[p] = R_SLOT) &
+    jobs_for(p) = (req[p] = R_JOB ? 1 : 0) &
+    rsp_for(p) = (req[p] = R_RSP ? 1 : 0)
+  endforall;
+
+invariant "order: a miss is answered from a completion no older than the miss"
+  forall p : Page do
+    (!isundefined(req_min[p]) & (req[p] = R_JOB | req[p] = R_RSP)) ->
+      answer_ver(p) >= req_min[p]
+  endforall;
+
+cover "a request reaches the miss table before an older one of its port"
+  exists p : Page do
+    req[p] = R_SLOT & req[other_page(p)] = R_POOL &
+    !isundefined(req_oldest) & req_oldest = other_page(p)
+  endexists;
+
 liveness "every request and invalidation can complete"
   out_n = 0 & in_n = 0 & !out_reg_valid & itq_n = 0 & cmdq_n = 0 & jobs_n = 0 &
-  rsp_n = 0 & parser = P_IDLE &
+  rsp_n = 0 & parser = P_IDLE & (forall p : Page do req[p] = R_IDLE endforall) &
   (forall i : Itag do !host_itag[i] endforall) &
   (forall s : Slot do !slot[s].valid & !orphan[s] endforall) &
   (forall e : Epoch do forall s : Slot do !host_tag[e][s].held endforall endforall);

@@ -22,6 +22,7 @@ type
   Way      : 0..WAYS-1;
   Row      : 0..WALK_ROWS-1;
   Seq      : 0..FILL_DEPTH;
+  Ahead    : 0..3;   -- older lookups still in the slice
 
   Entry : record
     valid : boolean;
@@ -42,10 +43,11 @@ type
 
   StageKind : enum { S_NONE, S_LOOKUP, S_READ, S_WRITE, S_TOKEN };
   Stage : record
-    kind : StageKind;
-    page : Page;
-    hit  : boolean;
-    ver  : Ver;
+    kind  : StageKind;
+    page  : Page;
+    hit   : boolean;
+    ver   : Ver;
+    ahead : Ahead;
   end;
 
   Response : record
@@ -77,6 +79,7 @@ var
   -- slice
   way          : array [Way] of Entry;
   lookup_q     : Page;
+  lookup_ahead : Ahead;
   lookup_valid : boolean;
   rsp_credit   : 0..RSP_DEPTH;
   miss_credit  : 0..MISS_DEPTH;
@@ -130,6 +133,21 @@ begin
   return stage_holds(hit_stage, ver) | stage_holds(rsp_stage, ver) |
          response_holds(egress_valid, egress, ver) |
          exists i : 0..RSP_DEPTH-1 do i < rsp_q_n & response_holds(true, rsp_q[i], ver) endexists;
+end;
+
+function lookups_in_stages() : Ahead;
+var n : Ahead;
+begin
+  n := 0;
+  if addr_stage.kind = S_LOOKUP then n := n + 1; end;
+  if hit_stage.kind = S_LOOKUP then n := n + 1; end;
+  if rsp_stage.kind = S_LOOKUP then n := n + 1; end;
+  return n;
+end;
+
+procedure lookup_leaves(var s : Stage);
+begin
+  if s.kind = S_LOOKUP & s.ahead > 0 then s.ahead := s.ahead - 1; end;
 end;
 
 function lookup_can_issue() : boolean;
@@ -276,6 +294,7 @@ begin
   miss_q_n := 0;
   for w : Way do clear_entry(way[w]); end;
   undefine lookup_q;
+  undefine lookup_ahead;
   lookup_valid := false;
   rsp_credit := RSP_DEPTH;
   miss_credit := MISS_DEPTH;
@@ -328,6 +347,11 @@ ruleset lookup_in : boolean; cmd_in : CmdChoice; top_ready : boolean do
       assert inv_open & !inv_done "inv_done without an invalidation";
       inv_done := true;
     end;
+    if rsp_stage.kind = S_LOOKUP then
+      lookup_leaves(hit_stage);
+      lookup_leaves(addr_stage);
+      if lookup_valid & lookup_ahead > 0 then lookup_ahead := lookup_ahead - 1; end;
+    end;
 
     -- hit stage to response stage
     rsp_stage := hit_stage;
@@ -344,6 +368,7 @@ ruleset lookup_in : boolean; cmd_in : CmdChoice; top_ready : boolean do
       end;
       next_hit.kind := S_LOOKUP;
       next_hit.page := addr_stage.page;
+      next_hit.ahead := addr_stage.ahead;
       next_hit.hit := hit_way < WAYS;
       if hit_way < WAYS & addr_stage.page = REMAP_PAGE then
         next_hit.ver := way[hit_way].ver;
@@ -397,10 +422,12 @@ ruleset lookup_in : boolean; cmd_in : CmdChoice; top_ready : boolean do
     if issued then
       next_addr.kind := S_LOOKUP;
       next_addr.page := lookup_q;
+      next_addr.ahead := lookup_ahead;
       rsp_credit := rsp_credit - 1;
       miss_credit := miss_credit - 1;
       lookup_valid := false;
       undefine lookup_q;
+      undefine lookup_ahead;
     end;
     addr_stage := next_addr;
 
@@ -443,9 +470,13 @@ ruleset lookup_in : boolean; cmd_in : CmdChoice; top_ready : boolean do
       inv_remap := false;
     end;
 
-    -- new lookup
+    -- The crossbar gives the slice each port's oldest request for it, so
+    -- one port's lookups here keep request order. Its requests to the other
+    -- slices are not modelled. They reach the miss table in any order against
+    -- these misses, which the free drain of the miss queue stands for.
     if lookup_in & !lookup_valid then
       lookup_q := REMAP_PAGE;
+      lookup_ahead := lookups_in_stages();
       lookup_valid := true;
     end;
 
@@ -499,6 +530,9 @@ invariant "data: nothing invalidated and completed is held"
 
 invariant "starvation: the fill engine head starts within the wait limit"
   head_wait <= WAIT_LIMIT;
+
+invariant "order: lookups leave the slice in the order they entered"
+  rsp_stage.kind = S_LOOKUP -> rsp_stage.ahead = 0;
 
 invariant "credits balance"
   rsp_credit + rsp_q_n <= RSP_DEPTH &

@@ -8,7 +8,7 @@ set -u
 
 build=${1:?usage: run.sh BUILD_DIR}
 here=$(cd "$(dirname "$0")" && pwd)
-limit=${MODEL_TIME_LIMIT:-300}
+limit=${MODEL_TIME_LIMIT:-1800}
 threads=${MODEL_THREADS:-4}
 status=0
 
