@@ -8,9 +8,13 @@
 # ----------------------------------------------------------------------------
 # laypnr bounds skew and sink slew itself and is kept from copying gates or
 # building the tree of inverters.
-proc build_clock_tree {buffers root max_skew sink_slew} {
+proc build_clock_tree {buffers root max_skew sink_slew {ndr ""}} {
+  set rule {}
+  if {$ndr ne ""} {
+    set rule [list -apply_ndr $ndr]
+  }
   clock_tree_synthesis -buf_list $buffers -root_buf $root \
-    -max_skew $max_skew -max_sink_slew $sink_slew -no_gate_clones -no_inverters
+    -max_skew $max_skew -max_sink_slew $sink_slew -no_gate_clones -no_inverters {*}$rule
 }
 
 # ----------------------------------------------------------------------------
