@@ -32,7 +32,10 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-build_clock_tree $clock_buffers $clock_root $clock_max_skew $clock_sink_slew
+# A level may name the clock nets' non-default rule (clock_ndr); the tree
+# builder's own choice stands otherwise.
+build_clock_tree $clock_buffers $clock_root $clock_max_skew $clock_sink_slew \
+  [expr {[info exists clock_ndr] ? $clock_ndr : ""}]
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree

@@ -318,6 +318,33 @@ tapcell -distance $tap_distance \
   -halo_width_x $slice_halo -halo_width_y $slice_halo \
   -row_min_width $row_min_width
 
+# Fill of each region's rows by its group's cells
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL"} {
+    continue
+  }
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    foreach box [$region getBoundaries] {
+      set width [expr {min([$row_box xMax], [$box xMax]) - max([$row_box xMin], [$box xMin])}]
+      set height [expr {min([$row_box yMax], [$box yMax]) - max([$row_box yMin], [$box yMin])}]
+      if {$width > 0 && $height > 0} {
+        set row_area [expr {$row_area + double($width) * $height}]
+      }
+    }
+  }
+  set cell_area 0.0
+  foreach inst [$group getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  puts [format "region %s: cells %.0f um2 in rows of %.0f um2, %.1f%%" [$group getName] \
+    [expr {$cell_area / $dbu2}] [expr {$row_area / $dbu2}] [expr {100.0 * $cell_area / $row_area}]]
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

@@ -8,17 +8,16 @@
 # ----------------------------------------------------------------------------
 # Outline 1 : 1.2 from south to north: band, slice row, channel, slice row and
 # band. Slice origins sit on the 0.432 um by 2.16 um grid of the slice itself.
-# The south band and the spine are wider than the first floorplan's, because
-# its global route overflowed in the south band beside the spine, where the
-# ATS and AHB-Lite pins meet the miss table.
+# The request pools of the crossbar fill the north band, so 10.8 um of the
+# south band moved there. The control region then fills 58% of its rows.
 set die_width        269.1
 set die_height       322.92
 set core_margin      1.08
 set site             asap7sc7p5t
 
-set south_band       23.76
+set south_band       12.96
 set slice_channel    6.48
-set north_band       20.52
+set north_band       31.32
 set spine_width      47.952
 set slice_x0         2.592
 
@@ -171,6 +170,10 @@ set clock_max_skew   15
 set clock_sink_slew  45
 set ram_clock_pin    clk
 set hold_margin      10
+# The tree builder gave 1,130 of the 2,745 clock nets double spacing, most of
+# them on the 64 gated clocks of the request pools that cross the north band,
+# and that band's global route overflowed on them.
+set clock_ndr        none
 
 
 # ----------------------------------------------------------------------------
