@@ -7,9 +7,12 @@ part in it and worked from the requirements and the plan alone. A second
 review of the plan followed. Each finding below gives the failing case, its
 severity, the change made and the test or run that covers it. Findings R1 to
 R9 come from the first review, S1 to S5 from the second, T1 to T7 from
-the review of the changes made for RTL freeze, and U1 to U13 from the review
+the review of the changes made for RTL freeze, U1 to U13 from the review
 of the response staging queue, the top's clock gates and the rate on random
-slices (plan sections 2.1, 4.1, 4.2 and 6.3).
+slices (plan sections 2.1, 4.1, 4.2 and 6.3), and V1 to V13 from the review
+of the request pools (interface specification sections 2.5, 2.6, 4.1, 4.2 and
+4.7, plan sections 4.2 and 4.2.1), made from the requirements and those
+sections alone.
 
 1 Findings
 ==========
@@ -306,3 +309,103 @@ The findings and their disposition are listed in the following table.
      - low
      - Sections 1, 4.1, 4.2 and 4.2.1 corrected.
      - \-
+   * - V1
+     - The interface specification gave 3.68 lookups per cycle on random
+       slices while the plan gave 3.909 for the pools, each naming another
+       run.
+     - high
+     - Section 4.1 of the interface specification gives 3.91 with the
+       conditions of its measurement.
+     - ``make rate-seeds`` (run R14)
+   * - V2
+     - The rate on random slices had no stated window, offered load, response
+       readiness or pass rule, and the 4.0 on spread traffic no condition on
+       fills.
+     - medium
+     - Section 4.1 states the count, the window, the offered load and the
+       clients' readiness; plan section 4.2.1 states the pass rule (seed 1
+       and the mean of twelve seeds).
+     - ``make rate-seeds`` (run R14); a run at a stated miss rate is not made
+   * - V3
+     - Every order in the request-order table that a port can see is free, so
+       the ordered rows (lookup, miss reaching the miss table) cannot be
+       checked at the ports.
+     - medium
+     - No change: the ordered rows decide which of two misses opens a slot
+       (section 4.2). Their visible outcome is one Translation Request for
+       two misses on one page, both answered from its completion.
+     - message model (one port, two slices, requests leaving in either
+       order); no port-level directed test of two same-page misses behind an
+       older request in the pool is written (open)
+   * - V4
+     - A request can wait in the pool while an invalidation of its page
+       arrives, and which translation it may then get was not stated.
+     - high
+     - No change: a request in the pool has not been looked up, so it sees
+       the cache as it stands when it leaves the pool, and the rules of
+       section 4.3 apply from there.
+     - message model assertion that no response carries an invalidated
+       translation
+   * - V5
+     - Two ports missing on one page are said to share one completion
+       whatever the cycles between them, which a marked slot would break.
+     - medium
+     - No change: the next row of the same table gives the outcome for a slot
+       that an Invalidate Request has marked.
+     - message model; bench ``test=invalidate``
+   * - V6
+     - The back-pressure text said that a slice stops once its queue's head
+       is for a stalled port, while the plan shows it going on until its
+       queue fills.
+     - low
+     - Section 4.1 corrected.
+     - bench ``test=full`` (stalled clients under mixed traffic)
+   * - V7
+     - Waiting Translation Requests leave lowest slot first, so with
+       ``ats_out_`` throttled a high slot has no stated bound on its wait.
+     - medium
+     - No change in this release; the order is that of release 1.0.
+     - not tested: no bounded-wait assertion is written (open)
+   * - V8
+     - The pool was said to hold eight accepted requests, but the ingress
+       register holds a ninth.
+     - low
+     - Section 2.6 states nine requests and when ``cl_req_ready`` is low.
+     - not tested by a directed case (open)
+   * - V9
+     - A core reset with requests in the pools was not covered.
+     - medium
+     - The pool's valid bits are reset with the core; its data bits are not,
+       because a request is read only behind its valid bit.
+     - ``make xcheck`` and its bad case that removes the pool's reset (run
+       R14); bench ``test=core_reset``
+   * - V10
+     - The slice hash takes in the PASID as well as the 2 MB region, and its
+       bit-level definition leaves chunk padding open.
+     - low
+     - No change: the hash is that of release 1.0, and the reference model
+       holds its bit-level definition.
+     - bench (its check of order by slice uses the model's hash)
+   * - V11
+     - The closed-form rate model gives other figures than those listed for
+       six and eight entries, and seven entries already reach 3.9 on the
+       mean.
+     - low
+     - Plan section 4.2.1 names the per-port model that gives the listed
+       figures, and chooses eight as the smallest size that reaches 3.9 at
+       seed 1 as well.
+     - ``make rate-model``; ``make rate-seeds``; windows long enough to tell
+       seven from eight apart are not run
+   * - V12
+     - The plan did not restate the outline, the regions' fill or the wiring
+       through the centre after the pools.
+     - medium
+     - Plan section 6.2 gives the region table at each band split tried and
+       the global-route result of each.
+     - run R14 (global route overflows in the north band: open)
+   * - V13
+     - The hit latency of a request that waits in the pool was not given.
+     - low
+     - Section 4.1 states that the wait adds to the latency.
+     - bench figure ``bench_hit_latency_max`` (7 cycles, run R14); no
+       directed case with an older request waiting

@@ -188,9 +188,11 @@ which the eight-bit chunk number k is rotated left by 2k bits.
 2.6 Request order
 -----------------
 
-Each port holds the requests it has accepted in a request pool of eight
-entries. A slice takes from a port the oldest request in the pool for that
-slice, or the port's newest request directly when the pool holds none for it.
+Each port holds up to nine requests that it has accepted: one in its ingress
+register and eight in a request pool. ``cl_req_ready`` is low while all nine
+are held. A slice takes from a port the oldest request in the pool for that
+slice, or the request in the ingress register directly when the pool holds
+none for that slice.
 A request can therefore wait in the pool while any number of later requests
 of its port go to other slices.
 
@@ -269,12 +271,17 @@ cycles after the edge that accepts the request, when neither the slice nor the
 response port is busy. Each slice accepts one lookup per cycle, so the block
 serves four lookups per cycle when the requests of every port spread evenly
 over the slices. When each request's slice is independent and random, requests
-wait for their slice in the request pools, and the rate falls to about 3.68
-lookups per cycle (testbench run ``test=workload``, which measures both).
+wait for their slice in the request pools, and the rate falls to about 3.91
+lookups per cycle. Both figures count accepted requests per ``core_clk`` cycle
+over a window of 2,000 cycles, with every port offering a request in every
+cycle and every client ready for responses (testbench run ``test=workload``,
+which measures both). A request that waits in its port's request pool is
+answered later by the cycles that it waits there.
 
 A port whose client holds ``cl_rsp_ready`` low keeps its responses in the
-block. Once the queue of a slice holds a response for that port at its head,
-the slice stops until the client takes responses again. Requests of every port
+block. A slice goes on looking up until its response queue fills behind a
+response for that port at its head, and then stops until the client takes
+responses again. Requests of every port
 for that slice wait in the request pools, and a port stops accepting requests
 once its pool is full. Every accepted request is still answered exactly once.
 A client must therefore not make its ready wait on a response of another port.
