@@ -17,6 +17,13 @@ The slice is signed off (SIGNOFF PASS); the top is not: its sign-off run
 gave SIGNOFF OPEN with one item open, the lookup rate on hashed traffic
 (section 10), and every other check passed.
 
+Release 1.1, which adds a request pool to each client port, is not finished:
+its top has no routed layout yet (run R14), so no figure here comes from it.
+Its floorplan keeps the outline, the slices and their orientations, the
+sensor's place, the bump pattern and the M7 reservation, and moves 10.8 um
+of height from the south band to the north band. The scan and test pins then
+stand between 1.6 and 12.5 um from the south-west corner on the west edge.
+
 1 Outline and pins
 ==================
 

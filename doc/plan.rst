@@ -273,15 +273,29 @@ sensor interface             sensor control, code capture, alarm, scan bypass
 
 A client request is loaded into its port's ingress register in the north
 band. From there it goes straight to the crossbar register of its slice when
-that slice's arbiter grants it, or else into the port's virtual output queue
-entry for the slice, which lives with the crossbar in the spine. A port can
-therefore keep issuing to other slices while one slice is busy. Each slice
-arbiter grants one of the eight ports per cycle while it holds a lookup
-credit, and a port can be granted by several slices in the same cycle. Only
-the ingress request with one taken signal, and the response with its load,
-mark and space signals, cross between a port and the spine, about 1,230 nets
-for the eight ports. A hold register behind the ingress register keeps
-``cl_req_ready`` a flop.
+that slice's arbiter grants it and the port's request pool holds no request
+for that slice, or else into the port's request pool, which lives with the
+crossbar. The pool holds eight requests of the port in any order. Each entry
+keeps the request, a one-hot slice field and a valid bit, and an age matrix
+of 28 bits orders the eight entries. For each slice the pool offers its
+oldest entry for that slice, and each slice arbiter grants one of the eight
+ports per cycle while it holds a lookup credit, taking the offered entry, or
+the ingress request when the pool holds none for the slice. A port can be
+granted by several slices in the same cycle, so up to four entries leave a
+pool in one cycle. A request is written into the lowest free entry, chosen
+from the entries' valid flops, and each entry's request bits are clocked
+through a clock gate of their own that opens only in the cycle of the write.
+``cl_req_ready`` is a flop: it is set when the pool will have a free entry
+in the next cycle, or the ingress register will be empty. The pool replaces
+the virtual output queue entry of each port and slice and the hold register
+behind the ingress register of release 1.0.
+
+One port's requests to one slice leave the pool oldest first, so they reach
+the slice, and any miss the miss table, in request order. Requests to
+different slices leave in any order: a request may wait in the pool while
+later requests of its port go to other slices, and their misses may then
+reach the miss table first. The interface specification (Request order)
+states this order as the block's contract.
 
 Each slice's responses enter a queue of twelve in the top. Each port's
 arbiter takes up to two of the five heads (four slice queues and the
@@ -323,16 +337,27 @@ a request in the same cycle, gives about 4 - 12/(2T + 3) lookups
 per cycle for T requests held that any slice can take. A rate of 3.9 needs T
 of about 58, that is about seven requests held by each port in any order.
 
-The design holds six requests for each port, but four of them are the queue
+Release 1.0 held six requests for each port, but four of them were queue
 entries by slice, which serve only their own slice, so the workload with
-random slices reaches 3.68 lookups per cycle, the figure that the model of
-these registers also gives. The workload that spreads each port's requests
-over the four slices in turn reaches 4.0. A pool of freely ordered requests
-in each port reaches 3.9, but its storage does not fit the crossbar region of
-the outline frozen with the RTL (section 6.3 lists the attempts), so the
-specification's goal of 3.9 on random slices is not met. One workload window
-is 2,000 cycles, over which the figure spreads by about 0.02 from seed to
-seed.
+random slices reached 3.68 lookups per cycle, the figure that the model of
+those registers also gives. The model of a pool of D entries that any slice
+can take (``make rate-model``) gives 3.887, 3.901, 3.912, 3.920 and 3.926
+lookups per cycle for D of 6 to 10 (``make rate-model``, a cycle model of
+eight ports with a pool each, unlike the shared store of T requests above).
+The pool therefore holds eight entries, the smallest size at which the bench
+reaches 3.9 both at seed 1 and on the mean over twelve seeds. The bench's workload run with random slices, at
+seeds 1 to 12 (``make rate-seeds``, run R14), gives 3.915 at seed 1, 3.909 on
+the mean and 3.879 at the worst seed (seed 10); seeds 4, 10 and 11 stay
+below 3.9. With seven entries the mean was 3.900 and seed 1 3.869. One
+workload window is 2,000 cycles, over which the figure spreads by about
+0.02 from seed to seed. The workload that spreads each port's requests over
+the four slices in turn still reaches 4.0.
+
+At synthesis the request crossbar with the pools has 24,054 own cells
+(3,970.9 um2) against 12,379 (1,733.3 um2) in release 1.0, and the client
+ports without their hold registers 4,744 (729.6 um2) against 6,829
+(1,043.1 um2). The top's own cells grow from 60,288 to 69,286
+(10,839.0 to 12,753.1 um2). Run R14 lists every unit.
 
 4.3 Miss table
 --------------
@@ -493,19 +518,20 @@ ratio. The regions are listed below from south to north.
 ================== ================= =========================================
 Region             Height (um)       Contents
 ================== ================= =========================================
-south band         23.76             ATS parser and builder, AHB-Lite slave,
+south band         12.96             ATS parser and builder, AHB-Lite slave,
                                      part of the control region
 SW and SE slices   136.08            ``u_slice_2`` (MX), ``u_slice_3`` (R180)
 channel            6.48              plain routing channel
 NW and NE slices   136.08            ``u_slice_0`` (R0), ``u_slice_1`` (MY)
-north band         20.52             client port registers
+north band         31.32             client ports and request pools, part of
+                                     the crossbar region
 ================== ================= =========================================
 
 The spine between the slice columns is 47.952 um wide. The sensor sits at the
 die center (origin 119.616, 146.432 um) across the channel, with a 4 um halo
 free of cells, and the plain channels beside it are at most 5.02 um wide.
 The crossbar region takes the spine above the sensor and the north band, and
-holds the crossbars with their queue entries and the client ports. The control
+holds the crossbars with their request pools and the client ports. The control
 region takes the spine below the sensor and the south band, and holds the miss
 table with its two SRAMs, the ordering unit, the command queue, the register
 bridge and core registers, the sensor interface and the reset control. Each
@@ -518,20 +544,47 @@ Every height of the core therefore has a row, which the placement checks
 need, because they index rows by height.
 
 The plan first gave the north band 24.84 um and the south band 12.96 um, in a
-die of 263.7 x 316.44 um with a 42.336 um spine. Once the queue entries moved into
-the spine, 4.32 um moved from the north band to the south band (run R06).
-After the clock tree, the first full global route of that die still
-overflowed in the south band beside the spine, where the ATS and AHB-Lite
-pins meet the miss table, so the south band grew to 23.76 um and the spine
-to 47.952 um, which the 1 : 1.2 ratio then fixes (run R08). The control and
-crossbar regions then fill 51% and 54% of their rows at placement, and the
-global route leaves 10 gcell edges over capacity, which detailed routing
-clears.
+die of 263.7 x 316.44 um with a 42.336 um spine. Once the queue entries moved
+into the spine, 4.32 um moved from the north band to the south band (run
+R06). The first full global route of that die overflowed in the south band
+beside the spine, so the south band grew to 23.76 um and the spine to 47.952
+um, which the 1 : 1.2 ratio then fixes (run R08). Release 1.0 kept that die.
+
+The request pools of release 1.1 raise the crossbar region's cells from
+about 5,290 to 7,218 um2 at the floorplan, while the control region's stay at
+4,667 um2. Height therefore moves from the south band to the north band
+first, and the die grows only if the crossbar region is still fuller than
+about 60% of its rows. The following table gives the regions' fill at the
+floorplan for each split (run R14).
+
+=============================== ===================== ===================== ================
+South and north band (um)       Crossbar region fill  Control region fill   Die (um)
+=============================== ===================== ===================== ================
+23.76 and 20.52 (release 1.0)   68.6% of 10,528 um2   45.0% of 10,377 um2   269.1 x 322.92
+17.28 and 27.0                  60.3% of 11,961 um2   52.2% of 8,944 um2    269.1 x 322.92
+12.96 and 31.32 (kept)          55.9% of 12,916 um2   58.4% of 7,988 um2    269.1 x 322.92
+8.64 and 35.64                  52.0% of 13,871 um2   66.4% of 7,033 um2    269.1 x 322.92
+=============================== ===================== ===================== ================
+
+At 12.96 um and 31.32 um the crossbar region holds the pools at 55.9%, so by
+that rule the die does not grow and stays at 86,898 um2, under the 93,000
+um2 limit. The global route of this floorplan still overflows in the north
+band (run R14), so it is not yet fit for detailed routing. The pools' cells
+spread over the whole width of the band at about 650 um2 in each 40 um of
+width, about 73% of the band's rows, and every one of them is wired to the
+slices' request pins on the spine's edges or to the client pins above the
+spine. About 1,400 hold buffers on the client inputs, whose hold budget is
+0 ps, add to the band. The split of 8.64 um and 35.64 um cleared most of the
+north band but moved the overflow to the spine beside the sensor and to the
+south band. Growing the die (a 4.32 um wider spine and 5.4 um more height at
+1 : 1.2, 273.42 x 328.32 um, 89,769 um2) moves the sensor off the M7 strap
+pattern that the supply bridge over it was laid out for, and was not taken
+further.
 
 The client pins are within 120 um of the die center on the north edge, the
 ATS and AHB-Lite pins and ``fabric_clk`` on the south edge, and ``sns_alarm``
 on the east edge. The scan and test pins stand on the west edge at the west
-end of the south band (1.6 to 23.2 um from the south-west corner), where the
+end of the south band (1.6 to 12.5 um from the south-west corner), where the
 control region reaches the edge, so that each test input's buffer can be
 placed beside its pin. The reset inputs get such a buffer beside their pins
 too. The scan outputs of the north slices' chains run about 270 um to these
@@ -580,14 +633,19 @@ Commit     Change                           Reason
            register of its own generate     array, written from eight gated clocks, as a
            block, same behaviour            memory that it cannot map (rtl check error,
                                             run R13)
+836425f    a request pool of eight entries  the specification's goal of 3.9 lookups per
+           in each port, in place of the    cycle on random slices (3.683 in run R13);
+           queue entries by slice and the   3.915 at seed 1 and 3.909 on the mean of
+           hold register                    twelve seeds (run R14)
 ========== ================================ ==========================================
 
-A freely ordered request pool in each port was tried for the rate on random
-slices (section 4.2.1) and not kept, because the outline was frozen with the
-RTL at commit a07922d and the specification holds the die to it. The
+Before release 1.1 a freely ordered request pool in each port was tried for
+the rate on random slices (section 4.2.1) and not kept, because the outline
+was then held to the one frozen with the RTL at commit a07922d. The
 attempts are listed in the following table, each with the response staging
 queue and measured on the workload run at the bench's seed (seed 1) and two
-more.
+more. Release 1.1 keeps the pool of eight entries, with the outline's limit
+raised to 93,000 um2 for it (section 6.2).
 
 ============ ======================= ================ ==========================================
 Pool         Random-slice rate        Own cells        Outcome
@@ -612,16 +670,18 @@ fill about half of the regions that hold them.
 Level            Cells          Utilization at start  Outline (um)
 ================ ============== ===================== ===================
 ``atc_slice``    11,647         54.0% of the core     108.0 x 136.08
-``atc_top``      60,063 own     43.5% control region, 269.1 x 322.92
-                                57.4% crossbar region
+``atc_top``      69,286 own     58.4% control region, 269.1 x 322.92
+                                55.9% crossbar region
 ================ ============== ===================== ===================
 
 Cells are counted at synthesis, the top's without the slices, buffers and
-ties. The planned sizes are 12,000 cells for the slice and 50,000 own cells
-for the top, against the architecture's estimates of 22,000 and 15,000. The
-design holds 106,651 cells in all (four slices and the top's own), against
-about 103,000 planned. The miss table (16,865 cells) and the two crossbars
-(12,335 and 14,374) are the largest units of the top.
+ties, and the top's utilization at the floorplan of release 1.1. The planned
+sizes are 12,000 cells for the slice and 50,000 own cells for the top,
+against the architecture's estimates of 22,000 and 15,000. The design holds
+115,874 cells in all (four slices and the top's own), against about 103,000
+planned. The request crossbar with its pools (24,054 cells), the miss table
+(17,004) and the response crossbar (13,933) are the largest units of the
+top.
 
 7 Power
 =======

@@ -170,6 +170,17 @@ run did not measure the figure.
      - 0 (router and sign-off DRC)
      - 11,631 and 60,063 (own)
      - 73,953 (top, slices included)
+   * - R14
+     - 836425f and later
+     - atc_top
+     - RTL with request pools; floorplans through global route; bench, models and rate at twelve seeds
+     - \-
+     - \-
+     - \-
+     - top 6,550 gcell edges at global route (north band); not routed
+     - \-
+     - 11,647 and 69,286 (own)
+     - \-
 
-R01 and R02 ran with ``FILL_DEPTH`` = 8, R05 to R13 with 12. Hold of R01 to
+R01 and R02 ran with ``FILL_DEPTH`` = 8, R05 to R14 with 12. Hold of R01 to
 R06 is reported before the clock tree and without hold repair.

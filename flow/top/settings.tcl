@@ -171,8 +171,8 @@ set clock_sink_slew  45
 set ram_clock_pin    clk
 set hold_margin      10
 # The tree builder gave 1,130 of the 2,745 clock nets double spacing, most of
-# them on the 64 gated clocks of the request pools that cross the north band,
-# and that band's global route overflowed on them.
+# them on the request pools' 64 gated clocks across the crowded north band.
+# No limit asks for the rule.
 set clock_ndr        none
 
 
