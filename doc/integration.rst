@@ -19,10 +19,12 @@ gave SIGNOFF OPEN with one item open, the lookup rate on hashed traffic
 
 Release 1.1, which adds a request pool to each client port, is not finished:
 its top has no routed layout yet (run R14), so no figure here comes from it.
-Its floorplan keeps the outline, the slices and their orientations, the
-sensor's place, the bump pattern and the M7 reservation, and moves 10.8 um
-of height from the south band to the north band. The scan and test pins then
-stand between 1.6 and 12.5 um from the south-west corner on the west edge.
+Its floorplan grows the outline to 273.42 x 328.32 um (1 : 1.2, 89,769 um2)
+with a 52.272 um spine, keeps the slices and their orientations, the sensor
+at the die center, the bump pattern on its 25 um grid about the center and
+a third of the M7 tracks (1,443 of 4,272), and moves 15.12 um of height
+from the south band to the north band. The scan and test pins then stand
+between 1.6 and 8.1 um from the south-west corner on the west edge.
 
 1 Outline and pins
 ==================

@@ -511,25 +511,25 @@ holds no pins. The slice routes on M1 to M6 and has its supply pins on M6.
 6.2 Top
 -------
 
-The die is 269.1 x 322.92 um (1 : 1.2). Its height is two slice rows, the
+The die is 273.42 x 328.32 um (1 : 1.2). Its height is two slice rows, the
 channel between them and the two bands, and its width follows from the
 ratio. The regions are listed below from south to north.
 
 ================== ================= =========================================
 Region             Height (um)       Contents
 ================== ================= =========================================
-south band         12.96             ATS parser and builder, AHB-Lite slave,
+south band         8.64              ATS parser and builder, AHB-Lite slave,
                                      part of the control region
 SW and SE slices   136.08            ``u_slice_2`` (MX), ``u_slice_3`` (R180)
 channel            6.48              plain routing channel
 NW and NE slices   136.08            ``u_slice_0`` (R0), ``u_slice_1`` (MY)
-north band         31.32             client ports and request pools, part of
+north band         41.04             client ports and request pools, part of
                                      the crossbar region
 ================== ================= =========================================
 
-The spine between the slice columns is 47.952 um wide. The sensor sits at the
-die center (origin 119.616, 146.432 um) across the channel, with a 4 um halo
-free of cells, and the plain channels beside it are at most 5.02 um wide.
+The spine between the slice columns is 52.272 um wide. The sensor sits at the
+die center (origin 121.728, 149.184 um) across the channel, with a 4 um halo
+free of cells, and the plain channels beside it are 7.14 um wide.
 The crossbar region takes the spine above the sensor and the north band, and
 holds the crossbars with their request pools and the client ports. The control
 region takes the spine below the sensor and the south band, and holds the miss
@@ -539,7 +539,7 @@ slice's boundary registers sit in the region beside its pin edge.
 
 Rows narrower than 3.5 um are removed. That takes the 0.432 um pieces beside
 the slices but keeps the rows between the sensor's halo and the slices'
-halos, which are 3.94 um wide on the west side and 3.83 um on the east side.
+halos, which are about 6.06 um wide on each side.
 Every height of the core therefore has a row, which the placement checks
 need, because they index rows by height.
 
@@ -562,29 +562,36 @@ South and north band (um)       Crossbar region fill  Control region fill   Die 
 =============================== ===================== ===================== ================
 23.76 and 20.52 (release 1.0)   68.6% of 10,528 um2   45.0% of 10,377 um2   269.1 x 322.92
 17.28 and 27.0                  60.3% of 11,961 um2   52.2% of 8,944 um2    269.1 x 322.92
-12.96 and 31.32 (kept)          55.9% of 12,916 um2   58.4% of 7,988 um2    269.1 x 322.92
+12.96 and 31.32                 55.9% of 12,916 um2   58.4% of 7,988 um2    269.1 x 322.92
 8.64 and 35.64                  52.0% of 13,871 um2   66.4% of 7,033 um2    269.1 x 322.92
+12.96 and 36.72                 48.6% of 14,856 um2   53.4% of 8,735 um2    273.42 x 328.32
+8.64 and 41.04 (kept)           45.7% of 15,811 um2   60.0% of 7,780 um2    273.42 x 328.32
 =============================== ===================== ===================== ================
 
 At 12.96 um and 31.32 um the crossbar region holds the pools at 55.9%, so by
-that rule the die does not grow and stays at 86,898 um2, under the 93,000
-um2 limit. The global route of this floorplan still overflows in the north
-band (run R14), so it is not yet fit for detailed routing. The pools' cells
-spread over the whole width of the band at about 650 um2 in each 40 um of
-width, about 73% of the band's rows, and every one of them is wired to the
-slices' request pins on the spine's edges or to the client pins above the
-spine. About 1,400 hold buffers on the client inputs, whose hold budget is
-0 ps, add to the band. The split of 8.64 um and 35.64 um cleared most of the
-north band but moved the overflow to the spine beside the sensor and to the
-south band. Growing the die (a 4.32 um wider spine and 5.4 um more height at
-1 : 1.2, 273.42 x 328.32 um, 89,769 um2) moves the sensor off the M7 strap
-pattern that the supply bridge over it was laid out for, and was not taken
-further.
+that rule alone the die would not grow. The global route of that floorplan
+overflows 6,550 gcell edges in the north band, though (run R14). The pools'
+cells spread over the whole width of the band at about 650 um2 in each 40 um
+of width, and every one of them is wired to the slices' request pins on the
+spine's edges or to the client pins above the spine, so the band's
+horizontal tracks beside the spine carry most of the crossbar's nets. The
+split of 8.64 um and 35.64 um cleared most of the north band but moved the
+overflow to the spine beside the sensor.
+
+The die therefore grows by one 4.32 um step of the spine and, at 1 : 1.2,
+5.4 um of height, to 273.42 x 328.32 um (89,769 um2, under the 93,000 um2
+limit). The wider spine takes crossbar cells out of the band, and the extra
+height goes to the north band. The M7 straps and the M9 pairs move by half
+the width change with the die's center, so that the sensor keeps its place
+against the strap pattern that its supply bridge was laid out for. With the
+bands at 8.64 um and 41.04 um, the global route overflows 105 gcell edges,
+tightest at 104% (run R14), so the floorplan is close to fit for detailed
+routing but not yet fit.
 
 The client pins are within 120 um of the die center on the north edge, the
 ATS and AHB-Lite pins and ``fabric_clk`` on the south edge, and ``sns_alarm``
 on the east edge. The scan and test pins stand on the west edge at the west
-end of the south band (1.6 to 12.5 um from the south-west corner), where the
+end of the south band (1.6 to 8.1 um from the south-west corner), where the
 control region reaches the edge, so that each test input's buffer can be
 placed beside its pin. The reset inputs get such a buffer beside their pins
 too. The scan outputs of the north slices' chains run about 270 um to these
@@ -592,8 +599,10 @@ pins; the ECO on the routed layout puts repeaters at most 70 um apart on
 them, and on any other long wire whose driver cannot grow, so that no pin
 exceeds the 0.2 ns slew limit (run R13).
 
-The top routes on M1 to M7. The M7 track pattern leaves out 1,417 of the
-4,205 tracks (33.7%) for chip buses, two or three pitches apart in the open
+The top routes on M1 to M7. In release 1.1 the M7 track pattern leaves out
+1,443 of the 4,272 tracks (33.8%) at the floorplan (run R14); in release 1.0
+it left out 1,417 of the 4,205 tracks (33.7%). They are kept for chip buses,
+two or three pitches apart in the open
 runs between the M7 straps, and each stays clear of every strap, those over
 the sensor included, by the M7 spacing to a minimum-width wire (0.072 um
 beside a 0.544 um strap). In the routed layouts of runs R12 and R13 all
@@ -670,8 +679,8 @@ fill about half of the regions that hold them.
 Level            Cells          Utilization at start  Outline (um)
 ================ ============== ===================== ===================
 ``atc_slice``    11,647         54.0% of the core     108.0 x 136.08
-``atc_top``      69,286 own     58.4% control region, 269.1 x 322.92
-                                55.9% crossbar region
+``atc_top``      69,286 own     60.0% control region, 273.42 x 328.32
+                                45.7% crossbar region
 ================ ============== ===================== ===================
 
 Cells are counted at synthesis, the top's without the slices, buffers and

@@ -10,8 +10,8 @@ interface specification at 80eb8b7, the floorplan at the commit of this
 record. The slice's layout is the same, byte for byte, as in every build of
 this run (final GDS MD5 5716a6cabdf60d19220588849cb97ffb, with the tool hooks
 before and after the change of commit 85cc393). The top was not routed: its
-global route still overflows, so detailed routing was not started and the
-top's sign-off was not run beyond its function checks.
+global route still overflows, on the grown die too, so detailed routing was
+not started and the top's sign-off was not run beyond its function checks.
 
 1 Request pools
 ===============
@@ -119,6 +119,11 @@ B       A, bands 12.96 and 31.32 um (kept)              6,550          119%     
 C       A, bands 8.64 and 35.64 um                      9,856          155%             2.3%
 E       B, placement density 0.55 in place of 0.62      6,514          120%             2.4%
 F       B, south-edge pins held under the spine         6,926          119%             2.6%
+G       B, clock gates that the tree may copy           6,550          119%             2.7%
+D2      B, die 273.42 x 328.32 um, bands 12.96 and      821            109%             0.7%
+        36.72 um
+D3      D2, placement density 0.55                      866            111%             0.4%
+D4      D2, bands 8.64 and 41.04 um (kept)              105            104%             0.1%
 ======= =============================================== ============== ================ =============
 
 In B, 4,517 of the 4,540 overflowing gcells listed in the congestion report
@@ -133,7 +138,8 @@ the spine carry most of the crossbar's nets. The router's own note::
    [INFO GRT-1286] Routing has little room in the area from (110.0, 160.2) to (159.0, 322.9) um:
    2825 nets must cross its edge, and at these settings the router counts 3148 tracks across it.
 
-The pools' 64 gated clocks add to it. The tree builder gave each a tree of
+The pools' 64 gated clocks add to it. Letting the tree builder copy clock
+gates (try G) left the route exactly as in try B. The tree builder gave each a tree of
 its own over the band, and in the base try 1,130 of the 2,745 clock nets
 carried the double-spacing rule. Taking the rule off (try A) changed the
 overflow little (the base try ran at eight threads, the others at four, so
@@ -161,15 +167,36 @@ The picture shows the placed top of try B: the north band of 31.32 um with
 the client pins above the spine, the south band of 12.96 um with the ATS and
 AHB-Lite pins along the south edge, and the sensor at the die center.
 
+The die then grew at 1 : 1.2 by one 4.32 um step of the spine and 5.4 um of
+height, to 273.42 x 328.32 um (89,769 um2). A first try stopped in the grid
+step, since the sensor had moved 2.16 um against the M7 straps that its
+supply bridge was laid out for::
+
+   Error: pdn.tcl, 311 sensor bridge: the VSS M7 strap at 20.5 um meets VDD
+
+With the M7 straps and M9 pairs moved by the same 2.16 um (try D2) the
+grid was built and the overflow fell to 821 gcell edges, now mostly on the
+spine's east side in the north band. Moving 4.32 um more height north (try
+D4) left 105 gcell edges, tightest at 104% at (114.0, 83.2) um in the spine
+south, with the control region at 60.0% of its rows. After the clock tree of
+try D4 the slowest path runs from a pool entry's slice field to a crossbar
+request register, at -55.2 ps with 79 ends missing (TNS -1,142 ps), and the
+hold repair after the tree put in 8,983 buffers.
+
+.. image:: pictures/r14_top_placed_grown.png
+   :width: 320
+
+The picture shows the placed top of try D4, whose floorplan is kept: the
+wider spine and the north band of 41.04 um.
+
 4 Open
 ======
 
-* The top's global route overflows in the north band, so the top has no
-  routed layout, no sign-off run and no hand-off views for release 1.1.
-  Growing the die at 1 : 1.2 (a 4.32 um wider spine and 5.4 um more height)
-  moves the sensor off the M7 strap pattern that its supply bridge was laid
-  out for, and the grid step stopped on it (``sensor bridge: the VSS M7
-  strap at 20.5 um meets VDD``).
+* The top's global route on the kept floorplan (try D4) overflows 105
+  gcell edges and setup misses by 55.2 ps after the tree, so the top has no
+  routed layout, no ECO, no sign-off run and no hand-off views for release
+  1.1. The bump sources, the integration notes' pin map and the IR figures
+  follow only from a routed layout.
 * The bench's ``test=full`` run fails at both levels (above).
 * Seeds 4, 10 and 11 of the workload run stay below 3.9.
 * Not run on this RTL: the sign-off command's mutants, coverage, gate-level

@@ -177,7 +177,7 @@ run did not measure the figure.
      - \-
      - \-
      - \-
-     - top 6,550 gcell edges at global route (north band); not routed
+     - top 105 gcell edges at global route on the grown die (6,550 before it); not routed
      - \-
      - 11,647 and 69,286 (own)
      - \-

@@ -8,17 +8,20 @@
 # ----------------------------------------------------------------------------
 # Outline 1 : 1.2 from south to north: band, slice row, channel, slice row and
 # band. Slice origins sit on the 0.432 um by 2.16 um grid of the slice itself.
-# The request pools of the crossbar fill the north band, so 10.8 um of the
-# south band moved there. The control region then fills 58% of its rows.
-set die_width        269.1
-set die_height       322.92
+# The request pools of the crossbar fill the north band, so 15.12 um of the
+# south band moved there, and the spine grew by 4.32 um with 5.4 um more
+# height at 1 : 1.2, because the band's global route still overflowed.
+# The M7 and M9 straps move with the die's center, so that they keep their
+# places against the sensor and the bump sites.
+set die_width        273.42
+set die_height       328.32
 set core_margin      1.08
 set site             asap7sc7p5t
 
-set south_band       12.96
+set south_band       8.64
 set slice_channel    6.48
-set north_band       31.32
-set spine_width      47.952
+set north_band       41.04
+set spine_width      52.272
 set slice_x0         2.592
 
 set fixed_cells      {*.u_bypass.*}
@@ -88,7 +91,7 @@ set m6_offset        1.08
 set m7_width         0.544
 set m7_spacing       0.192
 set m7_strap_pitch   10.752
-set m7_strap_offset  2.0
+set m7_strap_offset  4.16
 set m8_width         1.6
 set m8_spacing       1.0
 set m8_pitch         21.6
@@ -100,7 +103,7 @@ set m9_spacing       1.0
 set m9_pitch         25.0
 # Offset: half the die width, less half a pair and the core margin, modulo
 # the pitch, which puts a pair's centre on the die's centre line.
-set m9_offset        7.17
+set m9_offset        9.33
 set tap_distance     25
 set supply_nets      {VDD VSS VDD_SNS}
 
