@@ -199,5 +199,7 @@ wider spine and the north band of 41.04 um.
   follow only from a routed layout.
 * The bench's ``test=full`` run fails at both levels (above).
 * Seeds 4, 10 and 11 of the workload run stay below 3.9.
-* Not run on this RTL: the sign-off command's mutants, coverage, gate-level
-  simulation and every layout check; flat timing; scan shift of the top.
+* The sign-off command's mutants and coverage checks fail in CI at both
+  levels, since each needs every bench run to pass first. Not run on this
+  RTL: gate-level simulation and every layout check; flat timing; scan shift
+  of the top.
