@@ -98,8 +98,9 @@ interface specification gives for a late miss. The bench counts 40
 Translation Requests and sees 45. The run stays in as a listed miss, in
 ``signoff/pending`` at both levels, since the slice's bench runs the whole
 design. A limit on how far a request may be overtaken in its pool was tried
-and gave 53, and was not kept. The mutants, coverage and gate-level
-simulation checks of the sign-off command were not run on this RTL.
+and gave 53, and was not kept. The sign-off command's mutants and coverage
+checks fail, since each needs every bench run to pass first (CI on commit
+cabac92), and its gate-level simulation was not run on this RTL.
 
 3 Floorplan and global route
 ============================
