@@ -372,8 +372,27 @@ matched by a direct key compare, so a second miss on the same page one cycle
 later joins it and sends nothing. A slot that a completion closes in the
 compare's cycle or later is taken out of the match, and no miss is inserted
 in a cycle that takes a completion, so no miss joins a chain whose completion
-has arrived. While every slot is taken, a joining miss leaves a one-cycle gap
-behind it. The 128 waiters live in the two SRAMs, each waiter holding its
+has arrived.
+
+A miss that finds no chain while every slot is taken leaves the insert stage
+for a park of four entries, so that the misses behind it, from any slice, go
+on joining their chains while the host holds its completions. Without the
+park one such miss held every later miss in the insert stage, and with the
+request pools a port's misses on a new page can reach the miss table ahead of
+its older misses on pages of other slices (section 4.2): in the bench's
+``test=full`` five older misses then arrived after their chains had closed
+and sent five more Translation Requests (45 against 40, run R14). The oldest
+parked miss goes back through the compare stage ahead of the slices whenever
+a slot is free, and once more after each parked miss that leaves, so that a
+second miss on the page that the first one opened joins its chain. A park
+entry takes the insert stage's request in every cycle in which the miss could
+park, and the late hit moves only the write pointer, so no clock gate waits
+for it. Only with the park full does a miss that finds no chain and no free
+slot stay in the insert stage, and a joining miss then leaves a one-cycle gap
+behind it. Two entries are not enough for ``test=full`` (45 Translation
+Requests again); four and eight both give 40. The park holds 4 x 83 bits.
+
+The 128 waiters live in the two SRAMs, each waiter holding its
 whole request and the pointer to the next waiter of its chain. The waiter that
 opened the slot is the last of its chain and carries a last bit. The waiter
 holds the whole request because the chain is answered after its slot has
