@@ -11,8 +11,9 @@ the review of the changes made for RTL freeze, U1 to U13 from the review
 of the response staging queue, the top's clock gates and the rate on random
 slices (plan sections 2.1, 4.1, 4.2 and 6.3), and V1 to V13 from the review
 of the request pools (interface specification sections 2.5, 2.6, 4.1, 4.2 and
-4.7, plan sections 4.2 and 4.2.1), made from the requirements and those
-sections alone.
+4.7, plan sections 4.2 and 4.2.1), and W1 to W5 from the review of the miss
+table's park (interface specification sections 2.6 and 4.2, plan section
+4.3), each made from the requirements and those sections alone.
 
 1 Findings
 ==========
@@ -409,3 +410,48 @@ The findings and their disposition are listed in the following table.
      - Section 4.1 states that the wait adds to the latency.
      - bench figure ``bench_hit_latency_max`` (7 cycles, run R14); no
        directed case with an older request waiting
+   * - W1
+     - With all slots taken and the park full, each freed slot went to the
+       miss held in the insert stage. While the slices kept missing on new
+       pages, the parked misses were never answered.
+     - high
+     - A park entry now holds a chain (the page's key and the head of its
+       waiters), not a whole miss. The oldest entry moves into a slot as
+       soon as one is free, outside the insert stage, and a miss that finds
+       no chain parks whenever the park holds an entry, so slots open in the
+       order of the misses that needed them and no later miss passes a
+       parked one.
+     - ``make park`` (new pages past a full park, no later miss served
+       first); bench ``test=full``
+   * - W2
+     - Two parked misses on one page with another page between them: only
+       the miss right behind the one that opened the page went back, so the
+       other opened a second slot once the first chain had closed.
+     - medium
+     - Misses on a parked page join its chain in the park, since the CAM
+       covers the park entries too, so a page has one chain at a time.
+     - ``make park`` (two parked misses on one page, another between them,
+       the page's completion returned at once)
+   * - W3
+     - The specification called 45 Translation Requests a failure but
+       allowed a second request for a page whose chain closed while its miss
+       was parked, so a testbench could not reject it.
+     - medium
+     - Interface specification section 4.2 states that no second chain or
+       request is made while a chain is open, in a slot or in the park, and
+       that any extra request comes from a miss that reaches the table after
+       its page's completion.
+     - bench ``test=full`` (40 Translation Requests); ``make park``
+   * - W4
+     - The ordered row of the request-order table had no outcome visible at
+       the ports once the opening of slots was free in both columns.
+     - low
+     - The row of the opening of slots was dropped. Section 4.2 gives the
+       order of slot opening and the rule of W3, which the ports show.
+     - review of the text only
+   * - W5
+     - Wording: colons and semicolons that joined sentences, and "late hit"
+       used for the decision to park.
+     - low
+     - Reworded.
+     - review of the text only

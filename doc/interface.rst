@@ -204,7 +204,6 @@ Event                                            Same slice    Other slices
 ================================================ ============= ================
 Lookup in the slice                              request order free
 Miss reaching the miss table (section 4.2)       request order free
-Miss opening or joining a slot (section 4.2)     free          free
 Translation Request on ``ats_out_``              free          free
 Response on ``cl_rsp_``                          free          free
 ================================================ ============= ================
@@ -301,24 +300,22 @@ miss that arrives after the completion has no chain to join. It opens a new
 slot, unless the fill has reached the cache first, in which case it hits.
 
 Misses reach the miss table one at a time. A miss that finds a chain on its
-page joins it. A miss that finds no chain opens a free slot, or, with every
-slot taken, waits in a park of four misses while the misses behind it go on
-and join their chains. Only while the park is full does a miss that finds no
-chain and no free slot hold up the misses behind it. The oldest parked miss
-goes back ahead of new misses whenever a slot is free, and once more after
-each parked miss that leaves, so a parked miss right behind the one that
-opened its page joins that chain. A parked miss that still finds no chain and
-no free slot stays the oldest. A parked miss whose page's chain closes before
-it goes back has no chain to join, like any miss that arrives after the
-completion, and opens a new slot.
+page joins it. A miss that finds no chain opens a free slot while nothing is
+parked. With every slot taken, or with misses already parked, it opens its
+chain in a park of four entries instead, and later misses on its page join
+that chain there. The oldest park entry becomes a request slot, and sends its
+Translation Request, as soon as a slot is free. Slots are therefore opened in
+the order in which the misses that needed them reached the miss table, and
+the misses behind a parked one go on joining their chains. Only with the park
+full does a miss that finds no chain hold up the misses behind it, until the
+oldest park entry has moved into a slot.
 
-So the miss that opens the slot is not always the first to reach the miss
-table: a miss that reached it while no slot was free can come back after a
-later miss on its page has opened one, and then joins that slot. Of two misses
-of one port on one page, either can open the slot; the other joins it, and
-one Translation Request is sent. Misses of one port on pages of different
-slices reach the miss table in either order, so when a single slot is free,
-either of them can take it while the other waits.
+While a chain is open, in a slot or in the park, no second chain and no second
+Translation Request is made for its page and PASID. A miss that reaches the
+miss table after its page's completion has no chain to join and opens a new
+one, which sends a second Translation Request for the page. Misses of one port
+on pages of different slices reach the miss table in either order, so when a
+single slot is free, either of them can take it while the other waits.
 
 4.3 Lookup against fill
 -----------------------

@@ -374,23 +374,31 @@ compare's cycle or later is taken out of the match, and no miss is inserted
 in a cycle that takes a completion, so no miss joins a chain whose completion
 has arrived.
 
-A miss that finds no chain while every slot is taken leaves the insert stage
-for a park of four entries, so that the misses behind it, from any slice, go
-on joining their chains while the host holds its completions. Without the
-park one such miss held every later miss in the insert stage, and with the
-request pools a port's misses on a new page can reach the miss table ahead of
-its older misses on pages of other slices (section 4.2): in the bench's
-``test=full`` five older misses then arrived after their chains had closed
-and sent five more Translation Requests (45 against 40, run R14). The oldest
-parked miss goes back through the compare stage ahead of the slices whenever
-a slot is free, and once more after each parked miss that leaves, so that a
-second miss on the page that the first one opened joins its chain. A park
-entry takes the insert stage's request in every cycle in which the miss could
-park, and the late hit moves only the write pointer, so no clock gate waits
-for it. Only with the park full does a miss that finds no chain and no free
-slot stay in the insert stage, and a joining miss then leaves a one-cycle gap
-behind it. Two entries are not enough for ``test=full`` (45 Translation
-Requests again); four and eight both give 40. The park holds 4 x 83 bits.
+A miss that finds no chain while every slot is taken opens its chain in a
+park of four entries, each holding a page's key and the head of its chain.
+The CAM covers the 32 slots and the four park entries, so later misses on a
+parked page join its chain in the park, and the misses behind a parked one,
+from any slice, go on joining their chains while the host holds its
+completions. While the park holds an entry, a miss that finds no chain parks
+even with a slot free, so slots are opened in the order of the misses that
+needed them. The oldest entry moves into the picked free slot in the cycle in
+which one is found, outside the insert stage, and its match bits in the
+insert stage move with it. A miss that joins the moving entry in that cycle
+becomes the new slot's head. With the park full, a miss that finds no chain
+waits in the insert stage for the next move.
+
+Without the park one such miss held every later miss in the insert stage,
+and with the request pools a port's misses on a new page can reach the miss
+table ahead of its older misses on pages of other slices (section 4.2). In the
+bench's ``test=full`` five older misses then arrived after their chains had
+closed and sent five more Translation Requests (45 against 40, run R14). With
+the park it sends 40. A first park that held whole misses and sent them back
+through the compare stage starved parked misses behind a stream of new pages
+and could open a page twice (design review, W1 and W2), which the park of
+chains cannot. A park entry's key register is written in every cycle in
+which the insert stage's miss could park, whatever the late hit decides, so
+no clock gate waits for the hit. The park adds 4 x 79 bits of registers and
+four entries to the CAM.
 
 The 128 waiters live in the two SRAMs, each waiter holding its
 whole request and the pointer to the next waiter of its chain. The waiter that

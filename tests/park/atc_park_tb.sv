@@ -15,6 +15,7 @@ module atc_park_tb;
   localparam int QUIET         = 24;
   localparam int READY_PERCENT = 80;
   localparam int TIMEOUT_NS    = 400000;
+  localparam int LATER_LIMIT   = 0;
 
   // --------------------------------------------------------------------------
   // Clock and design ports
@@ -124,6 +125,8 @@ module atc_park_tb;
     bit                 pushed;
     bit                 answered;
     int                 push_cycle;
+    int                 arrival;
+    int                 request;
     logic [PASID_W-1:0] pasid;
     logic [VPN_W-1:0]   vpn;
   } miss_t;
@@ -142,6 +145,7 @@ module atc_park_tb;
   miss_t              misses [MISS_IDS];
   int                 next_id = 0;
   int unsigned        slice_queue [NUM_SLICES][$];
+  int unsigned        fifo_queue [NUM_SLICES][$];
   int                 credits [NUM_SLICES];
 
   completion_t        completions [$];
@@ -155,6 +159,7 @@ module atc_park_tb;
   int                 idle           = 0;
   int                 tr_count       = 0;
   int                 answer_count   = 0;
+  int                 arrival_count  = 0;
   int                 release_credit = 0;
   int                 release_slot   = -1;
   bit                 release_all    = 1'b0;
@@ -285,14 +290,21 @@ module atc_park_tb;
         fail("unknown control output");
 
       // Credits and pushes
+      // Credits come back in the order in which the table takes misses from
+      // the slice FIFOs, so they number the misses by arrival.
       for (int s = 0; s < NUM_SLICES; s++) begin
-        if (miss_credit[s])
+        if (miss_credit[s]) begin
           credits[s]++;
+          if (fifo_queue[s].size() == 0)
+            fail($sformatf("slice %0d got a credit for no miss", s));
+          misses[fifo_queue[s].pop_front()].arrival = ++arrival_count;
+        end
         if (miss_valid[s]) begin
           credits[s]--;
           id = int'(miss_data[s][SREQ_W-1 -: PORT_W]) | (int'(miss_data[s][CLQ_TAG_LO +: TAG_W]) << PORT_W);
           misses[id].pushed     = 1'b1;
           misses[id].push_cycle = cycle;
+          fifo_queue[s].push_back(id);
           idle = 0;
         end
         if (credits[s] > MISS_DEPTH)
@@ -310,9 +322,13 @@ module atc_park_tb;
           if (slot_open[other] && open_pasid[other] == tr_pasid && open_vpn[other] == tr_vpn)
             fail($sformatf("second Translation Request for page %h while slot %0d is open", tr_vpn, other));
         waiting = 1'b0;
-        for (int m = 0; m < next_id; m++)
-          if (misses[m].pushed && !misses[m].answered && misses[m].pasid == tr_pasid && misses[m].vpn == tr_vpn)
+        for (int m = 0; m < next_id; m++) begin
+          if (misses[m].pushed && !misses[m].answered && misses[m].pasid == tr_pasid && misses[m].vpn == tr_vpn) begin
             waiting = 1'b1;
+            if (misses[m].request == 0)
+              misses[m].request = tr_count + 1;
+          end
+        end
         if (!waiting)
           fail($sformatf("Translation Request for page %h that no waiting miss asked for", tr_vpn));
         slot_open[slot]  = 1'b1;
@@ -646,6 +662,121 @@ module atc_park_tb;
     expect_requests(base + 2 * NUM_SLICES, "case 4");
   endtask
 
+  task automatic case_stream_past_full_park();
+    logic [PASID_W-1:0] pasid = PASID_W'('h5_0005);
+    int                 ids [$];
+    int                 base;
+    int                 count;
+    int                 later;
+    int                 earlier;
+    int                 worst;
+    int                 worst_id;
+
+    phase = "case 5, new pages past a full park";
+    base  = tr_count;
+    fill_slots(pasid, pages);
+
+    // Four parked misses
+    for (int n = 0; n < NUM_SLICES; n++)
+      ids.push_back(add_miss(n, pasid, new_page(n, pasid)));
+    wait_quiet("misses on new pages not parked");
+    expect_requests(base + REQ_SLOTS, "four parked misses");
+
+    // New pages from every slice, more than the slice FIFOs hold
+    for (int n = 0; n < 6 * NUM_SLICES; n++)
+      ids.push_back(add_miss(n % NUM_SLICES, pasid, new_page(n % NUM_SLICES, pasid)));
+    wait_cycles(40);
+    expect_requests(base + REQ_SLOTS, "full park with completions held");
+
+    // One completion at a time, the next one after a varying gap
+    for (int step = 0; step < ids.size(); step++) begin
+      count          = completions.size();
+      release_credit = 1;
+      wait_completions(count + 1);
+      wait_requests(base + REQ_SLOTS + step + 1, "no Translation Request after a slot was freed");
+      wait_cycles(step % 4 == 3 ? QUIET : 3 * (step % 4));
+    end
+    wait_cycles(QUIET);
+    expect_requests(base + REQ_SLOTS + ids.size(), "every new page opened once");
+
+    // Later misses that opened their slots first
+    worst = 0;
+    foreach (ids[i]) begin
+      later = 0;
+      foreach (ids[j])
+        if (misses[ids[j]].arrival > misses[ids[i]].arrival && misses[ids[j]].request < misses[ids[i]].request)
+          later++;
+      if (later > worst) begin
+        worst    = later;
+        worst_id = ids[i];
+      end
+    end
+    if (worst > LATER_LIMIT) begin
+      earlier = 0;
+      foreach (ids[j])
+        if (misses[ids[j]].arrival < misses[worst_id].arrival)
+          earlier++;
+      fail($sformatf("miss on page %h, arrival %0d of %0d, opened its slot after %0d misses that arrived later",
+                     misses[worst_id].vpn, earlier + 1, ids.size(), worst));
+    end
+
+    drain();
+    expect_requests(base + REQ_SLOTS + ids.size(), "case 5");
+  endtask
+
+  task automatic case_parked_around_other_page();
+    logic [PASID_W-1:0] pasid = PASID_W'('h6_0006);
+    logic [VPN_W-1:0]   page_p;
+    logic [VPN_W-1:0]   page_q;
+    int                 first;
+    int                 other;
+    int                 second;
+    int                 base;
+    int                 count;
+
+    phase = "case 6, parked misses on one page around another";
+    base  = tr_count;
+    fill_slots(pasid, pages);
+
+    // Park P, then Q, then P again
+    page_p = new_page(1, pasid);
+    page_q = new_page(3, pasid);
+    first  = add_miss(1, pasid, page_p);
+    wait_quiet("first miss on page P not taken");
+    other  = add_miss(3, pasid, page_q);
+    wait_quiet("miss on page Q not taken");
+    second = add_miss(1, pasid, page_p);
+    wait_quiet("second miss on page P not taken");
+    expect_requests(base + REQ_SLOTS, "three parked misses with completions held");
+
+    // The oldest parked miss takes the freed slot
+    release_credit = 1;
+    wait_requests(base + REQ_SLOTS + 1, "no Translation Request after a slot was freed");
+    if (open_pasid[tr_order[$]] != pasid || open_vpn[tr_order[$]] != page_p)
+      fail("the freed slot did not go to the oldest parked miss");
+
+    // Complete page P at once, ahead of the held slots. The second miss on P
+    // must have joined by then, or it finds the chain closed and P's slot
+    // free and sends a second request.
+    count        = completions.size();
+    release_slot = tr_order[$];
+    wait_completions(count + 1);
+    wait_requests(base + REQ_SLOTS + 2, "parked miss on page Q did not take the slot of page P");
+    if (open_pasid[tr_order[$]] == pasid && open_vpn[tr_order[$]] == page_p)
+      fail("second Translation Request for page P, its second parked miss did not join the chain");
+    if (open_pasid[tr_order[$]] != pasid || open_vpn[tr_order[$]] != page_q)
+      fail("the slot of page P did not go to the parked miss on page Q");
+    wait_quiet("parked misses not answered");
+    expect_requests(base + REQ_SLOTS + 2, "pages P and Q each requested once");
+    if (!misses[first].answered || !misses[second].answered)
+      fail("misses on page P not answered from its completion");
+    if (misses[other].answered)
+      fail("miss on page Q answered before its completion");
+
+    drain();
+    expect_requests(base + REQ_SLOTS + 2, "case 6");
+  endtask
+
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
@@ -670,6 +801,8 @@ module atc_park_tb;
     case_two_parked_one_page();
     case_park_full();
     case_miss_after_completion();
+    case_stream_past_full_park();
+    case_parked_around_other_page();
 
     phase = "end";
     if (!all_answered())

@@ -74,24 +74,34 @@ if [ $bad = 0 ]; then
 fi
 
 # ----------------------------------------------------------------------------
-# Broken copy
+# Broken copies
 # ----------------------------------------------------------------------------
-# The park never has room, so a miss that finds no chain and no free slot
-# holds every later miss in the insert stage.
-copy="$WORK/no_park"
-rm -rf "$copy"
-mkdir -p "$copy"
-cp -r "$RTL_DIR" "$copy/rtl"
-sed -i 's/^\(\s*assign park_room\s*=\).*;/\1 1'"'"'b0;/' "$copy/rtl/atc_miss_table.sv"
-if ! grep -q "assign park_room *= 1'b0;" "$copy/rtl/atc_miss_table.sv"; then
-  echo "MISSED  no_park: the park room assignment was not found"
-  exit 1
-fi
-simulate "$copy/rtl" no_park
-status=$?
-if [ $status -eq 1 ]; then
-  echo "caught  no_park"
-  exit 0
-fi
-echo "MISSED  no_park (status $status)"
-exit 1
+# no_park: the park never has room, so a miss that finds no chain and no free
+# slot holds every later miss in the insert stage. no_park_match: the chain
+# compare leaves out the park, so a second miss on a parked page parks again
+# and the page is requested twice.
+break_copy() {
+  local name=$1 pattern=$2 replacement=$3
+  local copy="$WORK/$name"
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp -r "$RTL_DIR" "$copy/rtl"
+  sed -i "s/$pattern/$replacement/" "$copy/rtl/atc_miss_table.sv"
+  if cmp -s "$RTL_DIR/atc_miss_table.sv" "$copy/rtl/atc_miss_table.sv"; then
+    echo "MISSED  $name: the line to break was not found"
+    return 1
+  fi
+  simulate "$copy/rtl" "$name"
+  if [ $? -eq 1 ]; then
+    echo "caught  $name"
+    return 0
+  fi
+  echo "MISSED  $name"
+  return 1
+}
+
+status=0
+break_copy no_park '^\(\s*assign park_room\s*=\).*;' "\\1 1'b0;" || status=1
+break_copy no_park_match 'chain_key_valid\[REQ_SLOTS + e\] = park_valid\[e\];' \
+  "chain_key_valid[REQ_SLOTS + e] = 1'b0;" || status=1
+exit $status
