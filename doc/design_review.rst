@@ -11,9 +11,10 @@ the review of the changes made for RTL freeze, U1 to U13 from the review
 of the response staging queue, the top's clock gates and the rate on random
 slices (plan sections 2.1, 4.1, 4.2 and 6.3), and V1 to V13 from the review
 of the request pools (interface specification sections 2.5, 2.6, 4.1, 4.2 and
-4.7, plan sections 4.2 and 4.2.1), and W1 to W5 from the review of the miss
-table's park (interface specification sections 2.6 and 4.2, plan section
-4.3), each made from the requirements and those sections alone.
+4.7, plan sections 4.2 and 4.2.1), and W1 to W13 from two reviews of the
+miss table's park (interface specification sections 2.6 and 4.2, plan section
+4.3), W6 to W13 on the park of chains that replaced the first one, each made
+from the requirements and those sections alone.
 
 1 Findings
 ==========
@@ -454,4 +455,61 @@ The findings and their disposition are listed in the following table.
        used for the decision to park.
      - low
      - Reworded.
+     - review of the text only
+   * - W6
+     - The text did not say that a miss in the compare stage follows a park
+       entry that moves into a slot in the same cycle, so it could join
+       another page's chain written into the freed entry, or open a second
+       chain.
+     - high
+     - The RTL moves the entry's match bits to the new slot in both stages.
+       Plan section 4.3 and interface section 4.2 now state it, and that
+       entries keep their index.
+     - ``make park`` (a join in the cycle of the move, swept over the
+       compare and insert stages)
+   * - W7
+     - Two misses on a new page in successive cycles while the first parks:
+       the direct key compare was stated for an opened slot only.
+     - medium
+     - The RTL compares against the entry being parked as well. Both
+       sections now say so.
+     - ``make park`` (two misses in successive cycles, park holding an
+       entry and park full)
+   * - W8
+     - "No second Translation Request" contradicted the stale resend and the
+       requests after a core reset.
+     - medium
+     - Section 4.2 states the rule by rtag, with both exceptions.
+     - bench ``test=invalidate`` and ``test=core_reset``
+   * - W9
+     - The marking of a chain that is parked when an invalidation arrives
+       was not stated.
+     - medium
+     - Section 4.4 states that parked chains are not marked, and that a
+       slot opening during the marking can be marked or not.
+     - review of the text only; no directed case with a parked chain under
+       an invalidation
+   * - W10
+     - Misses also wait while all 128 waiters are taken, which the text on
+       the full park left out.
+     - low
+     - Section 4.2 says so.
+     - review of the text only
+   * - W11
+     - The fairness argument did not say how misses are taken from the four
+       slices' FIFOs.
+     - low
+     - Plan section 4.3 states the round robin and its bound.
+     - review of the text only
+   * - W12
+     - The register count left out the valid bits and pointers.
+     - low
+     - Reworded.
+     - review of the text only
+   * - W13
+     - Wording: the row of two ports missing on one page still spoke of the
+       first miss's slot, and the move was read as sending the request at
+       once.
+     - low
+     - Reworded in section 4.2 and in the table of section 4.7.
      - review of the text only

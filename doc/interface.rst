@@ -303,17 +303,26 @@ Misses reach the miss table one at a time. A miss that finds a chain on its
 page joins it. A miss that finds no chain opens a free slot while nothing is
 parked. With every slot taken, or with misses already parked, it opens its
 chain in a park of four entries instead, and later misses on its page join
-that chain there. The oldest park entry becomes a request slot, and sends its
-Translation Request, as soon as a slot is free. Slots are therefore opened in
-the order in which the misses that needed them reached the miss table, and
-the misses behind a parked one go on joining their chains. Only with the park
-full does a miss that finds no chain hold up the misses behind it, until the
-oldest park entry has moved into a slot.
+that chain there. The oldest park entry becomes a request slot as soon as a
+slot is free, and its Translation Request then waits to leave like any
+other. Slots are therefore opened in the order in which the misses that
+needed them reached the miss table, and the misses behind a parked one go on
+joining their chains. A miss that finds no chain holds up the misses behind
+it only while the park is full, until the oldest entry has moved into a slot.
+Every miss also waits while all 128 waiters are taken.
 
-While a chain is open, in a slot or in the park, no second chain and no second
-Translation Request is made for its page and PASID. A miss that reaches the
-miss table after its page's completion has no chain to join and opens a new
-one, which sends a second Translation Request for the page. Misses of one port
+A chain is joined from the cycle in which it is opened. A miss that reaches
+the miss table in the cycle in which the miss ahead of it opens a slot or a
+park entry on the same page, or in which a park entry moves into a slot,
+joins that chain.
+
+While a chain is open, in a slot or in the park, no second chain is made for
+its page and PASID. So until the completion header of a Translation Request
+has been accepted, no request with another rtag is sent for its page and
+PASID, except after a core reset (section 4.6). A request whose completion is
+dropped as stale is sent again with its own rtag (section 4.4). A miss that
+reaches the miss table after its page's completion has no chain to join and
+opens a new one, which sends another Translation Request for the page. Misses of one port
 on pages of different slices reach the miss table in either order, so when a
 single slot is free, either of them can take it while the other waits.
 
@@ -339,6 +348,11 @@ relative to the completions around it.
 * For a completion that arrives after an invalidation whose range misses the
   requested page but touches its 2 MB region, the waiters are answered, but
   the completion is not cached.
+
+A chain that waits in the park when the invalidation arrives is not marked,
+because its Translation Request is sent after the invalidation. A slot that
+opens while the invalidation marks the slots, or whose request has not left
+yet, can be marked or not. Either outcome follows the rules above.
 
 The Invalidate Completion is sent when every slice has applied the
 invalidation, every completion that arrived before it has answered all its
@@ -394,9 +408,10 @@ either order is correct and a testbench must accept both.
        it. The order in which the two are answered is free.
    * - Two ports miss on one page
      - As for two misses from one port (section 4.2). The miss that reaches
-       the miss table second joins the first one's slot, whatever the ports
-       and the cycles between them, and both are answered from one
-       completion. Which port's miss arrives first is free.
+       the miss table second joins the first one's chain, in a slot or in
+       the park, whatever the ports and the cycles between them, and both
+       are answered from one completion, unless the second arrives after
+       that completion. Which port's miss arrives first is free.
    * - A miss on a page whose slot an Invalidate Request has marked
      - The miss joins the slot. If the slot is stale, its completion is
        dropped and the request is sent again, and the joined miss is answered

@@ -363,7 +363,8 @@ ports without their hold registers 4,744 (729.6 um2) against 6,829
 --------------
 
 A slice's misses enter a FIFO of four in the top. One miss per cycle is taken
-into the miss table. A miss on a page with an open request slot joins its
+into the miss table, from the slices' FIFOs in round robin, so a slice waits
+at most three misses of the others. A miss on a page with an open request slot joins its
 chain. Otherwise it opens a free slot and a Translation Request is sent. The
 32 slots live in flip-flops, so the join compare and the completion lookup are
 parallel. The join compare takes a cycle of its own, and the miss is inserted
@@ -382,9 +383,13 @@ from any slice, go on joining their chains while the host holds its
 completions. While the park holds an entry, a miss that finds no chain parks
 even with a slot free, so slots are opened in the order of the misses that
 needed them. The oldest entry moves into the picked free slot in the cycle in
-which one is found, outside the insert stage, and its match bits in the
-insert stage move with it. A miss that joins the moving entry in that cycle
-becomes the new slot's head. With the park full, a miss that finds no chain
+which one is found, outside the insert stage. Entries keep their index and a
+read pointer names the oldest. The match bits of the moving entry move to the
+new slot, both in the insert stage and in the compare stage, and a miss that
+joins the moving entry in that cycle becomes the new slot's head. A miss in
+the compare stage is also matched by a direct key compare against the entry
+that the insert stage parks in the same cycle, as against a slot that it
+opens, so two misses on a new page in successive cycles make one chain. With the park full, a miss that finds no chain
 waits in the insert stage for the next move.
 
 Without the park one such miss held every later miss in the insert stage,
@@ -397,8 +402,8 @@ through the compare stage starved parked misses behind a stream of new pages
 and could open a page twice (design review, W1 and W2), which the park of
 chains cannot. A park entry's key register is written in every cycle in
 which the insert stage's miss could park, whatever the late hit decides, so
-no clock gate waits for the hit. The park adds 4 x 79 bits of registers and
-four entries to the CAM.
+no clock gate waits for the hit. The park adds four key and head registers
+of 79 bits, their valid bits and pointers, and four entries to the CAM.
 
 The 128 waiters live in the two SRAMs, each waiter holding its
 whole request and the pointer to the next waiter of its chain. The waiter that
