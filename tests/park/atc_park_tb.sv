@@ -16,6 +16,9 @@ module atc_park_tb;
   localparam int READY_PERCENT = 80;
   localparam int TIMEOUT_NS    = 400000;
   localparam int LATER_LIMIT   = 0;
+  localparam int PARK_ENTRIES  = 4;
+  localparam int RELEASE_EARLY = 2;
+  localparam int RELEASE_LATE  = 5;
 
   // --------------------------------------------------------------------------
   // Clock and design ports
@@ -126,6 +129,7 @@ module atc_park_tb;
     bit                 answered;
     int                 push_cycle;
     int                 arrival;
+    int                 compare_cycle;
     int                 request;
     logic [PASID_W-1:0] pasid;
     logic [VPN_W-1:0]   vpn;
@@ -154,6 +158,11 @@ module atc_park_tb;
   logic [VPN_W-1:0]   open_vpn [REQ_SLOTS];
   int                 tr_order [$];
   bit                 fault_page [logic [PASID_W+VPN_W-1:0]];
+  int                 page_requests [logic [PASID_W+VPN_W-1:0]];
+  int                 slot_opened [logic [PASID_W+VPN_W-1:0]];
+  int                 arrived [$];
+  logic [REQ_SLOTS-1:0] slot_was_valid = '0;
+  logic [REQ_SLOTS-1:0][PASID_W+VPN_W-1:0] slot_was_key;
 
   int                 cycle          = 0;
   int                 idle           = 0;
@@ -297,7 +306,10 @@ module atc_park_tb;
           credits[s]++;
           if (fifo_queue[s].size() == 0)
             fail($sformatf("slice %0d got a credit for no miss", s));
-          misses[fifo_queue[s].pop_front()].arrival = ++arrival_count;
+          id                      = fifo_queue[s].pop_front();
+          misses[id].arrival       = ++arrival_count;
+          misses[id].compare_cycle = cycle;
+          arrived.push_back(id);
         end
         if (miss_valid[s]) begin
           credits[s]--;
@@ -336,6 +348,10 @@ module atc_park_tb;
         open_vpn[slot]   = tr_vpn;
         tr_order.push_back(slot);
         tr_count++;
+        if (page_requests.exists({tr_pasid, tr_vpn}))
+          page_requests[{tr_pasid, tr_vpn}]++;
+        else
+          page_requests[{tr_pasid, tr_vpn}] = 1;
         mirror_pending = 1'b1;
         mirror_slot    = SLOT_W'(slot);
         idle = 0;
@@ -392,6 +408,14 @@ module atc_park_tb;
         fills_seen[fill_push_slice]++;
         idle = 0;
       end
+
+      // Slots taking a page
+      for (int k = 0; k < REQ_SLOTS; k++)
+        if (slot_valid[k] && !(slot_was_valid[k] && slot_was_key[k] == {slot_pasid[k], slot_vpn[k]}))
+          slot_opened[{slot_pasid[k], slot_vpn[k]}] = cycle;
+      slot_was_valid = slot_valid;
+      for (int k = 0; k < REQ_SLOTS; k++)
+        slot_was_key[k] = {slot_pasid[k], slot_vpn[k]};
     end
   end
 
@@ -401,7 +425,7 @@ module atc_park_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Stimulus helpers
+  // Stimulus tasks
   // --------------------------------------------------------------------------
   function automatic int add_miss(int slice, logic [PASID_W-1:0] pasid, logic [VPN_W-1:0] vpn);
     int id;
@@ -491,6 +515,65 @@ module atc_park_tb;
     wait_quiet("slots not filled");
     expect_requests(base + REQ_SLOTS, "fill");
   endtask
+
+  // One new page per slice, each parked before the next is added, so that
+  // the park order is known
+  task automatic fill_park(logic [PASID_W-1:0] pasid, ref logic [VPN_W-1:0] parked [$]);
+    for (int n = 0; n < PARK_ENTRIES; n++) begin
+      parked.push_back(new_page(n % NUM_SLICES, pasid));
+      void'(add_miss(n % NUM_SLICES, pasid, parked[$]));
+      wait_quiet("miss on a new page not parked");
+    end
+  endtask
+
+  task automatic expect_page_requests(logic [PASID_W-1:0] pasid, logic [VPN_W-1:0] vpn, string reason);
+    int count;
+    count = page_requests.exists({pasid, vpn}) ? page_requests[{pasid, vpn}] : 0;
+    if (count != 1)
+      fail($sformatf("%s: %0d Translation Requests for page %h, expected 1", reason, count, vpn));
+  endtask
+
+  // Two misses on one page, taken from one slice in successive cycles
+  task automatic add_pair(int slice, logic [PASID_W-1:0] pasid, logic [VPN_W-1:0] vpn,
+                          output int first, output int second);
+    int waited = 0;
+    first  = add_miss(slice, pasid, vpn);
+    second = add_miss(slice, pasid, vpn);
+    while (misses[second].arrival == 0) begin
+      @(negedge clk);
+      if (++waited > WAIT_LIMIT)
+        fail($sformatf("misses on page %h not taken", vpn));
+    end
+    if (misses[second].compare_cycle != misses[first].compare_cycle + 1)
+      fail($sformatf("misses on page %h taken in cycles %0d and %0d, not in successive cycles",
+                     vpn, misses[first].compare_cycle, misses[second].compare_cycle));
+  endtask
+
+  // Stage of a miss in a cycle: 1 compare, 2 insert, 0 neither or unknown.
+  // The next miss is taken in the cycle in which this one enters the insert
+  // stage, provided it already waited in a FIFO. The ports do not show when
+  // the insert stage lets the miss go, so only its first insert cycle counts.
+  function automatic int stage_at(int id, int at);
+    int next;
+    if (misses[id].arrival == 0 || misses[id].arrival >= arrived.size())
+      return 0;
+    next = arrived[misses[id].arrival];
+    if (misses[next].push_cycle >= misses[id].compare_cycle)
+      return 0;
+    if (at >= misses[id].compare_cycle && at < misses[next].compare_cycle)
+      return 1;
+    if (at == misses[next].compare_cycle)
+      return 2;
+    return 0;
+  endfunction
+
+  function automatic int slot_of(logic [PASID_W-1:0] pasid, logic [VPN_W-1:0] vpn);
+    for (int k = 0; k < REQ_SLOTS; k++)
+      if (slot_open[k] && open_pasid[k] == pasid && open_vpn[k] == vpn)
+        return k;
+    fail($sformatf("page %h has no open slot", vpn));
+    return -1;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Cases
@@ -777,6 +860,185 @@ module atc_park_tb;
     expect_requests(base + REQ_SLOTS + 2, "case 6");
   endtask
 
+  task automatic case_successive_misses_parked();
+    logic [PASID_W-1:0] pasid = PASID_W'('h7_0007);
+    logic [VPN_W-1:0]   page_p;
+    logic [VPN_W-1:0]   page_x;
+    logic [VPN_W-1:0]   parked [$];
+    int                 base;
+    int                 first;
+    int                 second;
+    int                 count;
+
+    phase = "case 7, two misses in successive cycles, park holding an entry";
+    base  = tr_count;
+    fill_slots(pasid, pages);
+
+    page_p = new_page(0, pasid);
+    void'(add_miss(0, pasid, page_p));
+    wait_quiet("miss on page P not parked");
+
+    // Second miss compared while the first is parked
+    page_x = new_page(2, pasid);
+    add_pair(2, pasid, page_x, first, second);
+    wait_quiet("misses on page X not parked");
+    expect_requests(base + REQ_SLOTS, "two parked pages with completions held");
+
+    // P, then X, into freed slots
+    release_credit = 2;
+    wait_requests(base + REQ_SLOTS + 2, "parked pages not moved into freed slots");
+    if (open_vpn[tr_order[$ - 1]] != page_p || open_vpn[tr_order[$]] != page_x)
+      fail("freed slots did not go to pages P and X in park order");
+
+    // Complete X at once. A second chain of X still parked would then move
+    // into the freed slot and request X again.
+    count        = completions.size();
+    release_slot = tr_order[$];
+    wait_completions(count + 1);
+    wait_quiet("misses on page X not answered");
+    if (!misses[first].answered || !misses[second].answered)
+      fail("misses on page X not answered from its completion");
+    expect_requests(base + REQ_SLOTS + 2, "page X completed");
+
+    drain();
+    expect_requests(base + REQ_SLOTS + 2, "case 7, park holding an entry");
+    expect_page_requests(pasid, page_x, "case 7, park holding an entry");
+
+    phase = "case 7, two misses in successive cycles, full park";
+    base  = tr_count;
+    fill_slots(pasid, pages);
+
+    fill_park(pasid, parked);
+
+    // First miss held in the insert stage, second in the compare stage
+    page_x = new_page(1, pasid);
+    add_pair(1, pasid, page_x, first, second);
+    wait_quiet("misses on page X not taken");
+    expect_requests(base + REQ_SLOTS, "full park with completions held");
+
+    // One move, then X parks
+    release_credit = 1;
+    wait_requests(base + REQ_SLOTS + 1, "no Translation Request after a slot was freed");
+    if (open_vpn[tr_order[$]] != parked[0])
+      fail("the freed slot did not go to the oldest park entry");
+    wait_quiet("misses on page X not parked");
+    expect_requests(base + REQ_SLOTS + 1, "X parked behind three entries");
+
+    // Four more moves, the last one X's
+    release_credit = PARK_ENTRIES;
+    wait_requests(base + REQ_SLOTS + PARK_ENTRIES + 1, "park entries not moved into freed slots");
+    if (open_vpn[tr_order[$]] != page_x)
+      fail("page X did not take the slot after the three entries ahead of it");
+    count        = completions.size();
+    release_slot = tr_order[$];
+    wait_completions(count + 1);
+    wait_quiet("misses on page X not answered");
+    if (!misses[first].answered || !misses[second].answered)
+      fail("misses on page X not answered from its completion");
+    expect_requests(base + REQ_SLOTS + PARK_ENTRIES + 1, "page X completed");
+
+    drain();
+    expect_requests(base + REQ_SLOTS + PARK_ENTRIES + 1, "case 7, full park");
+    expect_page_requests(pasid, page_x, "case 7, full park");
+  endtask
+
+  task automatic case_join_during_move();
+    logic [PASID_W-1:0] pasid = PASID_W'('h8_0008);
+    logic [VPN_W-1:0]   parked [$];
+    logic [VPN_W-1:0]   opened [$];
+    logic [VPN_W-1:0]   oldest;
+    logic [VPN_W-1:0]   newest;
+    int                 base;
+    int                 requests;
+    int                 step;
+    int                 slice;
+    int                 joining;
+    int                 stage;
+    int                 compare_hits;
+    int                 insert_hits;
+
+    phase = "case 8, join on the oldest park entry as it moves";
+    base  = tr_count;
+    fill_slots(pasid, pages);
+    foreach (pages[i])
+      opened.push_back(pages[i]);
+
+    fill_park(pasid, parked);
+    expect_requests(base + REQ_SLOTS, "full park with completions held");
+
+    // The sweep frees the slots of pages 0 to 23 only. Pages 24 to 31 keep
+    // theirs, and a join on one of them follows each pair, so that its
+    // arrival marks the cycle in which the joining miss left the compare stage.
+    step         = 0;
+    compare_hits = 0;
+    insert_hits  = 0;
+
+    // Release time against three orders
+    for (int offset = -RELEASE_EARLY; offset <= RELEASE_LATE; offset++) begin
+      for (int order = 0; order < 3; order++) begin
+        oldest   = parked.pop_front();
+        slice    = page_slice(pasid, oldest);
+        newest   = new_page(slice, pasid);
+        requests = tr_count;
+        parked.push_back(newest);
+
+        // Longer chain on the page to be freed
+        if (order == 2) begin
+          for (int j = 0; j < 3; j++)
+            void'(add_miss(page_slice(pasid, pages[step]), pasid, pages[step]));
+          wait_quiet("joins on the page to be freed not taken");
+        end
+
+        if (offset < 0) begin
+          release_slot = slot_of(pasid, pages[step]);
+          wait_cycles(-offset);
+        end
+        if (order == 0) begin
+          void'(add_miss(slice, pasid, newest));
+          joining = add_miss(slice, pasid, oldest);
+        end else begin
+          joining = add_miss(slice, pasid, oldest);
+          void'(add_miss(slice, pasid, newest));
+        end
+        void'(add_miss(slice, pasid, pages[REQ_SLOTS - 8 + 4 * (order % 2) + slice]));
+        if (offset >= 0) begin
+          wait_cycles(offset);
+          release_slot = slot_of(pasid, pages[step]);
+        end
+
+        wait_requests(requests + 1, "no Translation Request after a slot was freed");
+        if (open_vpn[tr_order[$]] != oldest)
+          fail("the freed slot did not go to the oldest park entry");
+        wait_quiet("misses around the move not taken");
+        expect_requests(requests + 1, "one move");
+        if (misses[joining].answered)
+          fail("joining miss answered before its page's completion");
+
+        // The slot outputs show a moved entry from the cycle after the move
+        stage = stage_at(joining, slot_opened[{pasid, oldest}] - 1);
+        if (stage == 1)
+          compare_hits++;
+        if (stage == 2)
+          insert_hits++;
+        opened.push_back(oldest);
+        step++;
+      end
+    end
+    foreach (parked[i])
+      opened.push_back(parked[i]);
+
+    drain();
+    expect_requests(base + REQ_SLOTS + PARK_ENTRIES + step, "case 8");
+    foreach (opened[i])
+      expect_page_requests(pasid, opened[i], "case 8");
+    $display("park bench: case 8, %0d moves, %0d with the joining miss in the compare stage, %0d in the insert stage",
+             step, compare_hits, insert_hits);
+    if (compare_hits == 0)
+      fail("no move met the joining miss in the compare stage");
+    if (insert_hits == 0)
+      fail("no move met the joining miss in the insert stage");
+  endtask
+
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
@@ -803,6 +1065,8 @@ module atc_park_tb;
     case_miss_after_completion();
     case_stream_past_full_park();
     case_parked_around_other_page();
+    case_successive_misses_parked();
+    case_join_during_move();
 
     phase = "end";
     if (!all_answered())
