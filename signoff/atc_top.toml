@@ -178,15 +178,21 @@ reason = "SEQ and NONSEQ transfers are served alike, so only htrans[1] matters, 
 # The draw changes with the RTL. On the RTL of commit 87b5051 five survived
 # the bench (28 of 30 and 17 of 20 caught); one of them, 111 (slice 3's
 # feed register holding the cache enable at 1), was caught once the register
-# test disables the cache with a cached region on every slice. The others
-# are caught by no legal test, for these reasons, which are argued from the
-# RTL and not proved (the prover cannot model the design's memories):
+# test disables the cache with a cached region on every slice. On the RTL
+# with the miss table's park (commit 91f75ed) five survive (28 of 30 and 16
+# of 20 caught, one more proved equivalent). They are caught by no legal
+# test, for these reasons, which are argued from the RTL and not proved (the
+# prover cannot model the design's memories):
 #   2    bit 0 of the response arbiter's masked request stuck at 0: source 0
 #        is then taken only when no source above the pointer asks, which
 #        changes only the order of one port's responses from different
 #        slices, and the interface leaves that order free
-#   6    stage_fill without reset: differs for one cycle in reset, and the
+#   7    stage_fill without reset: differs for one cycle in reset, and the
 #        way registers that it drives are written before they are read
-#   106, 108  state == IDLE on the slice fill's operand loads: read only in
+#   104  the park's empty flag stuck at 0 in a park key's clock enable: the
+#        key register of the next free entry is then also written when a
+#        miss opens a slot directly, and a free entry's key is never read
+#        before the entry is written again as it is taken
+#   106, 109  state == IDLE on the slice fill's operand loads: read only in
 #        the gap and write cycles, and the fill FIFO's head is the same from
 #        setup to its pop while the top keeps to the fill credits
