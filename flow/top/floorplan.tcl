@@ -354,7 +354,13 @@ set centre    [expr {$die_width / 2}]
 set north_pins [list [expr {$centre - $client_pin_span / 2}] [expr {$centre + $client_pin_span / 2}]]
 set_io_pin_constraint -pin_names [get_ports {cl_* core_clk core_rst_n}] \
   -region top:[join $north_pins -]
-set_io_pin_constraint -pin_names [get_ports {ats_* ahb_* fabric_clk fabric_rst_n}] -region bottom:*
+# The ATS and AHB-Lite logic sits in the spine below the sensor, so their
+# pins keep to a span centred on the die. Spread over the whole edge, the
+# wires from the pins at both ends ran along the south band into the spine's
+# foot and overflowed there (run R15).
+set south_west [expr {$centre - $south_pin_span / 2}]
+set_io_pin_constraint -pin_names [get_ports {ats_* ahb_* fabric_clk fabric_rst_n}] \
+  -region bottom:${south_west}-[expr {$south_west + $south_pin_span}]
 set_io_pin_constraint -pin_names [get_ports sns_alarm] -region right:*
 # The test pins stand at the west end of the south band, the only rows near
 # the west edge, so that each port's buffer sits beside its pin. Along the

@@ -8,9 +8,11 @@
 # ----------------------------------------------------------------------------
 # Outline 1 : 1.2 from south to north: band, slice row, channel, slice row and
 # band. Slice origins sit on the 0.432 um by 2.16 um grid of the slice itself.
-# The request pools of the crossbar fill the north band, so 15.12 um of the
-# south band moved there, and the spine grew by 4.32 um with 5.4 um more
-# height at 1 : 1.2, because the band's global route still overflowed.
+# The request pools of the crossbar fill the north band, so height moved
+# there from the south band, and the spine grew by 4.32 um with 5.4 um more
+# height at 1 : 1.2, because the band's global route still overflowed. With
+# the miss table's park the control region needed 4.32 um of it back: at
+# 8.64 um its rows were 61.7% full and the wires past the sensor overflowed.
 # The M7 and M9 straps move with the die's center, so that they keep their
 # places against the sensor and the bump sites.
 set die_width        273.42
@@ -18,9 +20,9 @@ set die_height       328.32
 set core_margin      1.08
 set site             asap7sc7p5t
 
-set south_band       8.64
+set south_band       12.96
 set slice_channel    6.48
-set north_band       41.04
+set north_band       36.72
 set spine_width      52.272
 set slice_x0         2.592
 
@@ -63,8 +65,14 @@ set regions {
                                       g_feed?2?.* g_feed?3?.*}
 }
 
-# Pins: client port pins centred over the spine, within this width
-set client_pin_span  120.0
+# Pins: client port pins and the south edge's pins centred on the die,
+# within these widths. With 120 um for the client pins, the band's horizontal
+# tracks overflowed in two columns at the ends of the span, where the wires
+# from the port logic beyond them turned in to the pins. The port logic
+# spreads over the whole band, so the pins now spread nearly as wide (run
+# R15).
+set client_pin_span  240.0
+set south_pin_span   120.0
 set pin_layers_h     {M4 M6}
 set pin_layers_v     {M3 M5}
 
@@ -131,7 +139,10 @@ set scan_strip       2.16
 # Placement
 # ----------------------------------------------------------------------------
 # No padding here: the spine is short of area, not of routing between cells.
-set place_density    0.62
+# The crossbar region is 48.9% full and the control region 56.3%, so 0.55
+# spreads the crossbar's cells wider than 0.62 did, which cut the overflow of
+# the first global route to a third (run R15).
+set place_density    0.55
 set cell_padding     0
 # The test controls get their buffer trees here, after the clock tree and at
 # global route, with their case analysis lifted, and the routed layout gets
@@ -167,9 +178,10 @@ set eco_block_slew_limit  200
 set clock_wire_layer M5
 set clock_buffers    {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root       BUFx12f_ASAP7_75t_L
-# A 40 ps bound left the north and south registers 30 ps apart, and the
-# client inputs (0 ps hold budget) took 6,500 hold buffers. 15 ps took 2,750.
-set clock_max_skew   15
+# With 15 ps the tree builder reports that its reserve for routing takes up
+# the whole bound. The registers came out 150 ps apart either way, but 40 ps
+# took 12,600 hold buffers against 16,100 (run R15).
+set clock_max_skew   40
 set clock_sink_slew  45
 set ram_clock_pin    clk
 set hold_margin      10
