@@ -17,14 +17,32 @@ The slice is signed off (SIGNOFF PASS); the top is not: its sign-off run
 gave SIGNOFF OPEN with one item open, the lookup rate on hashed traffic
 (section 10), and every other check passed.
 
-Release 1.1, which adds a request pool to each client port, is not finished:
-its top has no routed layout yet (run R14), so no figure here comes from it.
-Its floorplan grows the outline to 273.42 x 328.32 um (1 : 1.2, 89,769 um2)
-with a 52.272 um spine, keeps the slices and their orientations, the sensor
-at the die center, the bump pattern on its 25 um grid about the center and
-a third of the M7 tracks (1,443 of 4,272), and moves 15.12 um of height
-from the south band to the north band. The scan and test pins then stand
-between 1.6 and 8.1 um from the south-west corner on the west edge.
+Release 1.1, which adds a request pool to each client port and a park to the
+miss table, is not finished: its top has no routed layout yet (run R15), so
+no figure here comes from it. Its floorplan grows the outline to 273.42 x
+328.32 um (1 : 1.2, 89,769 um2) with a 52.272 um spine, keeps the slices and
+their orientations, the sensor at the die center, the bump pattern on its
+25 um grid about the center and a third of the M7 tracks (1,443 of 4,272),
+and moves 10.8 um of height from the south band to the north band (bands of
+12.96 and 36.72 um). Its pins move as listed below, measured on the placed
+floorplan of run R15 from the south-west corner. The routed layout can move
+single pins within these spans.
+
+=========== ==================================== ==================
+Edge        Pins                                 Span (um)
+=========== ==================================== ==================
+north       ``cl_req_*``, ``cl_rsp_*``           18.2 to 250.8
+north       ``core_clk``, ``core_rst_n``         135.2, 114.9
+south       ``ats_in_*``, ``ats_out_*``          77.7 to 196.6
+south       ``ahb_*``                            76.7 to 132.7
+south       ``fabric_clk``, ``fabric_rst_n``     125.0, 116.8
+east        ``sns_alarm``                        124.2
+west        scan and test pins                   1.6 to 12.4
+=========== ==================================== ==================
+
+The client pins of one port are not grouped. The port logic spreads over the
+whole north band, and pins grouped by port made the band's global route far
+worse (run R15).
 
 1 Outline and pins
 ==================

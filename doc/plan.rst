@@ -587,7 +587,7 @@ about 5,290 to 7,218 um2 at the floorplan, while the control region's stay at
 4,667 um2. Height therefore moves from the south band to the north band
 first, and the die grows only if the crossbar region is still fuller than
 about 60% of its rows. The following table gives the regions' fill at the
-floorplan for each split (run R14).
+floorplan for each split (runs R14 and R15).
 
 =============================== ===================== ===================== ================
 South and north band (um)       Crossbar region fill  Control region fill   Die (um)
@@ -597,7 +597,9 @@ South and north band (um)       Crossbar region fill  Control region fill   Die 
 12.96 and 31.32                 55.9% of 12,916 um2   58.4% of 7,988 um2    269.1 x 322.92
 8.64 and 35.64                  52.0% of 13,871 um2   66.4% of 7,033 um2    269.1 x 322.92
 12.96 and 36.72                 48.6% of 14,856 um2   53.4% of 8,735 um2    273.42 x 328.32
-8.64 and 41.04 (kept)           45.7% of 15,811 um2   60.0% of 7,780 um2    273.42 x 328.32
+8.64 and 41.04                  45.7% of 15,811 um2   60.0% of 7,780 um2    273.42 x 328.32
+8.64 and 41.04, park            45.8% of 15,811 um2   61.7% of 7,780 um2    273.42 x 328.32
+12.96 and 36.72, park (kept)    48.9% of 14,856 um2   56.3% of 8,735 um2    273.42 x 328.32
 =============================== ===================== ===================== ================
 
 At 12.96 um and 31.32 um the crossbar region holds the pools at 55.9%, so by
@@ -616,13 +618,31 @@ limit). The wider spine takes crossbar cells out of the band, and the extra
 height goes to the north band. The M7 straps and the M9 pairs move by half
 the width change with the die's center, so that the sensor keeps its place
 against the strap pattern that its supply bridge was laid out for. With the
-bands at 8.64 um and 41.04 um, the global route overflows 105 gcell edges,
-tightest at 104% (run R14), so the floorplan is close to fit for detailed
-routing but not yet fit.
+bands at 8.64 um and 41.04 um, the global route overflowed 105 gcell edges,
+tightest at 104% (run R14).
 
-The client pins are within 120 um of the die center on the north edge, the
-ATS and AHB-Lite pins and ``fabric_clk`` on the south edge, and ``sns_alarm``
-on the east edge. The scan and test pins stand on the west edge at the west
+The miss table's park (section 4.3) raised the control region's fill to
+61.7% at that split, and the global route overflowed 2,789 gcell edges,
+most of them past the sensor and in the south band, so 4.32 um of height
+went back to the south band (run R15). Placement spreads cells to a density
+of 0.55, above the control region's fill and below the crossbar's share of
+the band. The congestion map then showed columns of overflowing horizontal
+edges at both ends of the client pin span, then 120 um wide, where the wires
+from the port and pool logic beyond the span turn in to the pins, and a
+cluster at the spine's foot, fed by the ATS and AHB-Lite pins spread over
+the whole south edge. The client pins therefore spread over 240 um of the
+north edge, since the port logic spreads over the whole band, and the south
+edge's pins keep to 120 um, both centred on the die. The global route then
+overflows 54 gcell edges, 56 after the repairs of that stage, all with free
+tracks and tightest at 102% of what detailed routing can fill (run R15). The
+rest lies at the spine's west foot, on the miss table's nets from the south
+band's west wing, and in single edges of the north band. Neighbouring pin
+spans and band splits gave 130 to 360 edges and a die grown to 92,688 um2
+gave 257, so the floorplan is not yet fit for detailed routing.
+
+The client pins are spread over 240 um of the north edge, centred on the
+die, the ATS and AHB-Lite pins and ``fabric_clk`` over 120 um of the south
+edge, and ``sns_alarm`` on the east edge. The scan and test pins stand on the west edge at the west
 end of the south band (1.6 to 8.1 um from the south-west corner), where the
 control region reaches the edge, so that each test input's buffer can be
 placed beside its pin. The reset inputs get such a buffer beside their pins
@@ -678,6 +698,9 @@ Commit     Change                           Reason
            in each port, in place of the    cycle on random slices (3.683 in run R13);
            queue entries by slice and the   3.915 at seed 1 and 3.909 on the mean of
            hold register                    twelve seeds (run R14)
+39c2d77    a park of four chains in the     the bench's test=full run with the pools:
+           miss table, for misses that      45 Translation Requests against 40 (run
+           find no chain and no free slot   R14), 40 with the park (run R15)
 ========== ================================ ==========================================
 
 Before release 1.1 a freely ordered request pool in each port was tried for
@@ -711,18 +734,18 @@ fill about half of the regions that hold them.
 Level            Cells          Utilization at start  Outline (um)
 ================ ============== ===================== ===================
 ``atc_slice``    11,647         54.0% of the core     108.0 x 136.08
-``atc_top``      69,286 own     60.0% control region, 273.42 x 328.32
-                                45.7% crossbar region
+``atc_top``      71,876 own     56.3% control region, 273.42 x 328.32
+                                48.9% crossbar region
 ================ ============== ===================== ===================
 
 Cells are counted at synthesis, the top's without the slices, buffers and
 ties, and the top's utilization at the floorplan of release 1.1. The planned
 sizes are 12,000 cells for the slice and 50,000 own cells for the top,
 against the architecture's estimates of 22,000 and 15,000. The design holds
-115,874 cells in all (four slices and the top's own), against about 103,000
-planned. The request crossbar with its pools (24,054 cells), the miss table
-(17,004) and the response crossbar (13,933) are the largest units of the
-top.
+118,464 cells in all (four slices and the top's own), against about 103,000
+planned. The request crossbar with its pools (24,638 cells), the miss table
+with its park (18,561) and the response crossbar (14,335) are the largest
+units of the top (run R15).
 
 7 Power
 =======

@@ -181,6 +181,17 @@ run did not measure the figure.
      - \-
      - 11,647 and 69,286 (own)
      - \-
+   * - R15
+     - 91f75ed (RTL), 65595e4 (floorplan)
+     - atc_top
+     - RTL with the miss table's park; global route with its repairs
+     - +1.2 (after global route)
+     - 0
+     - -7.0 (FF, after global route)
+     - top 54 gcell edges at global route, 56 after repair (2,789 on the R14 floorplan); not routed
+     - \-
+     - 11,647 and 71,876 (own)
+     - \-
 
 R01 and R02 ran with ``FILL_DEPTH`` = 8, R05 to R14 with 12. Hold of R01 to
 R06 is reported before the clock tree and without hold repair.
