@@ -30,6 +30,51 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates beside their registers
+# ----------------------------------------------------------------------------
+# Placement leaves a clock gate beside the logic of its enable, since its
+# clock output's net is too wide to pull it. A level may move each gate to
+# the centre of the registers that it clocks, so that the gated branch of
+# the tree starts among them.
+if {[info exists clock_gate_cells] && [llength $clock_gate_cells]} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set gate 0
+    foreach pattern $clock_gate_cells {
+      if {[string match $pattern $master]} {
+        set gate 1
+      }
+    }
+    if {!$gate} {
+      continue
+    }
+    set output [$inst findITerm $clock_gate_output]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr sinks
+      }
+    }
+    if {$sinks == 0} {
+      continue
+    }
+    $inst setLocation [expr {int($sum_x / $sinks)}] [expr {int($sum_y / $sinks)}]
+    incr moved
+  }
+  detailed_placement
+  puts "clock gates moved to their registers: $moved"
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # A level may name the clock nets' non-default rule (clock_ndr); the tree

@@ -15,6 +15,12 @@ file mkdir $reports
 # Global route
 # ----------------------------------------------------------------------------
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+# A level may keep a smaller reserve on the layers above the cells' pins.
+if {[info exists route_layer_adjustments]} {
+  foreach {layers adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+}
 global_route -verbose -congestion_report_file $reports/6_groute_congestion.rpt
 
 estimate_parasitics -global_routing

@@ -184,6 +184,12 @@ set clock_root       BUFx12f_ASAP7_75t_L
 set clock_max_skew   40
 set clock_sink_slew  45
 set ram_clock_pin    clk
+# Each clock gate stands at the centre of its registers before the tree is
+# built. Placement left the request pools' 64 gates beside their enable
+# logic at the band's west end, 130 um from the centre of their registers,
+# and the gated branches came out 90 ps later than the free ones (run R16).
+set clock_gate_cells  {ICGx*}
+set clock_gate_output GCLK
 set hold_margin      10
 # The tree builder gave 1,130 of the 2,745 clock nets double spacing, most of
 # them on the request pools' 64 gated clocks across the crowded north band.
@@ -195,6 +201,12 @@ set clock_ndr        none
 # Routing
 # ----------------------------------------------------------------------------
 set route_adjustment 0.25
+# The cells' pins lie on M1 and are reached through M2 and M3, so those keep
+# a quarter of their tracks in reserve. M4 to M7 carry only wires between
+# cells and need less: with 0.25 there too, the last overflow of the global
+# route stood at 54 gcell edges, one track over on each and all with free
+# tracks, 36 of them on M4 (run R15).
+set route_layer_adjustments {M4-M7 0.15}
 set test_controls    {scan_en test_mode}
 
 # repair_design on the global route's estimates put 18,900 buffers on nets
