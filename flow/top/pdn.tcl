@@ -278,8 +278,25 @@ foreach quiet $quiet_m8 net $sensor_m8_nets {
   set y1 [expr {$y0 + $strap_height}]
   set west [lindex [nearest_strap [dict get $shapes $net,M9] $hx0 $hy0 $hy1 -1] 0]
   set east [lindex [nearest_strap [dict get $shapes $net,M9] $hx1 $hy0 $hy1 1] 2]
+  # A cut core strap of the same net that runs beside the new one, closer
+  # than the strap spacing, shortens it: joined, the two are wider than M8
+  # allows, and apart, their gap breaks the wide metal spacing (run R16).
+  foreach other [dict_get $shapes $net,M8] {
+    lassign $other ox0 oy0 ox1 oy1
+    if {$ox1 <= $west || $ox0 >= $east || $oy0 >= $y1 + $m8_gap || $oy1 <= $y0 - $m8_gap} {
+      continue
+    }
+    if {$ox0 <= $west} {
+      set west [expr {$ox1 + $m8_gap}]
+    } elseif {$ox1 >= $east} {
+      set east [expr {$ox0 - $m8_gap}]
+    }
+  }
   set strap [list $west $y0 $east $y1]
   set blocked 0
+  if {$east - $west < 2 * $strap_height} {
+    set blocked 1
+  }
   foreach other {VDD_SNS VDD VSS} {
     set near [expr {$other eq $net ? 0 : $m8_gap}]
     if {![clear_of $strap [dict_get $obstacles $other,M8] $near]} {
