@@ -212,7 +212,7 @@ place-top:     $(TOP)/4_place.odb
 groute-top:    $(TOP)/6_groute.odb
 cts-top:       $(TOP)/5_cts.odb
 route-top:     $(TOP)/6_route.odb
-eco-top:       $(TOP)/6_eco.odb
+eco-top:       $(TOP)/6_eco2.odb
 final-top:     $(TOP)/final.odb
 gds-top:       $(TOP)/final.gds
 
@@ -301,11 +301,20 @@ $(TOP)/6_eco.odb: $(TOP)/6_eco.md5
 	@$(TOP_CORNERS) $(LAYOUT_CMD) $(LAYOUT_LOG) $(TOP)/6_eco.log flow/common/eco.tcl > /dev/null \
 	  || (tail -5 $(TOP)/6_eco.log; exit 1)
 
+# A second round of the same ECO on the first one's routed and extracted
+# layout
+$(TOP)/6_eco2.odb: private THREADS = $(ROUTE_THREADS)
+$(TOP)/6_eco2.md5: $(TOP)/6_eco.odb flow/common/eco.tcl $(TEST_TCL) $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS_ALL)
+$(TOP)/6_eco2.odb: $(TOP)/6_eco2.md5
+	@echo "layout  $(notdir $@)"
+	@$(TOP_CORNERS) ECO_INPUT=6_eco.odb ECO_NAME=6_eco2 $(LAYOUT_CMD) $(LAYOUT_LOG) $(TOP)/6_eco2.log \
+	  flow/common/eco.tcl > /dev/null || (tail -5 $(TOP)/6_eco2.log; exit 1)
+
 # Fill and final database
-$(TOP)/final.md5: $(TOP)/6_eco.odb flow/common/finish.tcl $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS_ALL)
+$(TOP)/final.md5: $(TOP)/6_eco2.odb flow/common/finish.tcl $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS_ALL)
 $(TOP)/final.odb: $(TOP)/final.md5
 	@echo "layout  $(notdir $@)"
-	@$(TOP_CORNERS) ROUTED_DB=6_eco.odb $(LAYOUT_CMD) $(LAYOUT_LOG) $(TOP)/final.log flow/common/finish.tcl > /dev/null \
+	@$(TOP_CORNERS) ROUTED_DB=6_eco2.odb $(LAYOUT_CMD) $(LAYOUT_LOG) $(TOP)/final.log flow/common/finish.tcl > /dev/null \
 	  || (tail -5 $(TOP)/final.log; exit 1)
 $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
 

@@ -638,7 +638,23 @@ tracks and tightest at 102% of what detailed routing can fill (run R15). The
 rest lies at the spine's west foot, on the miss table's nets from the south
 band's west wing, and in single edges of the north band. Neighbouring pin
 spans and band splits gave 130 to 360 edges and a die grown to 92,688 um2
-gave 257, so the floorplan is not yet fit for detailed routing.
+gave 257.
+
+Two causes of what was left lay outside the floorplan (run R16). Each
+request pool entry's registers spread over the whole north band, and its
+clock gate stood beside its enable logic at the band's west end, so the
+gated clocks ran 130 um before they branched and arrived up to 90 ps after
+the free ones; hold repair then added some 10,000 buffers. Each clock gate
+now stands at the centre of the registers that it clocks before the tree
+is built, which took hold repair to 7,702 buffers. And M4 to M7, which
+carry no pin access, keep 15% of their tracks in reserve at global route
+in place of 25%. The outline, regions and pins stayed as above. The global
+route then left 14 gcell edges one track over the adjusted capacity, all
+with free tracks, and detailed routing, started with them, closed with no
+violation (run R16). Grown outlines with strips left to wires at the top of
+the south band and the bottom of the north band, cell-free columns beside
+the spine's corners and client pins in bit order each gave 5 to 440 edges
+and were not kept; they are listed in run R16.
 
 The client pins are spread over 240 um of the north edge, centred on the
 die, the ATS and AHB-Lite pins and ``fabric_clk`` over 120 um of the south

@@ -3,7 +3,11 @@
 # Slew repair on the routed layout with extracted wires
 # ============================================================================
 
-set input_db 6_route.odb
+# A second round runs on the first one's database with its fresh extraction,
+# since the repeaters and hold buffers of a round are sized on wires that
+# exist only once it has been routed.
+set input_db [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_route.odb"}]
+set eco      [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "6_eco"}]
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/test_controls.tcl
@@ -17,9 +21,9 @@ set block [ord::get_db_block]
 # Extracted wires
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS)/6_eco.spef
-read_spef $::env(RESULTS)/6_eco.spef
-report_test_limits $test_controls $reports/6_eco_before.txt
+write_spef $::env(RESULTS)/$eco.spef
+read_spef $::env(RESULTS)/$eco.spef
+report_test_limits $test_controls $reports/${eco}_before.txt
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -82,6 +86,19 @@ proc path_repeaters {net_name load spacing buffer} {
   set up     [expr {abs($end_y - $drv_y)}]
   set across [expr {abs($end_x - $drv_x)}]
   set length [expr {$up + $across}]
+  # The path turns where no macro stands: up or down first, unless that
+  # corner lies on a slice, the sensor or an SRAM. Through a slice the
+  # repeaters were legalized up to 120 um off their path (run R16).
+  set across_first 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$drv_x > [$box xMin] && $drv_x < [$box xMax] && $end_y > [$box yMin] && $end_y < [$box yMax]} {
+      set across_first 1
+    }
+  }
   # A slice pin's drive is fixed, so its first repeater stands beside the
   # pin and takes the wire from it; the others share the rest of the path.
   set start 0
@@ -105,7 +122,15 @@ proc path_repeaters {net_name load spacing buffer} {
   # From the far end back towards the driver, each new repeater drives the last.
   for {set k $last} {$k >= 1} {incr k -1} {
     set distance [lindex $distances [expr {$k - 1}]]
-    if {$distance <= $up} {
+    if {$across_first} {
+      if {$distance <= $across} {
+        set x [expr {$drv_x + ($end_x > $drv_x ? 1 : -1) * $distance}]
+        set y $drv_y
+      } else {
+        set x $end_x
+        set y [expr {$drv_y + ($end_y > $drv_y ? 1 : -1) * ($distance - $across)}]
+      }
+    } elseif {$distance <= $up} {
       set x $drv_x
       set y [expr {$drv_y + ($end_y > $drv_y ? 1 : -1) * $distance}]
     } else {
@@ -159,10 +184,11 @@ set sizes {
   BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
   INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13
 }
-for {set round 0} {$round < 5} {incr round} {
+set rounds [expr {[info exists ::eco_rounds] ? $::eco_rounds : 5}]
+for {set round 0} {$round < $rounds} {incr round} {
   unset_case_analysis [get_ports $test_controls]
   set_max_transition $::eco_slew_target [current_design]
-  set report $reports/6_eco_round$round.txt
+  set report $reports/${eco}_round$round.txt
   report_check_types -max_slew -violators -digits 3 > $report
   set drivers [dict create]
   set loads [dict create]
@@ -207,25 +233,17 @@ for {set round 0} {$round < 5} {incr round} {
   close $stream
   restore_constraints
 
-  # A buffer or inverter driver grows by three sizes. A driver that cannot
-  # grow (a logic gate, a slice pin, or a buffer at its largest size) gets
-  # repeaters towards each group of its missing loads that lies farther than
-  # the repeater spacing. Failing that, a net driven from a slice pin has its
-  # buffer loads on that net shrink by two sizes.
+  # Each group of a driver's missing loads that lies farther than the
+  # repeater spacing gets repeaters towards it. Otherwise a buffer or
+  # inverter driver grows by three sizes, and failing that, a net driven
+  # from a slice pin has its buffer loads on that net shrink by two sizes.
   set resized 0
   foreach inst [dict keys $drivers] {
     set master [get_property [get_cells $inst] ref_name]
-    if {[regexp {^((BUF|INV)x[0-9a-z]+)(_ASAP7_75t_.+)$} $master -> size kind flavor]} {
-      set family [lsearch -all -inline $sizes ${kind}*]
-      set index [lsearch $family $size]
-      set other [lindex $family [expr {min($index + 3, [llength $family] - 1)}]]
-      if {$other ne $size} {
-        replace_cell [get_cells $inst] ${other}$flavor
-        puts "eco: $inst $master to [get_property [get_cells $inst] ref_name]"
-        incr resized
-        continue
-      }
-    }
+    # Missing loads farther away than the repeater spacing get repeaters
+    # first, whatever the driver: a larger driver does not mend the far end
+    # of a long wire. A BUFx16f drove two loads 250 um away at 238 ps in
+    # run R16, however it was sized.
     set added 0
     if {[dict exists $load_pins $inst]} {
       set by_net [dict create]
@@ -241,6 +259,17 @@ for {set round 0} {$round < 5} {incr round} {
     incr resized $added
     if {$added > 0} {
       continue
+    }
+    if {[regexp {^((BUF|INV)x[0-9a-z]+)(_ASAP7_75t_.+)$} $master -> size kind flavor]} {
+      set family [lsearch -all -inline $sizes ${kind}*]
+      set index [lsearch $family $size]
+      set other [lindex $family [expr {min($index + 3, [llength $family] - 1)}]]
+      if {$other ne $size} {
+        replace_cell [get_cells $inst] ${other}$flavor
+        puts "eco: $inst $master to [get_property [get_cells $inst] ref_name]"
+        incr resized
+        continue
+      }
     }
     if {![[[sta::sta_to_db_inst [get_cells $inst]] getMaster] isBlock] || ![dict exists $loads $inst]} {
       puts "eco: $inst ($master) cannot grow and its missing loads lie near"
@@ -273,11 +302,63 @@ for {set round 0} {$round < 5} {incr round} {
   }
 }
 
+# Input ports whose buffer an earlier repair took away get one again, beside
+# the pin, in the region nearest it. The setup repair at global route
+# removed 513 buffers, and five input ports then met logic directly, which
+# sign-off's port check fails (run R16).
+if {[info exists ::eco_port_buffer]} {
+  set core  [$block getCoreArea]
+  set inset [ord::microns_to_dbu 1.0]
+  set restored 0
+  foreach port [get_ports -quiet * -filter "direction == input"] {
+    set name [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![string match BUF* [$master getName]]} {
+        set logic 1
+      }
+    }
+    if {!$logic} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set x [expr {int(min(max($x, [$core xMin] + $inset), [$core xMax] - $inset))}]
+    set y [expr {int(min(max($y, [$core yMin] + $inset), [$core yMax] - $inset))}]
+    set plain [string map {[ _ ] {} / _} $name]
+    set inst [insert_buffer -net [get_nets -of_objects $port] -buffer_cell $::eco_port_buffer \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_in_$plain -net_name eco_in_$plain]
+    set group [group_within $block $x $y [ord::microns_to_dbu 10]]
+    if {$group ne "NULL"} {
+      $group addInst [sta::sta_to_db_inst $inst]
+    }
+    puts "eco: input $name gets buffer eco_in_$plain"
+    incr restored
+  }
+  puts "eco: $restored input ports buffered again"
+}
+
 # Setup misses left by routing, on the extracted wires
 # The repair's finish and its cell moves are left out: on an earlier layout
 # the finish put 520 buffers on nets that no limit asked for, and the routed
 # cells should stay where they are.
 repair_timing -setup -setup_margin 20 -sequence {size vt_swap} -skip_last_gasp
+
+# Hold on the extracted wires. The repairs before routing aim at the fast
+# corner's hold with estimated wires, and sign-off read +5.0 ps on the first
+# routed layout of run R16, under the +8.9 ps that release 1.0 kept.
+if {[info exists ::eco_hold_margin]} {
+  repair_timing -hold -hold_margin $::eco_hold_margin
+}
 
 # Only new and resized cells may move, so every other placed cell is locked
 # while they are legalized.
@@ -330,23 +411,23 @@ puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets ro
 # Extraction drops the router's patches from the session's database, so an
 # ECO that changed nothing passes the routed database on as it is.
 if {[dict size $touched] == 0} {
-  file copy -force $::env(RESULTS)/6_route.odb $::env(RESULTS)/6_eco.odb
+  file copy -force $::env(RESULTS)/$input_db $::env(RESULTS)/$eco.odb
   exit
 }
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $reports/6_eco_drc.rpt -verbose 1
+  -output_drc $reports/${eco}_drc.rpt -verbose 1
 check_placement
 
-write_db $::env(RESULTS)/6_eco.odb
+write_db $::env(RESULTS)/$eco.odb
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS)/6_eco.spef
-read_spef $::env(RESULTS)/6_eco.spef
-report_test_limits $test_controls $reports/6_eco_after.txt
-report_worst_slack -max -digits 1 > $reports/6_eco_slack.txt
-report_tns -digits 1 >> $reports/6_eco_slack.txt
-report_worst_slack -min -digits 1 >> $reports/6_eco_slack.txt
+write_spef $::env(RESULTS)/$eco.spef
+read_spef $::env(RESULTS)/$eco.spef
+report_test_limits $test_controls $reports/${eco}_after.txt
+report_worst_slack -max -digits 1 > $reports/${eco}_slack.txt
+report_tns -digits 1 >> $reports/${eco}_slack.txt
+report_worst_slack -min -digits 1 >> $reports/${eco}_slack.txt

@@ -169,6 +169,14 @@ set load_group_span       20
 set eco_slew_target       160
 # Nets driven from a slice pin are repaired only above this slew (ps).
 set eco_block_slew_limit  200
+# Rounds of the ECO's slew repair. Five left two pins of one net at 219 ps:
+# its loads had grown in the rounds before and its driver had not yet (run
+# R16).
+set eco_rounds            8
+# An input port left without its buffer gets this one again.
+set eco_port_buffer       BUFx2_ASAP7_75t_R
+# Hold margin (ps) that the ECO repairs to on the extracted wires
+set eco_hold_margin       14
 
 # ----------------------------------------------------------------------------
 # Clock tree
