@@ -9,63 +9,52 @@ copies of the hardened slice ``atc_slice``, two miss-table SRAMs
 Kilikpass-ATC interface specification, and the structure in the Kilikpass-ATC
 design plan.
 
-The figures below come from the layout of run R13, built by ``make
-signoff`` from a clean checkout of commit 7ad8f13, unless a section says
-otherwise. That layout is the release 1.0 layout of both levels, and the
-slice in it is the same, byte for byte, as that of runs R10 and R12.
-The slice is signed off (SIGNOFF PASS); the top is not: its sign-off run
-gave SIGNOFF OPEN with one item open, the lookup rate on hashed traffic
-(section 10), and every other check passed.
+The figures below come from the routed layout of run R16, which is release
+1.1, unless a section says otherwise. Release 1.1 adds a request pool to
+each client port and a park to the miss table, and grows the top's outline
+to hold them. The slice is the same, byte for byte, as in release 1.0 (run
+R13, commit 7ad8f13), so its figures are those of run R13. Figures that
+could not be taken again from the layout of run R16 name the run that gave
+them.
 
-Release 1.1, which adds a request pool to each client port and a park to the
-miss table, is not finished: its top has no routed layout yet (run R15), so
-no figure here comes from it. Its floorplan grows the outline to 273.42 x
-328.32 um (1 : 1.2, 89,769 um2) with a 52.272 um spine, keeps the slices and
-their orientations, the sensor at the die center, the bump pattern on its
-25 um grid about the center and a third of the M7 tracks (1,443 of 4,272),
-and moves 10.8 um of height from the south band to the north band (bands of
-12.96 and 36.72 um). Its pins move as listed below, measured on the placed
-floorplan of run R15 from the south-west corner. The routed layout can move
-single pins within these spans.
-
-=========== ==================================== ==================
-Edge        Pins                                 Span (um)
-=========== ==================================== ==================
-north       ``cl_req_*``, ``cl_rsp_*``           18.2 to 250.8
-north       ``core_clk``, ``core_rst_n``         135.2, 114.9
-south       ``ats_in_*``, ``ats_out_*``          77.7 to 196.6
-south       ``ahb_*``                            76.7 to 132.7
-south       ``fabric_clk``, ``fabric_rst_n``     125.0, 116.8
-east        ``sns_alarm``                        124.2
-west        scan and test pins                   1.6 to 12.4
-=========== ==================================== ==================
-
-The client pins of one port are not grouped. The port logic spreads over the
-whole north band, and pins grouped by port made the band's global route far
-worse (run R15).
+The slice is signed off (SIGNOFF PASS in run R13, and again in runs R15 and
+R16 on the RTL of release 1.1), and so is the top (SIGNOFF PASS in run
+R16).
 
 1 Outline and pins
 ==================
 
-The block is a rectangle of 269.1 x 322.92 um (width to height 1 : 1.2). The
-signal pins lie on the die edge on M3 and M5 (north and south edges) and on
-M4 and M6 (east and west edges), as listed below from the routed DEF.
-Positions are pin centers, measured along the edge from the south-west
-corner. The scan and test pins stand at the west end of the south band,
-beside the control region that holds their first buffers.
+The block is a rectangle of 273.42 x 328.32 um (width to height 1 : 1.2,
+89,769 um2). From south to north it holds a band of 12.96 um, the south
+slice row, a channel, the north slice row and a band of 36.72 um, and a
+spine of 52.272 um separates the west slices from the east ones. The client
+pins and the core clock and reset pins are kept within a span of 240 um
+centered on the north edge, and the south edge's pins within a span of
+120 um centered on that edge.
+
+The signal pins lie on the die edge on M3 and M5 (north and south edges) and
+on M4 and M6 (east and west edges), as listed below from the routed layout
+of run R16. Positions are pin centers, measured along the edge from the
+south-west corner. The scan and test pins stand at the west end of the south
+band, beside the control region that holds their first buffers.
 
 =========== ==================================== =========== ==================
 Edge        Pins                                 Layers      Span (um)
 =========== ==================================== =========== ==================
-north       ``cl_req_*``, ``cl_rsp_*``           M3, M5      74.6 to 194.5
-north       ``core_clk``, ``core_rst_n``         M5, M3      138.9, 117.2
-south       ``ats_in_*``, ``ats_out_*``          M3, M5      84.4 to 268.5
-south       ``ahb_*``                            M3, M5      0.6 to 264.9
-south       ``fabric_clk``, ``fabric_rst_n``     M3, M5      122.3, 117.3
-east        ``sns_alarm``                        M4          123.6
-west        ``scan_in``, ``scan_out``            M4, M6      1.6 to 23.2
-west        ``scan_en``, ``test_mode``           M4          23.2, 22.4
+north       ``cl_req_*``, ``cl_rsp_*``           M3, M5      18.2 to 250.8
+north       ``core_clk``, ``core_rst_n``         M3, M5      135.2, 114.9
+south       ``ats_in_*``, ``ats_out_*``          M3, M5      77.7 to 196.6
+south       ``ahb_*``                            M3, M5      76.7 to 132.7
+south       ``fabric_clk``, ``fabric_rst_n``     M3          125.0, 116.8
+east        ``sns_alarm``                        M6          124.2
+west        ``scan_in``, ``scan_out``            M4, M6      1.6 to 12.4
+west        ``scan_en``, ``test_mode``           M6, M4      12.4, 11.5
 =========== ==================================== =========== ==================
+
+The client pins of one port are not grouped. The port logic spreads over the
+whole north band, and pins grouped by port made the band's global route far
+worse (run R15). Pins in bit order across the ports made it worse as well
+(run R16).
 
 The GPU's MMU must sit next to the north edge, because the client ports keep
 only 400 ps of the 1 ns cycle for the logic outside. The PCIe controller can
@@ -93,16 +82,17 @@ spacing beside a strap this wide, between a 0.032 um wire on it and every
 strap. The free tracks are spread evenly over the open runs between the
 straps, two or three pitches apart, so the pattern repeats with the strap
 pitch away from the sensor. The resulting M7 tracks are listed below,
-counted on the hand-off abstract of run R13. The floorplan reserves the same
-1,417 tracks.
+counted on the routed layout of run R16 against its M7 track pattern and all
+of its M7 metal. The floorplan check of the placed layout of run R16 finds
+the same 1,443 tracks.
 
 =============================================== ========== ========
 Tracks                                          Count      Share
 =============================================== ========== ========
-M7 tracks over the die                          4,205      100%
-free tracks (not in the block's pattern)        1,417      33.7%
+M7 tracks over the die                          4,272      100%
+free tracks (not in the block's pattern)        1,443      33.8%
 free tracks under or beside a block strap       0          0%
-free tracks open over the whole height          1,417      33.7%
+free tracks open over the whole height          1,443      33.8%
 =============================================== ========== ========
 
 No two free tracks are adjacent, so a bus wire keeps the block's spacing to
@@ -132,11 +122,14 @@ Supply        Feeds                                               Pins
 ============= =================================================== ==============
 
 The VDD and VSS straps are 1.6 um wide and run the full height in pairs
-1.0 um apart, one pair every 25 um. The pins of the center column's pair are
-cut from 141.4 to 181.4 um. The pair itself continues over the sensor as
-block wiring between the two ``VDD_SNS`` straps, and the abstract closes
-M9 there. The two ``VDD_SNS`` straps are 1.6 um wide, 23.2 um long (148.6 to
-171.8 um) and stand at 126.6 and 141.0 um. They are joined through the
+1.0 um apart, one pair every 25 um. The VDD straps stand at 10.41 um and
+every 25 um up to 260.41 um, each with its VSS strap 2.6 um to the east, so
+the center pair (135.41 and 138.01 um) lies on either side of the die's
+center line at 136.71 um. The pins of the center pair are cut from 144.2 to
+184.2 um. The pair itself continues over the sensor as block wiring between
+the two ``VDD_SNS`` straps, and the abstract closes M9 there. The two
+``VDD_SNS`` straps are 1.6 um wide, 23.2 um long (151.4 to 174.6 um) and
+stand at 128.7 and 143.1 um. They are joined through the
 block's own M8 straps, so ``VDD_SNS`` must come from a bump of its own and
 never from the VDD grid.
 
@@ -161,9 +154,8 @@ Every pad lands on a strap of its own rail. The sign-off IR-drop analysis
 feeds each rail at three points along each strap under each of its pads (216
 points on VDD, 210 on VSS and 3 on ``VDD_SNS``, in
 ``signoff/atc_top.bumps.toml``, which ``make bumps-top`` generates from the
-routed layout; the layouts of runs R12 and R13 give the same file). The
-center pad covers the ``VDD_SNS`` strap at 141.0 um, so only that strap is
-fed from the bump.
+routed layout, here that of run R16). The center pad covers the ``VDD_SNS``
+strap at 143.1 um, so only that strap is fed from the bump.
 
 A bump pattern with a larger pitch, or single-point feeds, raises the drop.
 The design review found about 2.4% at the top with one feed point per bump,
@@ -179,19 +171,19 @@ and keeps its own limit.
 ============= ============== ======================== =========================
 Supply        Limit          Share                    Measured
 ============= ============== ======================== =========================
-VDD           3%             top 2.0%, slice 1.0%     top 1.82%, slice 0.21%
-VSS           3%             top 2.0%, slice 1.0%     top 1.76%, slice 0.27%
+VDD           3%             top 2.0%, slice 1.0%     top 1.76%, slice 0.21%
+VSS           3%             top 2.0%, slice 1.0%     top 1.87%, slice 0.27%
 ``VDD_SNS``   2%             top only                 0.35%
 ============= ============== ======================== =========================
 
-The figures are those of the sign-off IR check of run R13 at both levels.
-The grid carries VDD and VSS across the sensor (design plan, section
-6.2), so the top's drop no longer peaks at the sensor's pins. Both rails
-peak at the pins of ``u_slice_1`` (12.8 mV on VDD and 12.3 mV on VSS). The analysis
-uses 3.5 mW for each ``fakeram_256x128``, 1.5 mW for each
-``fakeram7_128x64`` and 1.5 mW for the sensor. The top drew 151.2 mW on the
-sustained workload at TT in the sign-off run of run R13, with 28.7 mW for
-each slice.
+The top's figures are those of its sign-off IR check of run R16, and the
+slice's those of run R13 on the same slice layout. The top's drop peaks at
+the pins of ``u_slice_3`` on VDD (12.3 mV) and of ``u_slice_1`` on VSS
+(13.1 mV), and at the sensor on ``VDD_SNS`` (2.47 mV). The analysis uses
+3.5 mW for each ``fakeram_256x128``, 1.5 mW for each ``fakeram7_128x64``
+and 1.5 mW for the sensor. The grid carries VDD and VSS across the sensor
+(design plan, section 6.2). The top drew 147.2 mW on the sustained workload
+at TT in the sign-off run of run R16, with 28.7 mW for each slice.
 
 4 Clocks
 ========
@@ -199,37 +191,42 @@ each slice.
 ``core_clk`` (1.0 GHz) and ``fabric_clk`` (400 MHz) are asynchronous to each
 other, and the block needs no phase relation between them. Each has one pin
 (section 1) and a tree of its own inside the block. The insertion delays of
-the run R13 layout at SS are listed below from the flow's reports. The tree
+the run R16 layout at SS are listed below from the flow's reports. The tree
 figures are those of the clock tree builder, before routing. The range over
-all clock pins is that of the flow's final report, with the 5% derate and
-extracted parasitics, and the port reference is the late arrival, at SS
-with derates and extracted parasitics, at the register that the port
-budgets count from (section 7): ``u_ats_builder.ats_out_data[53]`` for
-``core_clk`` and ``u_ahb_slave.state[2]`` for ``fabric_clk``.
+all clock pins is that of the flow's final report, for the rising edge, with
+the 5% derate and extracted parasitics. The port reference is the late
+arrival, at SS with derates and extracted parasitics, at the register that
+the port budgets count from (section 7). The sign-off run gives it, so its
+figures below are those of run R13, taken at
+``u_ats_builder.ats_out_data[53]`` for ``core_clk`` and
+``u_ahb_slave.state[2]`` for ``fabric_clk``. They have not yet been
+measured on the layout of run R16.
 
 ============== ================ ========== ========================== =========
 Clock          Tree latency     Tree skew  All clock pins (final)     Port
                                                                       reference
+                                                                      (run R13)
 ============== ================ ========== ========================== =========
-``core_clk``   238.7 to 439.9   201.2 ps   113.6 ps (slice pins) to   424.8 ps
-               ps                          470.2 ps (miss-table
-                                           SRAMs)
-``fabric_clk`` 164.7 to 167.9   3.2 ps     79.2 ps (register bridge)  171.3 ps
-               ps                          to 177.6 ps
+``core_clk``   248.6 to 467.2   218.6 ps   131.1 ps (slice pin) to    424.8 ps
+               ps                          506.8 ps (request pool
+                                           register)
+``fabric_clk`` 142.4 to 149.3   6.9 ps     72.4 ps to 157.0 ps        171.3 ps
+               ps                          (sensor interface)
 ============== ================ ========== ========================== =========
 
 The tree skew includes the clock gates, which ``core_clk`` reaches up to
-241.8 ps before its last register (``fabric_clk`` 100.1 ps). Over the
-registers alone, the timer puts those of ``core_clk`` within 169.1 ps of
-each other after the clock tree, and those of ``fabric_clk`` within 29.6 ps,
-derates included. The port budgets count from the mean arrival, which the
-sign-off command's helper takes at the register nearest the mean of all
-registers, so the chip must time its own registers against the block's
-clock pin plus that arrival. The spread of the port registers alone was not
-measured, because only a timing run of its own gives it.
+226.8 ps before its last register (``fabric_clk`` 70.5 ps). Over the
+registers alone, the timer puts those of ``core_clk`` within 130.6 ps of
+each other after the clock tree, derates included. The flow's reports of run
+R16 give no such figure for ``fabric_clk``, whose registers lay within
+29.6 ps of each other in run R13. The port budgets count from the mean
+arrival, which the sign-off command's helper takes at the register nearest
+the mean of all registers, so the chip must time its own registers against
+the block's clock pin plus that arrival. The spread of the port registers
+alone was not measured, because only a timing run of its own gives it.
 
 Inside a slice, registers see 92.8 to 229.6 ps from the slice pin, the way
-SRAMs being the latest.
+SRAMs being the latest (run R13, on the same slice layout).
 
 5 Resets
 ========
@@ -282,7 +279,8 @@ replaced by 0 before any register or port sees them, so the sensor's analog
 state never reaches a chain.
 
 There are twelve chains, each inside one clock domain. Their lengths in the
-run R13 layout (``scan_chains.txt`` of each level) are listed below.
+run R16 layout (``scan_chains.txt`` of each level, the slice's unchanged
+since run R13) are listed below.
 
 =============== =========================== ============== ==========
 Chains          Path                        Clock          Flops
@@ -290,26 +288,27 @@ Chains          Path                        Clock          Flops
 0 to 7          two through each slice      ``core_clk``   1,960 or
                 (0 and 1 through                           1,961
                 ``u_slice_0``, and so on)
-8, 9, 10        top                         ``core_clk``   5,829,
-                                                           5,830,
-                                                           5,830
+8, 9, 10        top                         ``core_clk``   6,740 each
 11              top                         ``fabric_clk`` 87
 =============== =========================== ============== ==========
 
-The longest chain takes 5,830 shift cycles, 58.3 us at 100 MHz. The reset
+The longest chain takes 6,740 shift cycles, 67.4 us at 100 MHz. The reset
 synchronizers are not scanned.
 
-Every chain of the run R13 layout is closed: ``make scan-shift-top``
-shifts a pattern through all twelve (section 2 of the run R13 record).
+Every chain of the run R16 layout is closed: ``make scan-shift-top``
+shifts a pattern through all twelve (section 3 of the run R16 record).
 
 Each test input (``scan_en``, ``test_mode`` and ``scan_in``) drives a
 BUFx8 buffer of its own, placed in the control region's south band next to
-the west edge, from which its tree is built. In run R13, 5 of these 14
-buffers lie within 3 um of their pin, and the others lie up to 14.8 um from
-it (``scan_in[0]``). The two reset inputs have such a buffer too, 3.2 um
-(``core_rst_n``) and 2.7 um (``fabric_rst_n``) from the pin. The scan
-outputs of the north slices' chains run about 270 um to the south-west
-corner through four repeaters each, the last beside the pin.
+the west edge, from which its tree is built. In run R16, measured from the
+pin to the center of the cell, 2 of these 14 buffers lie within 3 um of
+their pin, 8 more within 10 um, and the other four 11.4 to 37.8 um from it
+(``scan_in[1]``). The two reset inputs have such a buffer too, 2.9 um
+(``core_rst_n``) and 2.2 um (``fabric_rst_n``) from the pin. The north
+slices' scan outputs lie 260 to 290 um from the south-west corner in a
+straight line, and each reaches its pin through 20 or 21 buffers. Five of
+these are the ECO's repeaters, the last 1.9 to 2.5 um from the pin, and the
+others come from the flow's slew and timing repairs.
 
 7 Port budgets
 ==============
@@ -467,8 +466,23 @@ take their layout from their owners, placed by their LEF views.
 10 Known limits
 ===============
 
-The block is not signed off at the top. The open items of run R13 are
+The top's sign-off run of R16 gives SIGNOFF PASS on the layout that these
+notes describe: every check passed, including the lookup rate on hashed
+traffic (3.915 lookups per cycle against 3.9). The items that remain are
 listed below.
+
+=============================== =============================================
+Item                            State
+=============================== =============================================
+surviving mutants               5 at the top and 6 in the slice survive the
+                                bench, each listed with its reason in the
+                                level's sign-off configuration, argued and
+                                not proved
+scan test                       no fault simulation of the scan patterns is
+                                run
+=============================== =============================================
+
+The items that the top's sign-off run of R13 left open are listed below.
 
 =============================== =============================================
 Item                            State
@@ -484,13 +498,14 @@ scan test                       no fault simulation of the scan patterns is
                                 run
 =============================== =============================================
 
-The items that runs R10 and R12 left open are closed: the top has 60,063
-own cells, within the size check's 75,000 (1.5 times the planned 50,000);
-the static IR drop holds its shares (section 3.3); every port has a buffer
-and no pin exceeds the 0.2 ns slew limit at any corner; the rows beside the
-sensor are kept (design plan, section 6.2), so the sign-off placement check
-indexes them; and the M7 pattern leaves 33.7% of the tracks open over the
-whole height in the routed layout's abstract (section 2).
+Run R13 closed the items that runs R10 and R12 had left open. The top had
+60,063 own cells, within the size check's 75,000 (1.5 times the planned
+50,000). The static IR drop held its shares, every port had a buffer and no
+pin exceeded the 0.2 ns slew limit at any corner. The rows beside the sensor
+are kept (design plan, section 6.2), so the sign-off placement check indexes
+them. The M7 pattern left 33.7% of the tracks open over the whole height in
+the abstract of run R13, and leaves 33.8% open on the routed layout of run
+R16 (section 2).
 
 11 Hand-off files
 =================
@@ -499,14 +514,17 @@ whole height in the routed layout's abstract (section 2).
 levels into ``build/handoff``, and ends with ``build/handoff/MANIFEST``,
 which gives each file's size and SHA-256 sum and the commit that the views
 were built from, with whether the checkout matched it. The hand-off of run
-R13 holds 32 files, built from a clean checkout of commit 7ad8f13.
+R13 holds 32 files, built from a clean checkout of commit 7ad8f13, and that
+of run R16 holds 32 files too, built in the working build folder (its
+manifest marks the tree as modified).
 ``make handoff-load`` then loads the top's abstract and SS timing view in a fresh session as a
 parent design does (the kit's LEF and Liberty, ``atc_top.lef``,
 ``atc_top_ss.lib`` and a one-instance parent netlist), links it and times a
 client input and a client output through the view. Its ``load:`` lines are
 written for the release record. On run R13 it linked all 1,563 signal pins
 and passed, with 328.5 ps of slack on ``cl_req_data[0]`` and 498.5 ps on
-``cl_rsp_data[0]`` at SS.
+``cl_rsp_data[0]`` at SS. On run R16 it linked all 1,563 and passed, with
+292.9 ps and 429.7 ps.
 
 The files are listed below, with ``LEVEL`` standing for ``atc_top`` and
 ``atc_slice``, ``CORNER`` for ``ss``, ``tt`` and ``ff``, and ``MODE`` for

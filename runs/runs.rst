@@ -192,6 +192,17 @@ run did not measure the figure.
      - \-
      - 11,647 and 71,876 (own)
      - \-
+   * - R16
+     - 6df5194 (layout), with the bump sources regenerated
+     - atc_top
+     - routed, ECO in two rounds, GDS; sign-off of the routed layout
+     - +13.6 (sign-off)
+     - 0
+     - +9.5 (FF, sign-off)
+     - 15 gcell edges at global route, 14 after repair, all with free tracks; router violations 0
+     - 0 (router)
+     - 71,876 own at synthesis
+     - 16,027 cells, die 89,769
 
 R01 and R02 ran with ``FILL_DEPTH`` = 8, R05 to R14 with 12. Hold of R01 to
 R06 is reported before the clock tree and without hold repair.

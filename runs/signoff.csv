@@ -15,20 +15,20 @@ atc_slice,setup_slack_ns,0.080971
 atc_slice,synth_cells,11647
 atc_slice,timed_endpoints,25791
 atc_slice,wire_length_um,146079
-atc_top,bench_cycles,7846
+atc_top,bench_cycles,7886
 atc_top,bench_hit_latency_max,7
-atc_top,bench_lookups_per_cycle,3.998
-atc_top,bench_lookups_per_cycle_random,3.683
-atc_top,cell_area_um2,13429.3
-atc_top,core_area_um2,85617.9
-atc_top,die_area_um2,86897.8
-atc_top,excepted_endpoints,7526
+atc_top,bench_lookups_per_cycle,4
+atc_top,bench_lookups_per_cycle_random,3.915
+atc_top,cell_area_um2,16026.7
+atc_top,core_area_um2,88468.3
+atc_top,die_area_um2,89769.3
+atc_top,excepted_endpoints,7666
 atc_top,exceptions,12
-atc_top,hold_slack_ns,0.00888
+atc_top,hold_slack_ns,0.009474
 atc_top,max_delays_ns,4
 atc_top,period_ns,1
-atc_top,power_mw,151.2
-atc_top,setup_slack_ns,0.016918
-atc_top,synth_cells,60281
-atc_top,timed_endpoints,111939
-atc_top,wire_length_um,687976
+atc_top,power_mw,147.185
+atc_top,setup_slack_ns,0.013623
+atc_top,synth_cells,71869
+atc_top,timed_endpoints,128505
+atc_top,wire_length_um,878189
