@@ -214,7 +214,11 @@ sensor interface, SS and FF      4 of 4 and 4 of 4 passed
 scan shift (``scan-shift-top``)  12 chains shifted, PASS
 floorplan checks (placed)        11 of 11 passed: widest plain channel 6.46 um,
                                  1,443 of 4,272 M7 tracks free (33.8%), SLVT 4.7%
-                                 of the cells, 1 : 1.2008
+                                 of the cells, 1 : 1.2008, nearest cell 4.01 um
+                                 from the sensor (keep-out 4.0 um) with M1 to M4
+                                 blocked over it, utilization 81.4% at the
+                                 floorplan and 84.3% placed with the slices
+                                 (control region 55%, crossbar region 58%)
 bump sources (``bumps-top``)     VDD 72 bumps, VSS 70, VDD_SNS 1, regenerated from
                                  the routed DEF (the committed file still held the
                                  release 1.0 outline's)
