@@ -18,7 +18,7 @@ include tools/tools.mk
         synth-top floorplan-top pdn-top scan-top gpl-top place-top cts-top groute-top route-top \
         eco-top final-top gds-top picture-top abstract-top handoff handoff-load \
         flat-timing sensor-timing check-timing-cases \
-        equiv-slice equiv-top xcheck xcheck-bad park park-bad check-floorplan check-floorplan-cases check-views \
+        equiv-slice equiv-top xcheck xcheck-bad park park-bad mutants-unit check-floorplan check-floorplan-cases check-views \
         scan-shift-slice scan-shift-top bumps-top check-bumps-cases \
         early-slice early-top pictures model rate-model bench r1-seeds rate-seeds ci signoff clean FORCE
 
@@ -490,6 +490,11 @@ park:
 park-bad:
 	@SIM="$(SIM)" PARK_DIR=$(BUILD)/park tests/park/run.sh --bad
 
+# Unit benches of the mutants that survive the bench, each also run on a
+# copy of the RTL with its mutant put back
+mutants-unit:
+	@SIM="$(SIM)" MUTANTS_DIR=$(BUILD)/mutants tests/mutants/run.sh
+
 check-floorplan: $(BUILD)/$(LEVEL)/4_place.odb
 	@$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --layout-cmd "$(LAYOUT_CMD)" \
 	  --def $(BUILD)/$(LEVEL)/4_place.def --floorplan-db $(BUILD)/$(LEVEL)/2_floorplan.odb \
@@ -605,7 +610,7 @@ rate-seeds:
 
 # CI takes the slice through global placement and runs every check on its
 # own, so that one failure does not hide the next.
-CI_CHECKS := gpl-slice equiv-slice check-floorplan-cases check-bumps-cases check-views xcheck xcheck-bad park park-bad \
+CI_CHECKS := gpl-slice equiv-slice check-floorplan-cases check-bumps-cases check-views xcheck xcheck-bad park park-bad mutants-unit \
              scan-shift-slice early-slice early-top
 
 ci:

@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # run.sh
-# Unit benches for the mutants that survive the locked testbench: each bench
-# passes on the RTL and fails on a copy with its mutant put back
+# Unit benches of the surviving mutants
 # ============================================================================
 #
 # Usage: run.sh [--good | --bad]
@@ -89,11 +88,6 @@ simulate() {
         return 3
       fi
       timeout 600 "$WORK/$name.obj/V$top" "+verilator+seed+$SEED" > "$log" 2>&1
-      status=$?
-      ;;
-    poppy*)
-      # shellcheck disable=SC2086
-      timeout 600 $SIM -f "$list" --top "$top" --seed "$SEED" --threads 1 > "$log" 2>&1
       status=$?
       ;;
     *)
