@@ -99,9 +99,11 @@ reason = "the slice answers only hits, whose status is success; the bus keeps th
 # ----------------------------------------------------------------------------
 # Mutants
 # ----------------------------------------------------------------------------
-# Six of the draw survive the bench (28 of 30 and 16 of 20 caught). None is
-# caught by a legal test, for these reasons, which are argued from the RTL
-# and not proved:
+# Six of the draw survive the bench (28 of 30 and 16 of 20 caught), for
+# these reasons, which are argued from the RTL and not proved. The unit
+# benches of make mutants-unit catch 6, and 104 by presenting a split in way
+# 3 during a walk, which the slice never holds. No legal test catches the
+# others.
 #   6    fill counter carry: needs 65,535 fills in one slice, beyond the
 #        bench's time
 #   25, 102, 110  state == IDLE on the loads of op_mask, op_base and

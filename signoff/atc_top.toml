@@ -180,13 +180,17 @@ reason = "SEQ and NONSEQ transfers are served alike, so only htrans[1] matters, 
 # feed register holding the cache enable at 1), was caught once the register
 # test disables the cache with a cached region on every slice. On the RTL
 # with the miss table's park (commit 91f75ed) five survive (28 of 30 and 16
-# of 20 caught, one more proved equivalent). They are caught by no legal
-# test, for these reasons, which are argued from the RTL and not proved (the
-# prover cannot model the design's memories):
+# of 20 caught, one more proved equivalent), for these reasons, which are
+# argued from the RTL and not proved (the prover cannot model the design's
+# memories). The unit benches of make mutants-unit catch 2; no legal test
+# catches the others.
 #   2    bit 0 of the response arbiter's masked request stuck at 0: source 0
 #        is then taken only when no source above the pointer asks, which
-#        changes only the order of one port's responses from different
-#        slices, and the interface leaves that order free
+#        changes the order of one port's responses from different slices,
+#        which the interface leaves free, and delays a port's first response
+#        after reset from slice 0 by one cycle (8 against the plan's 7), which
+#        the bench's limit of 9 lets pass. The response crossbar's unit bench
+#        in make mutants-unit catches it.
 #   7    stage_fill without reset: differs for one cycle in reset, and the
 #        way registers that it drives are written before they are read
 #   104  the park's empty flag stuck at 0 in a park key's clock enable: the
