@@ -18,7 +18,7 @@ include tools/tools.mk
         synth-top floorplan-top pdn-top scan-top gpl-top place-top cts-top groute-top route-top \
         eco-top final-top gds-top picture-top abstract-top handoff handoff-load \
         flat-timing sensor-timing check-timing-cases \
-        equiv-slice equiv-top xcheck xcheck-bad park park-bad mutants-unit check-floorplan check-floorplan-cases check-views \
+        equiv-slice equiv-top xcheck xcheck-bad park park-bad mutants-unit model model-bad check-floorplan check-floorplan-cases check-views \
         scan-shift-slice scan-shift-top bumps-top check-bumps-cases \
         early-slice early-top pictures model rate-model bench r1-seeds rate-seeds ci signoff clean FORCE
 
@@ -590,6 +590,10 @@ early-top: $(TOP)/synth.v abstract-slice
 # ============================================================================
 model:
 	model/murphi/run.sh $(BUILD)/model
+
+# The park model's broken variants, each expected to fail its property
+model-bad:
+	model/murphi/run.sh --bad $(BUILD)/model
 
 # Cycle models of the lookup rate on random slices
 rate-model:

@@ -1,7 +1,6 @@
 -- ============================================================================
 -- atc_park.m
--- Miss table: request slots, the park of chains and their answers, cycle by
--- cycle (interface specification sections 2.6, 4.2 and 4.4, plan section 4.3)
+-- Miss table slots and park, cycle by cycle
 -- ============================================================================
 --
 -- What is modelled. One core_clk edge is one "clock" rule, with the miss

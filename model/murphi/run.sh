@@ -1,8 +1,7 @@
 #!/bin/bash
 # ============================================================================
 # run.sh
-# Build and check the Murphi protocol models, or see the broken park models
-# fail
+# Build and check the Murphi protocol models
 # ============================================================================
 #
 # run.sh BUILD_DIR         check every model; each must find no error
