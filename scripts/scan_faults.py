@@ -27,6 +27,14 @@ from their LEF) drive X.
 Exit status 0: the run went to the end, every statement of the netlist was
 understood and every cell was known. Coverage is a measured figure; it fails
 the run only below --min-coverage, which is off unless given.
+
+Other modes: --self-test runs the hand-written cases of
+tests/cases/scan_faults (known classes, bad inputs that must fail, and with
+SIM set a cross-check); --bad runs only the bad inputs; --cross-check N loads
+N patterns through the chains in the Verilog simulator (SIM) with the kit's
+cell models and compares every captured flop, and a sample of forced net
+faults, with the core. --icg-test-enable and --blackbox-outputs random are
+what-if runs that change the model, never the design.
 """
 
 import argparse
@@ -266,6 +274,7 @@ class CellModel:
         self.next_state = None
         self.out_inv = {}      # flop output -> 0 state, 1 complement
         self.enable = self.test = self.gclk = None
+        self.asynchronous = []
 
 
 def model_cell(lib):
@@ -342,9 +351,11 @@ def model_cell(lib):
         if len(ffs) != 1:
             raise Failure(f"cell {name}: more than one ff group")
         ff = ffs[0]
-        for attr in ("clear", "preset", "clocked_on_also"):
-            if attr in ff:
-                raise Failure(f"flop {name}: {attr} is not supported")
+        if "clocked_on_also" in ff:
+            raise Failure(f"flop {name}: clocked_on_also is not supported")
+        # Asynchronous clear or preset: only allowed on flops outside the
+        # chains, whose outputs are X in the model anyway (checked later).
+        asynchronous = [attr for attr in ("clear", "preset") if attr in ff]
         variables = [word.strip() for word in ff["_args"].split(",")]
         if len(variables) != 2:
             raise Failure(f"flop {name}: ff group ({ff['_args']})")
@@ -357,6 +368,7 @@ def model_cell(lib):
         else:
             raise Failure(f"flop {name}: clocked_on {ff.get('clocked_on')}")
         model.state_var = variables[0]
+        model.asynchronous = asynchronous
         model.inputs = [pin for pin in inputs if pin != model.clock]
         model.next_state = parse_expr(ff.get("next_state", ""))
         if not expr_vars(model.next_state) <= set(model.inputs):
@@ -1188,8 +1200,18 @@ def attach_chains(d, args):
                 raise Failure(f"flop {name} is in two chains")
             seen.add(name)
             flops.append(inst.index)
-        d.chains.append((index, chains[index]["clock"], flops))
+        clock = chains[index]["clock"]
+        for f in flops:
+            domain = d.nodes[d.flop_node[d.flops[f].name]][3]
+            if d.clocks[domain] != clock:
+                raise Failure(f"chain {index} is recorded on {clock}, but flop {d.flops[f].name} is clocked "
+                              f"by {d.clocks[domain]}")
+        d.chains.append((index, clock, flops))
     d.scan = [1 if inst.name in seen else 0 for inst in d.flops]
+    for inst in d.flops:
+        if inst.model.asynchronous and inst.name in seen:
+            raise Failure(f"scan flop {inst.name} ({inst.cell}) has an asynchronous "
+                          f"{' and '.join(inst.model.asynchronous)}: not supported")
     d.nonscan = [inst.name for inst in d.flops if inst.name not in seen]
 
 
@@ -1644,14 +1666,12 @@ def report(d, args, faults, classes, status, chains_check, shift_blocks, capture
     summary("SE (test enable) pins of the clock gates", test)
     summary("fan-in cone of ENA only (exclusive)", cone_excl)
     summary("fan-in cone of ENA shared with flop data", cone_shared)
-    gate_values = sorted({(d.cap_cases.get(bit), d.shf_cases.get(bit))
-                          for inst in d.icgs for net, bit in d.pis
-                          if net == inst.conns[inst.model.test]})
     ena_detected = sum(1 for i in ena + cone_excl if classes[i] in ("DT-capture", "DT-chain"))
     if args.icg_test_enable:
         add(f"  (what-if run: the gates' SE follows {args.icg_test_enable})")
     elif d.icgs:
-        held = all(values == (1, 1) for values in gate_values) and gate_values
+        # SE tied to 1 in both modes (constant propagation from the case values).
+        held = all(d.tied.get(inst.conns[inst.model.test]) == 1 for inst in d.icgs)
         if held and ena_detected == 0:
             add("  => With the clock gates' SE held at 1 by the test mode in capture and shift, every gate")
             add("     passes the clock in every pattern, so no fault on an ENA pin or in the logic that")
@@ -1659,8 +1679,11 @@ def report(d, args, faults, classes, status, chains_check, shift_blocks, capture
         elif held:
             add(f"  => SE is held at 1 by the test mode, yet {ena_detected} ENA-side faults were detected:")
             add("     check the model.")
-    for inst in d.icgs[:0]:
-        pass
+        else:
+            add("  => Not every gate's SE is held at 1 in capture, so those gates' ENA decides in capture.")
+    if d.icgs:
+        add(f"  per clock gate: {args.out}/clock_gates.txt")
+        write_clock_gates(d, faults, classes, Path(args.out) / "clock_gates.txt")
     add("")
 
     # Curve.
@@ -1723,7 +1746,42 @@ ASSUMPTIONS = [
     "proven redundant.",
     "Faults: uncollapsed stuck-at-0/1 on cell pins; port pins, black box pins and physical cells "
     "carry none; an output pin left open carries none.",
+    "Flops outside the chains hold X when the capture starts and are not observed; an asynchronous "
+    "clear or preset (allowed only there) is not modelled, so their outputs stay X.",
 ]
+
+
+def write_clock_gates(d, faults, classes, path):
+    """Per clock gate: its ENA faults and the faults of the logic that feeds
+    only its ENA (no path to flop data or a clock), with how many were
+    detected."""
+    driver = {}
+    for inst in d.data_gates:
+        for pin in inst.model.outputs:
+            if inst.conns[pin] >= 0:
+                driver[inst.conns[pin]] = inst
+    by_inst = defaultdict(list)
+    for i, f in enumerate(faults):
+        by_inst[f[4].name].append(i)
+    lines = ["# clock gate, flops behind it, ENA faults (detected), exclusive ENA cone faults (detected)"]
+    for icg in d.icgs:
+        ena = [i for i in by_inst[icg.name] if faults[i][6] == "icg_enable"]
+        cone, seen, stack = [], set(), [icg.conns[icg.model.enable]]
+        while stack:
+            net = stack.pop()
+            gate = driver.get(net)
+            if gate is None or gate.name in seen:
+                continue
+            seen.add(gate.name)
+            for i in by_inst[gate.name]:
+                reach = pin_reach(d, faults[i])
+                if reach & REACH_ENA and not reach & (REACH_DATA | REACH_CLOCK):
+                    cone.append(i)
+            stack += [gate.conns[pin] for pin in gate.model.inputs]
+        det = lambda items: sum(1 for i in items if classes[i].startswith("DT"))
+        lines.append(f"{icg.name} {d.nodes_with_scan[d.clock_cells[icg.name]]} "
+                     f"{len(ena)} ({det(ena)}) {len(set(cone))} ({det(set(cone))})")
+    Path(path).write_text("\n".join(lines) + "\n")
 
 
 def write_fault_list(d, faults, classes, status, path):
@@ -1786,6 +1844,7 @@ def run(args):
     shift_blocks, capture_blocks = write_model(d, faults, args, model_path, pi_values, po_observed)
     status, tied, chains_check, xflops, seconds = run_core(binary, model_path, results_path, log)
     d.xflops = xflops
+    d.tied = tied
     if len(status) != len(faults):
         raise Failure(f"core reported {len(status)} of {len(faults)} faults")
     problems = []
@@ -1830,7 +1889,7 @@ def parser():
                    "kit's fakeram LEFs)")
     p.add_argument("--physical", action="append", default=None, help="cell without logic (default taps)")
     p.add_argument("--out")
-    p.add_argument("--patterns", type=int, default=16384, help="capture patterns")
+    p.add_argument("--patterns", type=int, default=65536, help="capture patterns")
     p.add_argument("--shift-patterns", type=int, default=128, help="shift frames (chain test)")
     p.add_argument("--seed", type=int, default=1)
     p.add_argument("--threads", type=int, default=2)
@@ -1930,7 +1989,6 @@ def cross_check(args, log):
     capture_clocks = d.clocks if args.capture_clocks == "all" else d.clocks[:1]
 
     # Bench.
-    module = {}
     def decl_of(bit):
         return re.sub(r"\[\d+\]$", "", bit)
     widths = defaultdict(list)

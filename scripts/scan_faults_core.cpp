@@ -259,7 +259,6 @@ static void load(Model &m, const char *path) {
 // ----------------------------------------------------------------------------
 static void derive(Model &m) {
   int n = m.nnets;
-  vector<vector<int>> tmp;  // unused
   vector<int> count(n + 1, 0);
   auto add_count = [&](int net) {
     if (net < 0 || net >= n) fail("net index out of range");
@@ -711,7 +710,6 @@ static Outcome simulate_fault(const Model &m, const Good &g, Work &w, int fi) {
   vector<int> &ev = w.eval_flops;
   ev.clear();
   for (int f : w.tflops) { w.fst2[f] = ep; ev.push_back(f); }
-  vector<char> changed_icg_dummy;
   for (int i : w.ticgs) {
     u64 e1 = val1(m.i_ena[i]), e0 = val0(m.i_ena[i]);
     u64 s1 = val1(m.i_se[i]), s0 = val0(m.i_se[i]);
