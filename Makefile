@@ -18,8 +18,9 @@ include tools/tools.mk
         synth-top floorplan-top pdn-top scan-top gpl-top place-top cts-top groute-top route-top \
         eco-top final-top gds-top picture-top abstract-top handoff handoff-load \
         flat-timing sensor-timing check-timing-cases \
-        equiv-slice equiv-top xcheck xcheck-bad park park-bad mutants-unit model model-bad check-floorplan check-floorplan-cases check-views \
-        scan-shift-slice scan-shift-top bumps-top check-bumps-cases \
+        equiv-slice equiv-top xcheck xcheck-bad park park-bad mutants-unit model-bad check-floorplan check-floorplan-cases check-views \
+        scan-shift-slice scan-shift-top scan-faults-slice scan-faults-top scan-faults-cases scan-faults-bad \
+        bumps-top check-bumps-cases \
         early-slice early-top pictures model rate-model bench r1-seeds rate-seeds ci signoff clean FORCE
 
 all: gds-slice
@@ -509,6 +510,29 @@ scan-shift-top: $(TOP)/4_place.v $(TOP)/scan_chains.txt $(SLICE)/4_place.v $(SLI
 	@SIM="$(SIM)" $(PYTHON) scripts/scan_shift.py --top atc_top --netlist $(TOP)/4_place.v \
 	  --chains $(TOP)/scan_chains.txt --block-netlist $(SLICE)/4_place.v \
 	  --block-chains $(SLICE)/scan_chains.txt --clocks core_clk fabric_clk --out $(TOP)/scan
+
+# Stuck-at fault simulation of random scan patterns: coverage is reported,
+# not judged. The cases check the simulation on a small netlist and on
+# inputs that it must refuse.
+scan-faults-slice: $(SLICE)/4_place.v $(SLICE)/scan_chains.txt
+	@$(PYTHON) scripts/scan_faults.py --top atc_slice --netlist $(SLICE)/4_place.v \
+	  --chains $(SLICE)/scan_chains.txt --capture-sdc constraints/atc_slice_capture.sdc \
+	  --shift-sdc constraints/atc_slice_shift.sdc --lef $(WAY_RAM_LEF) --threads $(THREADS) \
+	  --out $(SLICE)/scan_faults
+
+scan-faults-top: $(TOP)/4_place.v $(TOP)/scan_chains.txt $(SLICE)/4_place.v $(SLICE)/scan_chains.txt
+	@$(PYTHON) scripts/scan_faults.py --top atc_top --netlist $(TOP)/4_place.v \
+	  --netlist $(SLICE)/4_place.v --chains $(TOP)/scan_chains.txt \
+	  --block-chains atc_slice=$(SLICE)/scan_chains.txt \
+	  --capture-sdc constraints/atc_top_capture.sdc --shift-sdc constraints/atc_top_shift.sdc \
+	  --lef $(WAY_RAM_LEF) --lef $(MISS_RAM_LEF) --lef $(SENSOR_LEF) --threads $(THREADS) \
+	  --out $(TOP)/scan_faults
+
+scan-faults-cases:
+	@SIM="$(SIM)" $(PYTHON) scripts/scan_faults.py --self-test --out $(BUILD)/scan_faults_cases
+
+scan-faults-bad:
+	@$(PYTHON) scripts/scan_faults.py --bad --out $(BUILD)/scan_faults_bad
 
 # Feed points of the top's supplies under the bump pads, for sign-off's IR
 # drop check. The file is generated and committed.
