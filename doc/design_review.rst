@@ -296,7 +296,10 @@ The findings and their disposition are listed in the following table.
        capture.
      - low
      - Kept, as in the slice's FIFOs.
-     - not tested: no fault simulation of the top's scan patterns is run
+     - confirmed by stuck-at fault simulation of random scan patterns
+       (``make scan-faults-slice`` and ``scan-faults-top``): no fault on a
+       gate's enable pin, or in logic that reaches only enable pins, is
+       detected in capture (slice 300, top 3,432 such faults)
    * - U12
      - The gated hold, egress and skid registers of a port have another clock
        latency than its ungated ingress register.
