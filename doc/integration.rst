@@ -10,7 +10,8 @@ Kilikpass-ATC interface specification, and the structure in the Kilikpass-ATC
 design plan.
 
 The figures below come from the routed layout of run R16, which is release
-1.1, unless a section says otherwise. Release 1.1 adds a request pool to
+1.1 (commit d8c81f2, tagged ``v1.1``, rebuilt unchanged from a clean
+checkout by run R17), unless a section says otherwise. Release 1.1 adds a request pool to
 each client port and a park to the miss table, and grows the top's outline
 to hold them. The slice is the same, byte for byte, as in release 1.0 (run
 R13, commit 7ad8f13), so its figures are those of run R13. Figures that
@@ -19,7 +20,8 @@ them.
 
 The slice is signed off (SIGNOFF PASS in run R13, and again in runs R15 and
 R16 on the RTL of release 1.1), and so is the top (SIGNOFF PASS in run
-R16).
+R16). In run R17 both levels gave SIGNOFF PASS again, also with the
+sign-off command's release bars.
 
 1 Outline and pins
 ==================
@@ -297,6 +299,13 @@ synchronizers are not scanned.
 
 Every chain of the run R16 layout is closed: ``make scan-shift-top``
 shifts a pattern through all twelve (section 3 of the run R16 record).
+
+A stuck-at fault simulation of 65,536 random capture patterns on the placed
+netlists of run R17, with the SRAMs and the sensor as black boxes, detects
+80.6% of the top's uncollapsed pin faults (86.0% of the testable ones) and
+67.5% of the slice's (70.9%). Because the test mode holds every clock gate
+open, no fault in the gates' enable logic is detected in capture. Memory
+test and deterministic patterns are left to the chip's test flow.
 
 Each test input (``scan_en``, ``test_mode`` and ``scan_in``) drives a
 BUFx8 buffer of its own, placed in the control region's south band next to

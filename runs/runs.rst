@@ -203,6 +203,17 @@ run did not measure the figure.
      - 0 (router)
      - 71,876 own at synthesis
      - 16,027 cells, die 89,769
+   * - R17
+     - d8c81f2 (release 1.1)
+     - atc_slice, atc_top
+     - ``make signoff`` from an empty build: GDS, hand-off, whole sign-off runs with record checks, own checks; ``--release`` at both levels
+     - slice +81.0, top +13.6 (sign-off)
+     - 0
+     - slice +10.1, top +9.5 (FF)
+     - top 15 gcell edges at global route, 14 after repair (as R16); router violations 0
+     - 0 (router and sign-off DRC)
+     - 11,647 and 71,869 (sign-off's count)
+     - 16,027 cells, die 89,769
 
 R01 and R02 ran with ``FILL_DEPTH`` = 8, R05 to R14 with 12. Hold of R01 to
 R06 is reported before the clock tree and without hold repair.
