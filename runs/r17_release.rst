@@ -140,7 +140,12 @@ design file or a figure of section 1.
 * ``make model`` with the park model: 686,447 states in 292 s (one slot and
   the park of four), 688,555 in 161 s (two slots, park of two) and 222,566 in
   37 s (repeated invalidations), at two threads; ``make model-bad`` sees the
-  broken variants of findings W1 and W6 fail their properties.
+  broken variants of findings W1 and W6 fail their properties. Two slots
+  with the park of four, run once by hand at four threads: the search of
+  about 62.4 million states found no broken invariant and hit all four
+  covers in 58 minutes, and the liveness proof was stopped undecided at the
+  90-minute limit with 15.4 million constraints left. That size is not
+  passed.
 * ``make scan-faults-slice`` and ``scan-faults-top``: stuck-at fault
   simulation of 65,536 random capture patterns after 128 shift frames.
 
