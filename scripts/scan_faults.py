@@ -3,39 +3,6 @@
 # scan_faults.py
 # Stuck-at fault simulation of the scan patterns of a placed netlist
 # ============================================================================
-"""Full-scan, single-capture stuck-at fault simulation with random patterns.
-
-The netlist is parsed statement by statement (anything not understood fails
-the run), every cell is modelled from the `function`, `ff` and clock-gating
-attributes of the kit's Liberty files, and the test modes come from the
-`set_case_analysis` lines of the capture and shift constraint files.
-
-Each pattern is one frame: the chains load a random state into every scan
-flop, the inputs take the mode's values (case values from the constraints,
-other inputs random or X, see --ports), the combinational logic settles, each
-clock gate's latch takes ENA | SE (its Liberty statetable is checked to say
-so), one clock edge reaches a flop only where every gate on its clock path
-passes it, and the next states of all scan flops are unloaded and compared.
-The first blocks of patterns are shift frames (scan_en as in the shift
-constraints), which stand for the chain test; the rest are capture frames.
-
-Faults are stuck-at-0 and stuck-at-1 on every connected pin of every logic
-cell (uncollapsed), simulated by scripts/scan_faults_core.cpp, which is
-compiled at run time into the output folder. Black boxes (macros known only
-from their LEF) drive X.
-
-Exit status 0: the run went to the end, every statement of the netlist was
-understood and every cell was known. Coverage is a measured figure; it fails
-the run only below --min-coverage, which is off unless given.
-
-Other modes: --self-test runs the hand-written cases of
-tests/cases/scan_faults (known classes, bad inputs that must fail, and with
-SIM set a cross-check); --bad runs only the bad inputs; --cross-check N loads
-N patterns through the chains in the Verilog simulator (SIM) with the kit's
-cell models and compares every captured flop, and a sample of forced net
-faults, with the core. --icg-test-enable and --blackbox-outputs random are
-what-if runs that change the model, never the design.
-"""
 
 import argparse
 import gzip
@@ -1874,7 +1841,7 @@ def run(args):
 
 
 def parser():
-    p = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    p = argparse.ArgumentParser(description="Stuck-at fault simulation of random scan patterns")
     p.add_argument("--top")
     p.add_argument("--netlist", action="append", default=[], help="structural netlist (repeat for blocks "
                    "to flatten)")

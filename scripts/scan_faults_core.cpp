@@ -2,17 +2,9 @@
 // scan_faults_core.cpp
 // Parallel-pattern stuck-at fault simulation core of scripts/scan_faults.py
 // ============================================================================
-// The driver parses the netlist, the Liberty functions, the chains and the
-// test modes, and writes a flat model (format below). This core simulates
-// 64 patterns per word in three-valued logic (two rails: bit set in ONE means
-// 1, bit set in ZERO means 0, neither means X), one full-scan frame per
-// pattern: the chains are loaded with random states, the inputs are set for
-// the frame's mode, the combinational logic is evaluated, each clock gate's
-// latch takes ENA | SE, a flop captures only where every gate on its clock
-// path passes the clock, and the next states of the scan flops and the
-// observed outputs are compared. Each fault is propagated event-driven through
-// its fan-out cone only (single-fault propagation on the good machine's
-// values) and dropped when detected.
+// Three-valued logic on two rails, 64 patterns a word: a bit set in ONE
+// means 1, in ZERO means 0, in neither X. Each fault is propagated through
+// its fan-out cone only and dropped once detected.
 //
 // Input (whitespace-separated integers after a keyword per section):
 //   nets N
