@@ -1,20 +1,7 @@
 // ============================================================================
 // atc_rsp_xbar_tb.sv
-// Response crossbar at its ports: bypass latency, round-robin order, delivery
+// Response crossbar unit bench
 // ============================================================================
-//
-// The rules tested are those of the design plan (sections 3.3 and 4.2):
-//   * a response that finds its port's staging queue empty and an egress
-//     entry free goes straight to the egress register, so a response written
-//     into a top response queue at edge 6 is loaded into the client egress
-//     register at edge 7 (seven-cycle hit latency, interface section 4.1)
-//   * each port's arbiter takes the heads of the four slice queues and the
-//     miss-answer queue in round-robin order, and its pointer moves past the
-//     last head taken
-//   * every response is delivered once, with the client format of interface
-//     section 2.4; the order between sources is free and is not checked
-// The bypass is checked from a fresh reset with every source as the first one
-// of every port, since the arbiter's pointer has no position of its own then.
 
 `timescale 1ns/1ps
 

@@ -1,16 +1,7 @@
 // ============================================================================
 // atc_slice_counters_tb.sv
-// Slice event counters at their ports: 32-bit counts across the 16-bit carry
+// Slice event counters unit bench
 // ============================================================================
-//
-// The design plan (section 3.5) gives each slice 32-bit counters of hits,
-// misses, fills, merges, splits and drops, read one at a time through
-// cnt_sel and cnt_value; the interface specification (section 5.1) has the
-// counters 32 bits wide, counting from 0 after reset. cnt_sel takes the
-// counters in the plan's order, 0 for hits to 5 for drops, as the core
-// registers read them. The bench counts random events, up to four splits a
-// cycle, past 65,536 of every kind, and reads every counter after a few quiet
-// cycles, so the read latency is not assumed.
 
 `timescale 1ns/1ps
 

@@ -1,24 +1,11 @@
 // ============================================================================
 // atc_slice_fill_tb.sv
-// Slice fill engine at its ports: cuts and splits of invalidations
+// Slice fill engine unit bench
 // ============================================================================
-//
-// The rules tested are those of the design plan, section 3.4:
-//   * an invalidation of at most 32 KB (size 0 to 3) is one operation at the
-//     indices of its block; a larger one walks all 256 rows, one operation
-//     per row, and each operation is read, gap, write
-//   * every entry of the same PASID that overlaps the range is cut; a run
-//     that loses its middle keeps its left piece in place, and the right
-//     piece is written to the partner way (0 and 1, or 2 and 3) at the row
-//     that was read, unless that row was itself cut by the same invalidation
-//     or the operation is part of a walk, when the right piece is dropped
-//   * ways that neither lose a piece nor take one are not written
-// The bench stands in for the array and the compare: at each read grant it
-// makes up the four ways' entries and presents the compare's way registers
-// for them (hit, below, above, start, last, base, perm) until the write.
-// The fill engine sees only those registers, so the entries may be any
-// runs, including runs of ways 2 and 3 that leave their block, which the
-// slice itself never holds.
+
+// The bench stands in for the array and the compare, and makes up the
+// four ways' entries at each read grant. These may be any runs, including
+// runs of ways 2 and 3 that leave their block, which the slice never holds.
 
 `timescale 1ns/1ps
 

@@ -3,21 +3,6 @@
 # run.sh
 # Unit benches of the surviving mutants
 # ============================================================================
-#
-# Usage: run.sh [--good | --bad]
-#   (none)   every bench on the RTL, then every bench on its mutated copy
-#   --good   the benches on the RTL only
-#   --bad    the mutated copies only
-#
-# The mutants are those of the sign-off draw (mutants.csv of each level):
-#   top 2     rtl/atc_rsp_xbar.sv:267, bit 0 of 'port_request[p] & above[p]'
-#             stuck at 0 in '~masked' (the draw's copy is port 2's arbiter)
-#   slice 6   rtl/atc_slice_counters.sv:42, increment bit 6 (the fill event)
-#             inverted in the carry of counter 2
-#   slice 104 rtl/atc_slice_fill.sv:352, '!op_walk' stuck at 1 in way 2's
-#             from_partner
-# The other survivors are argued equivalent in signoff/atc_top.toml and
-# signoff/atc_slice.toml, and have no bench here.
 
 set -u
 cd "$(dirname "$0")/../.."
