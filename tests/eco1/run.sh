@@ -1,0 +1,229 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh
+# Send order benches on the patched or released RTL
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/../.."
+
+mode=top
+case "${1:-}" in
+  "")             ;;
+  --release)      mode=top-release ;;
+  --unit)         mode=unit ;;
+  --unit-release) mode=unit-release ;;
+  *)              echo "usage: $0 [--release | --unit | --unit-release]" >&2; exit 2 ;;
+esac
+if [ $# -gt 1 ]; then
+  echo "usage: $0 [--release | --unit | --unit-release]" >&2
+  exit 2
+fi
+
+# Simulator command from the environment, else from the tools include
+if [ -z "${SIM:-}" ] && [ -f tools/tools.mk ]; then
+  SIM=$(sed -n 's/^SIM *[:?]\?= *//p' tools/tools.mk | head -1)
+fi
+if [ -z "${SIM:-}" ]; then
+  echo "eco1: no simulator command (set SIM, or define SIM in tools/tools.mk)" >&2
+  exit 1
+fi
+
+ECO1=build/atc_top_eco1
+case $mode in
+  top|unit)
+    RTL_DIR=$ECO1/rtl
+    DESIGN=$ECO1/design.json
+    if [ ! -f "$ECO1/rtl/patched" ] || [ ! -f "$DESIGN" ]; then
+      echo "eco1: no patched RTL in $ECO1, run make rtl-eco1 first" >&2
+      exit 1
+    fi
+    ;;
+  *)
+    RTL_DIR=rtl
+    DESIGN=design.json
+    ;;
+esac
+
+WORK=${ECO1_BENCH_DIR:-build/eco1_bench}
+mkdir -p "$WORK"
+WORK=$(cd "$WORK" && pwd)
+
+# The same runs as the bench's sign-off entry
+TOP_BENCH=atc_send_order_tb
+TOP_RUNS=("+host_delay=2" "+host_delay=30")
+UNIT_BENCH=atc_send_unit_tb
+
+# ----------------------------------------------------------------------------
+# File lists
+# ----------------------------------------------------------------------------
+# Top level: the macro models of the sign-off configuration, the kit cells
+# that the RTL instantiates, the design's files and the bench.
+top_files() {
+  python3 - "$DESIGN" signoff/atc_top.toml <<'EOF'
+import json
+import pathlib
+import re
+import sys
+import tomllib
+
+design = json.loads(pathlib.Path(sys.argv[1]).read_text())
+config = tomllib.loads(pathlib.Path(sys.argv[2]).read_text())
+files = []
+for macro in config.get("macro", []):
+    files += macro.get("model", [])
+cells = set()
+for name in design["files"]:
+    cells.update(re.findall(r"\b(\w+_ASAP7_75t_[RLS])\b", pathlib.Path(name).read_text()))
+for cell in sorted(cells):
+    model = pathlib.Path("views/models") / f"{cell}.sv"
+    if not model.is_file():
+        sys.exit(f"eco1: no model of the kit cell {cell}")
+    files.append(str(model))
+files += design["files"]
+files += ["model/atc_model_pkg.sv", "tests/eco1/atc_send_order_tb.sv"]
+for name in files:
+    if not pathlib.Path(name).is_file():
+        sys.exit(f"eco1: {name} not found")
+print("\n".join(files))
+EOF
+}
+
+unit_files() {
+  local file
+  for file in $(python3 scripts/rtl_files.py atc_miss_table "$RTL_DIR"); do
+    echo "$file"
+  done
+  echo views/models/fakeram7_128x64.sv
+  echo views/models/ICGx1_ASAP7_75t_R.sv
+  echo tests/eco1/atc_send_unit_tb.sv
+}
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# simulate NAME TOP LIST [PLUSARGS...]: writes $WORK/NAME.log, sets status
+# and seconds. Verilator builds once for each file list.
+simulate() {
+  local name=$1 top=$2 list=$3
+  shift 3
+  local log="$WORK/$name.log" objects start
+  objects="$WORK/$(basename "$list" .f).obj"
+  case "$SIM" in
+    verilator*)
+      if [ ! -x "$objects/V$top" ] || ! cmp -s "$list" "$objects/files.f"; then
+        rm -rf "$objects"
+        start=$(date +%s.%N)
+        # shellcheck disable=SC2086
+        if ! timeout 900 $SIM --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --timescale 1ns/1ps \
+             -f "$list" --top-module "$top" -Mdir "$objects" > "$WORK/$name.build.log" 2>&1; then
+          echo "eco1: the simulator did not build $top, see $WORK/$name.build.log" >&2
+          tail -5 "$WORK/$name.build.log" >&2
+          status=3
+          seconds=0
+          return
+        fi
+        cp "$list" "$objects/files.f"
+        printf "built %s in %.1f s\n" "$top" "$(echo "$(date +%s.%N) - $start" | bc)"
+      fi
+      start=$(date +%s.%N)
+      timeout 600 "$objects/V$top" "$@" > "$log" 2>&1
+      status=$?
+      ;;
+    *)
+      start=$(date +%s.%N)
+      # shellcheck disable=SC2086
+      timeout 600 $SIM -f "$list" --top "$top" --timescale 1ns/1ps --cache "$WORK/cache_$top" "$@" > "$log" 2>&1
+      status=$?
+      ;;
+  esac
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+}
+
+# ----------------------------------------------------------------------------
+# Top-level bench
+# ----------------------------------------------------------------------------
+run_top() {
+  local release=$1 list="$WORK/top_$2.f" failed=0 plusargs name verdict
+  if ! top_files > "$list"; then
+    return 1
+  fi
+  for plusargs in "${TOP_RUNS[@]}"; do
+    name="top_$2_$(echo "$plusargs" | tr -c 'A-Za-z0-9\n' '_' | sed 's/^_*//')"
+    # shellcheck disable=SC2086
+    simulate "$name" "$TOP_BENCH" "$list" $plusargs +period_ns=1.0
+    grep -E "^(Longest wait|[0-9]+ waits broke|Watchdog)" "$WORK/$name.log" | sed 's/^/  /'
+    grep -E "^CHECK FAILED" "$WORK/$name.log" | head -2 | sed 's/^/  /'
+    verdict=$(grep -E "^BENCH (PASS|FAIL)" "$WORK/$name.log" | tail -1)
+    if [ "$release" = 0 ]; then
+      if [ "$verdict" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" "$WORK/$name.log" && [ $status -eq 0 ]; then
+        printf "PASS  %-28s %6.1f s\n" "$plusargs" "$seconds"
+      else
+        printf "FAIL  %-28s %6.1f s  %s (status %d), see %s\n" "$plusargs" "$seconds" "${verdict:-no verdict}" $status "$WORK/$name.log"
+        failed=1
+      fi
+    else
+      # The release must break the bound, with the longest wait reported
+      if [ "$verdict" = "BENCH FAIL" ] && [ $status -eq 0 ] \
+         && grep -q "^Longest wait in Translation Requests" "$WORK/$name.log" \
+         && grep -qE "^[0-9]+ waits broke the limit" "$WORK/$name.log"; then
+        printf "PASS  %-28s %6.1f s  release 1.1 breaks the bound\n" "$plusargs" "$seconds"
+      else
+        printf "FAIL  %-28s %6.1f s  release 1.1 not caught: %s (status %d), see %s\n" "$plusargs" "$seconds" \
+          "${verdict:-no verdict}" $status "$WORK/$name.log"
+        failed=1
+      fi
+    fi
+  done
+  return $failed
+}
+
+# ----------------------------------------------------------------------------
+# Unit bench on the miss table
+# ----------------------------------------------------------------------------
+run_unit() {
+  local release=$1 list="$WORK/unit_$2.f" name="unit_$2" verdict caught=""
+  unit_files > "$list"
+  if ! grep -q "/atc_miss_table.sv$" "$list"; then
+    echo "eco1: atc_miss_table not found in $RTL_DIR" >&2
+    return 1
+  fi
+  simulate "$name" "$UNIT_BENCH" "$list"
+  grep -E "^(unit case|  case b|unit bound|unit bench)" "$WORK/$name.log"
+  grep -E "^(CHECK|BOUND) FAILED" "$WORK/$name.log" | head -6
+  verdict=$(grep -E "^UNIT (PASS|FAIL)" "$WORK/$name.log" | tail -1)
+  printf "%s  (%.1f s)\n" "${verdict:-no verdict}" "$seconds"
+  if [ "$release" = 0 ]; then
+    if [ "$verdict" = "UNIT PASS" ] && [ $status -eq 0 ]; then
+      return 0
+    fi
+    echo "eco1: unit bench failed (status $status), see $WORK/$name.log" >&2
+    return 1
+  fi
+
+  # A run that did not finish catches nothing
+  if [ -z "$verdict" ] || ! grep -q "^unit bound:" "$WORK/$name.log"; then
+    echo "eco1: unit bench on release 1.1 did not finish with a verdict (status $status), see $WORK/$name.log" >&2
+    return 1
+  fi
+  if grep -q "^unit case a, .*: FAIL" "$WORK/$name.log"; then
+    caught="the wrap case"
+  fi
+  if grep -q "^unit bound: FAIL" "$WORK/$name.log"; then
+    caught="${caught:+$caught and }the bound"
+  fi
+  if [ -z "$caught" ]; then
+    echo "release 1.1 not caught: neither the wrap case nor the bound failed"
+    return 1
+  fi
+  echo "release 1.1 caught by $caught"
+  return 0
+}
+
+case $mode in
+  top)          run_top 0 eco1 ;;
+  top-release)  run_top 1 release ;;
+  unit)         run_unit 0 eco1 ;;
+  unit-release) run_unit 1 release ;;
+esac
+exit $?
