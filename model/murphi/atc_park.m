@@ -43,6 +43,17 @@
 --    where a completion is used: no answer or fill taken from a completion
 --    after the device has parsed the invalidation of its page carries the
 --    old translation.
+--  * Send order: waiting Translation Requests leave round robin by slot,
+--    from the slot after the one that left last (slot 0 at the start, as
+--    after a core reset). A request leaves in one step between any two
+--    edges, which covers backpressure on ats_out_ and the cycles in which a
+--    completion holds the send register. The send register and the outbound
+--    register are not modelled, and the next slot is chosen as a request
+--    leaves instead of one request ahead. So a slot that starts to wait after
+--    the register's pick and is passed by the picked slot is not covered,
+--    although the bound holds there too, because the picked slot lies
+--    between the slot that left last and the waiting one. One slot has no
+--    order, so only the two-slot size checks the bound.
 --  * Host: the Translation Request reaches the host when it leaves the
 --    slot; the host answers any held request at any time, for its page or for
 --    the whole region. One Invalidate Request in the whole run remaps its
@@ -64,6 +75,9 @@
 --   2  review finding W6: the match bits of the park entry that moves are
 --      not moved to its new slot, so a miss in the insert stage opens a
 --      second chain for the page (rejected on the one-chain property)
+--   3  the send order of release 1.1: the lowest waiting slot leaves first,
+--      so one slot can send twice while another waits (rejected on the
+--      bound at two slots)
 
 const
   BAD           : 0;
@@ -82,6 +96,7 @@ type
   ChainIx  : 0..CHAINS-1;
   Count    : 0..WAITERS;
   Load     : 0..WAITERS+2;
+  Sends    : 0..2;
 
   Slot : record
     valid  : boolean;
@@ -90,6 +105,8 @@ type
     stale  : boolean;
     nofill : boolean;
     send   : boolean;   -- Translation Request waits to leave
+    ahead  : array [SlotIx] of Sends;   -- while it waits, requests that
+                                        -- left from each other slot
   end;
 
   ParkEntry : record
@@ -139,6 +156,7 @@ var
   closed     : array [0..CLOSED_DEPTH-1] of Closed;
   closed_n   : 0..CLOSED_DEPTH;
   free_w     : Count;
+  last_sent  : SlotIx;  -- slot whose Translation Request left last
   wait_move  : 0..3;    -- cycles without a move while a chain is parked and a
                         -- slot is free
 
@@ -193,6 +211,15 @@ begin
   undefine s.stale;
   undefine s.nofill;
   undefine s.send;
+  undefine s.ahead;
+end;
+
+procedure start_send(s : SlotIx);
+begin
+  slot[s].send := true;
+  for t : SlotIx do
+    if t != s then slot[s].ahead[t] := 0; end;
+  end;
 end;
 
 procedure clear_park(var e : ParkEntry);
@@ -293,6 +320,7 @@ begin
   undefine closed;
   closed_n := 0;
   free_w := WAITERS;
+  last_sent := 0;
   wait_move := 0;
   for s : SlotIx do
     host_tag[s].held := false;
@@ -429,7 +457,7 @@ begin
     slot[pick].n := 1;
     slot[pick].stale := false;
     slot[pick].nofill := false;
-    slot[pick].send := true;
+    start_send(pick);
     free_w := free_w - 1;
   end;
   if insert_park then
@@ -451,7 +479,7 @@ begin
     slot[pick].n := park[rd].n;
     slot[pick].stale := false;
     slot[pick].nofill := false;
-    slot[pick].send := true;
+    start_send(pick);
     clear_park(park[rd]);
     park_rd := next_park(rd);
     park_count := park_count - 1;
@@ -473,7 +501,7 @@ begin
   if cpl_drop then
     slot[cs].stale := false;
     slot[cs].nofill := false;
-    slot[cs].send := true;
+    start_send(cs);
   end;
   if cpl_take then clear_in(); end;
 
@@ -548,19 +576,34 @@ end;
 -- Builder, host and parser, between edges
 -- ----------------------------------------------------------------------------
 
--- Waiting Translation Requests leave lowest slot first
+-- Waiting Translation Requests leave round robin by slot
 rule "a Translation Request leaves"
   exists s : SlotIx do slot[s].valid & slot[s].send endexists
 ==>
 var done : boolean;
+    s : SlotIx;
 begin
   done := false;
-  for s : SlotIx do
+  for k := 1 to SLOTS do
+    if BAD = 3 then
+      s := k - 1;
+    else
+      s := (last_sent + k) % SLOTS;
+    end;
     if !done & slot[s].valid & slot[s].send then
       assert !host_tag[s].held "Translation Request for a tag already outstanding";
+      for t : SlotIx do
+        if t != s & slot[t].valid then
+          if slot[t].send & slot[t].ahead[s] < 2 then
+            slot[t].ahead[s] := slot[t].ahead[s] + 1;
+          end;
+        end;
+      end;
       slot[s].send := false;
+      undefine slot[s].ahead;
       host_tag[s].held := true;
       host_tag[s].after := remap_done;
+      last_sent := s;
       done := true;
     end;
   end;
@@ -644,6 +687,14 @@ invariant "park: the oldest entry moves into a slot as soon as one is free"
 
 invariant "park: entries are held from the read pointer, oldest first"
   park_ring_ok();
+
+-- Section 3.1: while a slot's Translation Request waits, at most SLOTS-1
+-- requests of other slots leave, one from each slot at most.
+invariant "send order: while a request waits, at most SLOTS-1 others leave, one from each slot at most"
+  forall s : SlotIx do
+    (slot[s].valid & slot[s].send) ->
+      forall t : SlotIx do t != s -> slot[s].ahead[t] <= 1 endforall
+  endforall;
 
 -- Section 2.4: every accepted request is answered exactly once. Each miss
 -- taken into the compare stage is counted on its page until the answer

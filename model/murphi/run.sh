@@ -38,6 +38,7 @@ good_checks=(
 bad_checks=(
     "atc_park_bad_w1|atc_park.m|BAD=1|invariant \"order: no later miss opens a slot while a chain waits in the park\" failed"
     "atc_park_bad_w6|atc_park.m|BAD=2|invariant \"chains: one chain per page at a time, in a slot or in the park\" failed"
+    "atc_park_bad_order|atc_park.m|BAD=3 SLOTS=2 PARK_DEPTH=2|invariant \"send order: while a request waits, at most SLOTS-1 others leave, one from each slot at most\" failed"
 )
 if [ "$bad" -eq 1 ]; then
     checks=("${bad_checks[@]}")
