@@ -209,8 +209,8 @@ Response on ``cl_rsp_``                          free          free
 ================================================ ============= ================
 
 Two requests on one page always go to the same slice. Waiting Translation
-Requests leave lowest slot first, whatever the order of their misses, so even
-the misses of one slice can send theirs in either order. Responses are told
+Requests leave in the slot order of section 3.1, whatever the order of their
+misses, so even the misses of one slice can send theirs in either order. Responses are told
 apart by their tags. Requests of different ports have no order among them.
 
 3 ATS messages
@@ -220,9 +220,32 @@ apart by their tags. Requests of different ports have no order among them.
 ---------------------------
 
 Every outbound message is one beat with ``ats_out_last`` = 1. Bits [127:124]
-hold the message type, and every bit not listed is 0. Translation Requests
-that wait for the stream leave on successive cycles while ``ats_out_ready``
-is high, one for each open slot that has not sent its request.
+hold the message type, and every bit not listed is 0. Every open slot that
+has not sent its request, or whose stale completion was dropped, sends one
+Translation Request. Requests that wait for the stream leave on successive
+cycles while ``ats_out_ready`` is high, apart from one cycle for each
+completion taken by the miss table and one for each Invalidate Completion
+sent, which goes first.
+
+Waiting requests are taken round robin by slot. A send register holds the
+slot whose request is taken next. When that request is taken, or while the
+register holds none, the register loads the first waiting slot in a search
+that starts at the slot after the register's own, wraps from slot 31 to
+slot 0 and ends with the register's own slot. While none waits, the register
+holds none and keeps its slot, which is slot 0 after a core reset.
+
+A request waits from the cycle after its slot opens, or after its stale
+completion is dropped (section 4.4), which is the first cycle that the
+search sees it, until it leaves. The search sees only the slots that wait
+when the register loads, so a slot that begins to wait later, and lies
+ahead of the register's slot in the search order, is passed over once. This
+includes a slot that opens in the cycle of a load. While a request waits,
+at most 31 requests of other slots are taken, one from each slot at most,
+and at most 33 other Translation Requests leave on ``ats_out_``, because two
+can already be held between the miss table and the stream, one in the
+request register and one in the outbound register.
+
+Message types are listed in the following table.
 
 =========================== ==== ============================================
 Message                     Type Fields

@@ -392,6 +392,16 @@ that the insert stage parks in the same cycle, as against a slot that it
 opens, so two misses on a new page in successive cycles make one chain. With the park full, a miss that finds no chain
 waits in the insert stage for the next move.
 
+Waiting Translation Requests are taken round robin by slot (interface
+specification, section 3.1). A send register holds the next slot to send, so
+the slot read multiplexer is steered from flops. It loads the first waiting
+slot above its own, or else the first from slot 0, found in one search over
+64 bits: the waiting slots masked to those above the register's, then all of
+them. The search is a tree of halves, six levels deep. The register keeps its
+slot while none waits. Release 1.1 took the lowest waiting slot, which let a
+high slot wait without bound once the freed low slots kept reopening (design
+review, V7). The change adds no register, so the clock tree is kept.
+
 Without the park one such miss held every later miss in the insert stage,
 and with the request pools a port's misses on a new page can reach the miss
 table ahead of its older misses on pages of other slices (section 4.2). In the
