@@ -17,6 +17,7 @@ include tools/tools.mk
         cts-slice groute-slice route-slice final-slice gds-slice picture-slice \
         synth-top floorplan-top pdn-top scan-top gpl-top place-top cts-top groute-top route-top \
         eco-top final-top gds-top picture-top abstract-top handoff handoff-load \
+        rtl-eco1 synth-eco1 final-top-eco1 gds-top-eco1 eco1-bench eco1-bench-release eco1-unit eco1-unit-release \
         flat-timing sensor-timing check-timing-cases \
         equiv-slice equiv-top xcheck xcheck-bad park park-bad mutants-unit model-bad check-floorplan check-floorplan-cases check-views \
         scan-shift-slice scan-shift-top scan-faults-slice scan-faults-top scan-faults-cases scan-faults-bad \
@@ -350,6 +351,93 @@ $(TOP)/atc_top_ff.lib: $(TOP)/abstract.md5
 	@$(TOP_ENV) SDC_FILES="$(TOP_ABSTRACT_SDC)" ABSTRACT_DB=final.odb CORNER=ff LIB_FILES="$(TOP_FAST_LIBS)" \
 	$(LAYOUT_CMD) $(LAYOUT_LOG) $(TOP)/abstract_ff.log flow/common/abstract.tcl > /dev/null \
 	  || (tail -5 $(TOP)/abstract_ff.log; exit 1)
+
+# ============================================================================
+# atc_top_eco1: send order of the Translation Requests
+# ============================================================================
+# The patch applies to a copy of the RTL of release 1.1, which stays as it is
+# so that the release database above is rebuilt unchanged.
+ECO1       := $(BUILD)/atc_top_eco1
+ECO1_PATCH := eco/eco1_send_order/send_order.patch
+ECO1_RTL   := $(patsubst $(RTL_DIR)/%,$(ECO1)/rtl/%,$(TOP_RTL))
+ECO1_ALL   := $(patsubst $(RTL_DIR)/%,$(ECO1)/rtl/%,$(wildcard $(RTL_DIR)/*.sv))
+
+rtl-eco1:   $(ECO1)/rtl/patched
+synth-eco1: $(ECO1)/synth.v
+
+$(ECO1)/rtl.md5: $(wildcard $(RTL_DIR)/*.sv) $(ECO1_PATCH) design.json scripts/eco_design.py
+$(ECO1)/rtl/patched $(ECO1)/design.json &: $(ECO1)/rtl.md5
+	@echo "patch  $(ECO1_PATCH)"
+	@rm -rf $(ECO1)/rtl && mkdir -p $(ECO1)/rtl/rtl
+	@cp $(RTL_DIR)/*.sv $(ECO1)/rtl/rtl/
+	@cd $(ECO1)/rtl && patch -s -p1 < $(CURDIR)/$(ECO1_PATCH)
+	@mv $(ECO1)/rtl/rtl/*.sv $(ECO1)/rtl/ && rmdir $(ECO1)/rtl/rtl
+	@$(PYTHON) scripts/eco_design.py --design design.json --rtl $(ECO1)/rtl --out $(ECO1)/design.json
+	@touch $(ECO1)/rtl/patched
+$(ECO1_ALL): $(ECO1)/rtl/patched ;
+
+# Synthesis of the patched RTL, as for the release
+$(ECO1)/synth.md5: $(ECO1)/rtl/patched $(TOP_SDC) tools/synth.tcl flow/platform.mk $(SENSOR_LIB)
+$(ECO1)/synth.md5: STAMP_SETTINGS = units="$(TOP_UNITS)" patch=$(shell md5sum < $(ECO1_PATCH) | cut -c1-32)
+$(ECO1)/synth.v: $(ECO1)/synth.md5
+	@echo "synthesis  atc_top_eco1"
+	@SYNTH_TOP=atc_top SYNTH_NETLIST=$@ SYNTH_RTL="$(ECO1_RTL)" SYNTH_BLACKBOXES=atc_slice \
+	SYNTH_KEEP="$(TOP_UNITS)" \
+	SYNTH_SDC="$(TOP_SDC)" SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_STAGES=$(ECO1)/stages THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MISS_RAM_LIB) $(SENSOR_LIB)" \
+	SYNTH_MACRO_LEFS="$(MISS_RAM_LEF) $(SENSOR_LEF)" \
+	$(SYNTH_CMD) > $(ECO1)/synth.log 2>&1 || (tail -20 $(ECO1)/synth.log; exit 1)
+
+# Send-order benches: the top-level bench and the miss table's directed
+# cases on the patched RTL, and the same seen to fail on release 1.1
+eco1-bench: $(ECO1)/rtl/patched
+	@SIM="$(SIM)" ECO1_BENCH_DIR=$(BUILD)/eco1_bench tests/eco1/run.sh
+
+eco1-bench-release: $(ECO1)/rtl/patched
+	@SIM="$(SIM)" ECO1_BENCH_DIR=$(BUILD)/eco1_bench tests/eco1/run.sh --release
+
+eco1-unit: $(ECO1)/rtl/patched
+	@SIM="$(SIM)" ECO1_BENCH_DIR=$(BUILD)/eco1_bench tests/eco1/run.sh --unit
+
+eco1-unit-release: $(ECO1)/rtl/patched
+	@SIM="$(SIM)" ECO1_BENCH_DIR=$(BUILD)/eco1_bench tests/eco1/run.sh --unit-release
+
+# Netlist difference: the registers whose next state changed, the release
+# layout's cells that only they read, and the patched logic that feeds them
+ECO1_LEFS := $(CELL_LEFS) $(TOP_LEFS)
+$(ECO1)/patch.md5: $(TOP)/synth.v $(ECO1)/synth.v $(TOP)/final.v scripts/eco_diff.py scripts/scan_faults.py
+$(ECO1)/patch.tcl $(ECO1)/patch.json &: $(ECO1)/patch.md5
+	@echo "netlist difference  atc_top_eco1"
+	@$(PYTHON) scripts/eco_diff.py --before $(TOP)/synth.v --after $(ECO1)/synth.v --layout $(TOP)/final.v \
+	  --lef $(ECO1_LEFS) --no-reuse --out $(ECO1)/patch.json --tcl $(ECO1)/patch.tcl > $(ECO1)/patch.log 2>&1 \
+	  || (tail -5 $(ECO1)/patch.log; exit 1)
+	@grep "^eco_diff:" $(ECO1)/patch.log
+
+# The ECO on the release's routed database: the old cells out, the new ones
+# placed beside their pins without moving any other cell, the touched nets
+# routed again, the changed paths repaired, fill
+ECO1_ENV = LEVEL=atc_top LEVEL_DIR=flow/top RESULTS=$(ECO1) SDC_FILES="$(TOP_SDC)" \
+           $(call LAYOUT_VARS,$(TOP_LIBS),$(TOP_LEFS)) FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
+           ECO_START=../atc_top/final.odb ECO_SETTINGS=flow/eco1/settings.tcl ECO_PATCH=$(ECO1)/patch.tcl
+final-top-eco1: $(ECO1)/final.odb
+gds-top-eco1:   $(ECO1)/final.gds
+
+$(ECO1)/final.odb: private THREADS = $(ROUTE_THREADS)
+$(ECO1)/final.md5: $(TOP)/final.odb $(ECO1)/patch.tcl flow/common/eco_patch.tcl flow/eco1/settings.tcl \
+                   $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS_ALL)
+$(ECO1)/final.odb: $(ECO1)/final.md5
+	@echo "layout  atc_top_eco1 final.odb"
+	@$(ECO1_ENV) $(LAYOUT_CMD) $(LAYOUT_LOG) $(ECO1)/final.log flow/common/eco_patch.tcl > /dev/null \
+	  || (tail -5 $(ECO1)/final.log; exit 1)
+	@cat $(ECO1)/reports/eco_summary.txt
+$(ECO1)/final.def $(ECO1)/final.v $(ECO1)/final.spef: $(ECO1)/final.odb ;
+
+$(ECO1)/final.gds: $(ECO1)/final.def $(SLICE)/final.gds scripts/merge_gds.py
+	@echo "gds  atc_top_eco1"
+	@$(GDS_PYTHON) scripts/merge_gds.py --def $< --tech-lef $(TECH_LEF) \
+	  --lef $(CELL_LEFS) $(TOP_LEFS) --gds $(CELL_GDS) $(SLICE)/final.gds \
+	  --lef-only "fakeram*" "droop_sensor" --out $@ > $(ECO1)/gds.log 2>&1 \
+	  || (tail -5 $(ECO1)/gds.log; exit 1)
 
 # ============================================================================
 # Hand-off
