@@ -9,7 +9,9 @@ module atc_send_order_tb;
 
   import atc_model_pkg::*;
 
-  localparam int WAIT_LIMIT     = REQUEST_SLOTS;
+  // A waiting request can follow the 31 takes of other slots and the two
+  // requests already held in the request and outbound registers.
+  localparam int WAIT_LIMIT     = REQUEST_SLOTS + 1;
   localparam int READY_EVERY    = 4;
   localparam int RESET_CYCLES   = 16;
   localparam int CLEAR_LIMIT    = 2000;

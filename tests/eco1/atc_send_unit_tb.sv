@@ -11,7 +11,7 @@ module atc_send_unit_tb;
 
   localparam int SLOT_W        = $clog2(REQ_SLOTS);
   localparam int MISS_IDS      = 1 << (PORT_W + TAG_W);
-  localparam int TAKE_LIMIT    = REQ_SLOTS - 1;
+  localparam int ITAG_W        = $clog2(ITAGS);
   localparam int LEAVE_LIMIT   = REQ_SLOTS;
   localparam int WAIT_LIMIT    = 3000;
   localparam int QUIET         = 24;
@@ -22,6 +22,9 @@ module atc_send_unit_tb;
   localparam int READY_OPEN    = 1;
   localparam int READY_CREDIT  = 2;
   localparam int READY_RANDOM  = 3;
+
+  localparam logic [3:0] TYPE_REQUEST         = 4'h1;
+  localparam logic [3:0] TYPE_INVALIDATE_DONE = 4'h2;
 
   // --------------------------------------------------------------------------
   // Clock and design ports
@@ -35,12 +38,26 @@ module atc_send_unit_tb;
   logic [NUM_SLICES-1:0]               miss_credit;
 
   logic                                tr_valid;
-  logic                                tr_ready     = 1'b0;
+  logic                                tr_ready;
+  logic                                bench_ready  = 1'b0;
   logic [TAG_W-1:0]                    tr_rtag;
   logic [PASID_W-1:0]                  tr_pasid;
   logic [VPN_W-1:0]                    tr_vpn;
   logic                                out_tr_valid = 1'b0;
   logic [SLOT_W-1:0]                   out_tr_slot  = '0;
+
+  logic                                builder_on    = 1'b0;
+  logic                                builder_ready;
+  logic                                builder_tr_valid;
+  logic [SLOT_W-1:0]                   builder_tr_slot;
+  logic                                builder_ic_valid;
+  logic                                ats_out_valid;
+  logic                                ats_out_ready = 1'b1;
+  logic [ATS_W-1:0]                    ats_out_data;
+  logic                                ats_out_last;
+  logic                                ic_valid      = 1'b0;
+  logic                                ic_ready;
+  logic [ITAG_W-1:0]                   ic_itag       = '0;
 
   logic                                epoch;
   logic [REQ_SLOTS-1:0]                awaiting;
@@ -90,9 +107,9 @@ module atc_send_unit_tb;
     .tr_rtag         (tr_rtag),
     .tr_pasid        (tr_pasid),
     .tr_vpn          (tr_vpn),
-    .out_tr_valid    (out_tr_valid),
-    .out_tr_slot     (out_tr_slot),
-    .ats_out_ready   (1'b1),
+    .out_tr_valid    (builder_on ? builder_tr_valid : out_tr_valid),
+    .out_tr_slot     (builder_on ? builder_tr_slot : out_tr_slot),
+    .ats_out_ready   (ats_out_ready),
     .epoch           (epoch),
     .awaiting        (awaiting),
     .orphan          (orphan),
@@ -123,6 +140,32 @@ module atc_send_unit_tb;
     .chains_pending  (chains_pending),
     .chain_done      (chain_done),
     .ev_stale_drop   (ev_stale_drop)
+  );
+
+  // Outbound register of the top, attached for the cases seen on ats_out_.
+  // Otherwise the bench drives the request stream and the send marks itself.
+  assign tr_ready = builder_on ? builder_ready : bench_ready;
+
+  atc_ats_builder builder (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (1'b0),
+    .core_ready    (1'b1),
+    .ic_valid      (ic_valid),
+    .ic_ready      (ic_ready),
+    .ic_itag       (ic_itag),
+    .tr_valid      (tr_valid && builder_on),
+    .tr_ready      (builder_ready),
+    .tr_rtag       (tr_rtag),
+    .tr_pasid      (tr_pasid),
+    .tr_vpn        (tr_vpn),
+    .ats_out_valid (ats_out_valid),
+    .ats_out_ready (ats_out_ready),
+    .ats_out_data  (ats_out_data),
+    .ats_out_last  (ats_out_last),
+    .out_tr_valid  (builder_tr_valid),
+    .out_tr_slot   (builder_tr_slot),
+    .out_ic_valid  (builder_ic_valid)
   );
 
   // --------------------------------------------------------------------------
@@ -171,6 +214,10 @@ module atc_send_unit_tb;
   int          openings  = 0;
   logic [REQ_SLOTS-1:0] valid_before = '0;
   bit          auto_complete = 1'b0;
+  int          port_log [$];
+  bit          port_sent [REQ_SLOTS];
+  int          ic_queue [$];
+  bit          ic_taken = 1'b0;
   bit          complete_oldest = 1'b0;
   int          complete_delay = 0;
 
@@ -191,8 +238,11 @@ module atc_send_unit_tb;
   int          edges = 0;
   int          wait_begin [REQ_SLOTS];
   int          take_edge [REQ_SLOTS];
+  int          take_limit = REQ_SLOTS - 1;
+  bit          wait_from_open = 1'b0;
 
   // Results
+  string       chosen;
   bit          case_passed [$];
   bit          case_ok;
   int          errors = 0;
@@ -251,11 +301,21 @@ module atc_send_unit_tb;
     return 1'b1;
   endfunction
 
+  // Requests in the order seen on ats_out_ with the builder attached, else
+  // in the order that they left the request register
+  function automatic int sent_size();
+    return builder_on ? port_log.size() : tr_log.size();
+  endfunction
+
+  function automatic int sent_slot(int k);
+    return builder_on ? port_log[k] : tr_log[k];
+  endfunction
+
   function automatic string order_text(int first, int count);
     string text;
     text = "";
-    for (int k = first; k < first + count && k < tr_log.size(); k++)
-      text = k == first ? $sformatf("%0d", tr_log[k]) : {text, $sformatf(" %0d", tr_log[k])};
+    for (int k = first; k < first + count && k < sent_size(); k++)
+      text = k == first ? $sformatf("%0d", sent_slot(k)) : {text, $sformatf(" %0d", sent_slot(k))};
     return text;
   endfunction
 
@@ -279,11 +339,12 @@ module atc_send_unit_tb;
 
     // Request stream and the builder's send marks
     case (ready_mode)
-      READY_OPEN:   tr_ready = 1'b1;
-      READY_CREDIT: tr_ready = ready_credit > 0;
-      READY_RANDOM: tr_ready = $urandom_range(99) < ready_percent;
-      default:      tr_ready = 1'b0;
+      READY_OPEN:   bench_ready = 1'b1;
+      READY_CREDIT: bench_ready = ready_credit > 0;
+      READY_RANDOM: bench_ready = $urandom_range(99) < ready_percent;
+      default:      bench_ready = 1'b0;
     endcase
+    ats_out_ready = builder_on ? bench_ready : 1'b1;
     out_tr_valid   = mirror_pending;
     out_tr_slot    = mirror_slot;
     mirror_pending = 1'b0;
@@ -300,7 +361,8 @@ module atc_send_unit_tb;
     if (auto_complete && cpl_queue.size() == 0) begin
       pick = -1;
       for (int s = 0; s < REQ_SLOTS; s++)
-        if (slot_sent[s] && cycle - sent_cycle[s] >= complete_delay && cycle - sent_cycle[s] >= 2) begin
+        if (slot_sent[s] && cycle - sent_cycle[s] >= complete_delay && cycle - sent_cycle[s] >= 2
+            && (!builder_on || port_sent[s])) begin
           if (complete_oldest ? (pick < 0 || sent_cycle[s] < sent_cycle[pick]) : (pick < 0 || $urandom_range(2) == 0))
             pick = s;
         end
@@ -322,6 +384,16 @@ module atc_send_unit_tb;
       hdr_valid  = 1'b1;
       hdr_slot   = SLOT_W'(orphan_queue.pop_front());
       hdr_orphan = 1'b1;
+    end
+
+    // Invalidate Completions, from outside the miss table
+    if (ic_valid && ic_taken) begin
+      ic_valid = 1'b0;
+      ic_taken = 1'b0;
+    end
+    if (!ic_valid && ic_queue.size() != 0 && rst_n) begin
+      ic_valid = 1'b1;
+      ic_itag  = ITAG_W'(ic_queue.pop_front());
     end
 
     // Stale marks, on slots whose completion has not started
@@ -361,7 +433,7 @@ module atc_send_unit_tb;
         tr_log.push_back(slot);
         tr_count++;
         idle = 0;
-        if (ready_mode == READY_CREDIT)
+        if (ready_mode == READY_CREDIT && !builder_on)
           ready_credit--;
         if (tr_rtag[6:5] != 2'b00 || tr_rtag[7] != epoch)
           fail($sformatf("rtag %h is not {epoch %0d, 2'b00, slot}", tr_rtag, epoch));
@@ -381,9 +453,28 @@ module atc_send_unit_tb;
         slot_key[slot]   = key;
         sent_cycle[slot] = cycle;
         resend_due[slot] = 1'b0;
+        port_sent[slot]  = 1'b0;
         mirror_pending   = 1'b1;
         mirror_slot      = SLOT_W'(slot);
       end
+
+      // Messages on ats_out_
+      if (ats_out_valid && ats_out_ready) begin
+        idle = 0;
+        if (ats_out_last !== 1'b1)
+          fail("ats_out message without last");
+        if (ats_out_data[127:124] == TYPE_REQUEST) begin
+          slot = int'(ats_out_data[116:112]);
+          port_log.push_back(slot);
+          port_sent[slot] = 1'b1;
+          if (ready_mode == READY_CREDIT)
+            ready_credit--;
+        end else if (ats_out_data[127:124] != TYPE_INVALIDATE_DONE) begin
+          fail($sformatf("ats_out message type %h", ats_out_data[127:124]));
+        end
+      end
+      if (ic_valid && ic_ready === 1'b1)
+        ic_taken = 1'b1;
 
       // Completions: a marked slot is dropped and sent again
       if (cpl_valid && cpl_ready) begin
@@ -423,7 +514,8 @@ module atc_send_unit_tb;
   // A wait starts at the edge that sets the slot's send flag (opening or
   // stale drop) and ends at the edge that takes the slot into the request
   // register. Takes are counted at the edges after the start, so a take in
-  // the starting edge belongs to the time before the wait.
+  // the starting edge belongs to the time before the wait. The bad input
+  // +wait_from_open counts that take as well.
   always @(posedge clk) begin
     int taken;
     int left;
@@ -441,6 +533,10 @@ module atc_send_unit_tb;
           wait_seen[s]       = '0;
           began_with_take[s] = take_before && take_slot_before != s;
           wait_begin[s]      = edges - 1;
+          if (wait_from_open && began_with_take[s]) begin
+            wait_takes[s]                 = 1;
+            wait_seen[s][take_slot_before] = 1'b1;
+          end
         end
 
       if (dut.cpl_take && dut.send_valid && (!tr_valid || tr_ready))
@@ -469,9 +565,9 @@ module atc_send_unit_tb;
             wait_takes[s]++;
             if (wait_takes[s] > most_takes)
               most_takes = wait_takes[s];
-            if (wait_takes[s] == TAKE_LIMIT + 1)
+            if (wait_takes[s] == take_limit + 1)
               bound_fail($sformatf("slot %0d waits behind %0d takes of other slots, limit %0d",
-                                   s, wait_takes[s], TAKE_LIMIT));
+                                   s, wait_takes[s], take_limit));
           end
         take_edge[taken] = edges;
         if (!waiting[taken])
@@ -482,6 +578,165 @@ module atc_send_unit_tb;
     send_before      = dut.slot_send;
     take_before      = dut.send_load;
     take_slot_before = int'(dut.send_slot);
+  end
+
+  // --------------------------------------------------------------------------
+  // Send order model and waits on ats_out_
+  // --------------------------------------------------------------------------
+  // A model of the send register, run from the ports. A slot waits from the
+  // edge after its open or its stale drop, so the search at that edge passes
+  // it over. Each request that leaves the request register must be the
+  // model's oldest take.
+  bit                   model_wait [REQ_SLOTS];
+  bit                   model_stale [REQ_SLOTS];
+  bit                   model_valid       = 1'b0;
+  int                   model_slot        = 0;
+  int                   model_takes [$];
+  logic [REQ_SLOTS-1:0] model_open_before = '0;
+  int                   model_checked     = 0;
+  int                   order_errors      = 0;
+
+  bit                   port_wait [REQ_SLOTS];
+  int                   port_others [REQ_SLOTS];
+  int                   port_final [REQ_SLOTS];
+  int                   port_limit        = REQ_SLOTS + 1;
+  int                   most_port         = 0;
+  int                   port_slot_before  = -1;
+
+  bit                   stream_on          = 1'b0;
+  int                   stream_length      = 0;
+  int                   stream_requests    = 0;
+  int                   stream_gaps        = 0;
+  int                   stream_ics         = 0;
+  int                   stream_completions = 0;
+  logic [1:0]           cpl_history        = '0;
+
+  function automatic void order_fail(string reason);
+    order_errors++;
+    if (order_errors <= 10)
+      $display("ORDER FAILED (%s, cycle %0d): %s", phase, cycle, reason);
+  endfunction
+
+  // With +wait_from_open the request that left at the starting edge counts
+  function automatic void start_port_wait(int slot, int other);
+    if (!builder_on)
+      return;
+    port_wait[slot]   = 1'b1;
+    port_others[slot] = wait_from_open && other >= 0 && other != slot;
+  endfunction
+
+  always @(posedge clk) begin
+    bit take;
+    bit drop;
+    int found;
+    int left;
+    int slot;
+    int expected;
+
+    if (!rst_n) begin
+      for (int s = 0; s < REQ_SLOTS; s++) begin
+        model_wait[s]  = 1'b0;
+        model_stale[s] = 1'b0;
+        port_wait[s]   = 1'b0;
+      end
+      model_valid = 1'b0;
+      model_slot  = 0;
+      model_takes.delete();
+      model_open_before = '0;
+      port_slot_before  = -1;
+    end else begin
+      if (!builder_on)
+        for (int s = 0; s < REQ_SLOTS; s++)
+          port_wait[s] = 1'b0;
+
+      // Slots opened at the edge before
+      for (int s = 0; s < REQ_SLOTS; s++)
+        if (slot_valid[s] && !model_open_before[s]) begin
+          model_wait[s]  = 1'b1;
+          model_stale[s] = 1'b0;
+          start_port_wait(s, port_slot_before);
+        end
+
+      // Request register
+      if (tr_valid && tr_ready) begin
+        left = int'(tr_rtag[SLOT_W-1:0]);
+        if (model_takes.size() == 0) begin
+          order_fail($sformatf("slot %0d left the request register, which the model holds empty", left));
+        end else begin
+          expected = model_takes.pop_front();
+          model_checked++;
+          if (left != expected)
+            order_fail($sformatf("slot %0d left the request register, the model took slot %0d", left, expected));
+        end
+      end
+
+      // Take and search of the send register
+      take = model_valid && (!tr_valid || tr_ready) && !(cpl_valid && cpl_ready);
+      if (take || !model_valid) begin
+        found = -1;
+        for (int k = 1; k <= REQ_SLOTS && found < 0; k++) begin
+          slot = (model_slot + k) % REQ_SLOTS;
+          if (model_wait[slot] && !(model_valid && slot == model_slot))
+            found = slot;
+        end
+        if (take) begin
+          model_takes.push_back(model_slot);
+          model_wait[model_slot] = 1'b0;
+        end
+        model_valid = found >= 0;
+        if (found >= 0)
+          model_slot = found;
+      end
+
+      // Translation Requests on ats_out_
+      left = -1;
+      if (builder_on && ats_out_valid && ats_out_ready && ats_out_data[127:124] == TYPE_REQUEST) begin
+        left = int'(ats_out_data[116:112]);
+        for (int s = 0; s < REQ_SLOTS; s++)
+          if (port_wait[s] && s != left) begin
+            port_others[s]++;
+            if (port_others[s] == port_limit + 1)
+              bound_fail($sformatf("slot %0d waits behind %0d other Translation Requests on ats_out_, limit %0d",
+                                   s, port_others[s], port_limit));
+          end
+        if (port_wait[left]) begin
+          port_wait[left]  = 1'b0;
+          port_final[left] = port_others[left];
+          if (port_others[left] > most_port)
+            most_port = port_others[left];
+        end
+      end
+
+      // Gaps in the stream, each after a completion taken two edges before
+      if (stream_on && stream_requests < stream_length) begin
+        if (left >= 0) begin
+          stream_requests++;
+        end else if (stream_requests > 0 && ats_out_valid && ats_out_ready) begin
+          stream_ics++;
+        end else if (stream_requests > 0 && ats_out_ready) begin
+          stream_gaps++;
+          if (!cpl_history[1])
+            fail($sformatf("no message on ats_out_ after %0d of %0d requests, and no completion taken two cycles before",
+                           stream_requests, stream_length));
+        end
+        if (stream_requests > 0 && cpl_valid && cpl_ready)
+          stream_completions++;
+      end
+      cpl_history = {cpl_history[0], cpl_valid && cpl_ready};
+
+      // Stale drops at this edge, then new marks
+      drop = cpl_valid && cpl_ready && slot_valid[cpl_slot] && model_stale[cpl_slot];
+      if (drop) begin
+        model_wait[cpl_slot]  = 1'b1;
+        model_stale[cpl_slot] = 1'b0;
+        start_port_wait(int'(cpl_slot), left);
+      end
+      for (int s = 0; s < REQ_SLOTS; s++)
+        if (mark_stale[s])
+          model_stale[s] = 1'b1;
+      model_open_before = slot_valid;
+      port_slot_before  = left;
+    end
   end
 
   initial begin
@@ -520,14 +775,14 @@ module atc_send_unit_tb;
   task automatic let_requests(int count);
     int target;
     int waited;
-    target       = tr_count + count;
+    target       = sent_size() + count;
     ready_credit = count;
     ready_mode   = READY_CREDIT;
     waited = 0;
-    while (tr_count < target || idle < QUIET) begin
+    while (sent_size() < target || idle < QUIET) begin
       @(negedge clk);
       if (++waited > WAIT_LIMIT)
-        abort($sformatf("%0d of %0d Translation Requests left", count - (target - tr_count), count));
+        abort($sformatf("%0d of %0d Translation Requests left", count - (target - sent_size()), count));
     end
     ready_mode = READY_HOLD;
   endtask
@@ -535,7 +790,7 @@ module atc_send_unit_tb;
   task automatic complete(int slot);
     int target;
     int waited;
-    if (!slot_sent[slot])
+    if (!slot_sent[slot] || (builder_on && !port_sent[slot]))
       abort($sformatf("completion for slot %0d, which has no request out", slot));
     target = cpl_count + 1;
     cpl_queue.push_back(slot);
@@ -550,10 +805,10 @@ module atc_send_unit_tb;
   task automatic wait_requests(int count);
     int waited;
     waited = 0;
-    while (tr_count < count) begin
+    while (sent_size() < count) begin
       @(negedge clk);
       if (++waited > WAIT_LIMIT) begin
-        fail($sformatf("%0d Translation Requests, %0d expected", tr_count, count));
+        fail($sformatf("%0d Translation Requests, %0d expected", sent_size(), count));
         break;
       end
     end
@@ -598,13 +853,24 @@ module atc_send_unit_tb;
     wanted = "";
     foreach (expected[k])
       wanted = k == 0 ? $sformatf("%0d", expected[k]) : {wanted, $sformatf(" %0d", expected[k])};
-    same = tr_log.size() >= first + expected.size();
+    same = sent_size() >= first + expected.size();
     foreach (expected[k])
-      if (same && tr_log[first + k] != expected[k])
+      if (same && sent_slot(first + k) != expected[k])
         same = 1'b0;
     if (!same)
       fail($sformatf("%s: slots sent in the order %s, expected %s", what,
                      order_text(first, expected.size()), wanted));
+  endtask
+
+  // The builder is switched only while the table is empty
+  task automatic use_builder(bit on);
+    if (builder_on == on)
+      return;
+    if (slot_valid != '0 || tr_valid || ats_out_valid)
+      abort("builder switched with requests out");
+    @(negedge clk);
+    builder_on = on;
+    ready_mode = READY_HOLD;
   endtask
 
   task automatic begin_case(string name);
@@ -646,20 +912,20 @@ module atc_send_unit_tb;
 
   // Slot 3 opens near the take of slot 31, with 8 waiting below it, its miss
   // sent at several offsets ahead of the release of the request stream, and
-  // once while the stream stalls with 31 in the request register. Opened
-  // before that take, 3 must leave ahead of 8, and opened after the take of
-  // 8, behind it. In between, the send register already holds 8, which then
-  // leaves first although 3 waits at its take.
+  // once while the stream stalls with 31 in the request register. The take
+  // of 31 loads the send register from slot 0. Waiting before that edge, 3
+  // must leave ahead of 8. Opened at that edge or later, 3 is passed over
+  // once and leaves right after 8.
   task automatic case_open_at_send();
     int    first;
     int    pos_three;
     int    pos_eight;
-    int    ahead;
+    int    passed;
     bit    hit;
     string timing;
     begin_case("b, slot that starts waiting in the cycle of a send");
-    hit   = 1'b0;
-    ahead = 0;
+    hit    = 1'b0;
+    passed = 0;
     for (int offset = 0; offset <= 10; offset++) begin
       fill_slots();
       let_requests(28);
@@ -692,13 +958,16 @@ module atc_send_unit_tb;
         timing = "before the take of 31";
         if (pos_three > pos_eight)
           fail($sformatf("offset %0d: slot 3 waited at the take of 31 but left after 8", offset));
-      end else if (wait_begin[3] < take_edge[8]) begin
-        timing = wait_begin[3] == take_edge[31] ? "in the cycle of the take of 31" : "while the send register held 8";
-        ahead += pos_eight < pos_three;
       end else begin
-        timing = wait_begin[3] == take_edge[8] ? "in the cycle of the take of 8" : "after the take of 8";
-        if (pos_three < pos_eight)
-          fail($sformatf("offset %0d: slot 3 opened after the take of 8 but left ahead of it", offset));
+        if (wait_begin[3] == take_edge[31])
+          timing = "in the cycle of the take of 31";
+        else if (wait_begin[3] < take_edge[8])
+          timing = "while the send register held 8";
+        else
+          timing = wait_begin[3] == take_edge[8] ? "in the cycle of the take of 8" : "after the take of 8";
+        if (pos_three != pos_eight + 1)
+          fail($sformatf("offset %0d: slot 3 opened %s but did not leave right after 8", offset, timing));
+        passed += wait_begin[3] < take_edge[8];
       end
       hit |= began_with_take[3];
       $display("  case b %s: slot 3 opened %s, order %s",
@@ -708,7 +977,7 @@ module atc_send_unit_tb;
     if (!hit)
       fail("no offset opened slot 3 in the cycle of a take");
     end_case("b, slot that starts waiting in the cycle of a send",
-             $sformatf(" (%0d offsets sent 8 ahead of a waiting 3)", ahead));
+             $sformatf(" (%0d offsets passed over a waiting 3 once)", passed));
   endtask
 
   // Completions for slots 0 to 15 while 16 to 31 are sent, slot 4 stale:
@@ -801,6 +1070,180 @@ module atc_send_unit_tb;
     end_case("d, core reset with requests waiting", $sformatf(" (order %s)", order_text(first, 12)));
   endtask
 
+  // The stream is held with 0 in the outbound register, 1 in the request
+  // register, 5 in the send register and 7 to 31, 2, 3 and 4 waiting. Slot 6
+  // opens at the edge that releases the stream and takes 5, so the search
+  // passes it over, and 0, 1 and 5 wait again after stale drops. Slot 6 then
+  // waits behind 31 takes and 33 requests on ats_out_.
+  task automatic case_held_requests();
+    string name;
+    int    first;
+    int    waited;
+    bit    opened;
+    int    errors_before;
+    int    on_port;
+    int    takes;
+    int    expected [$];
+    name = "e, request behind the request and outbound registers";
+    begin_case(name);
+    use_builder(1'b1);
+    fill_slots();
+    let_requests(REQ_SLOTS);
+
+    // Slots 2, 3, 4 and 6 stay out while the others reopen
+    complete(0);
+    for (int s = 1; s < REQ_SLOTS; s++)
+      if (!(s inside {2, 3, 4, 6}))
+        complete(s);
+    open_slots(REQ_SLOTS - 4);
+    complete(2);
+    complete(3);
+    complete(4);
+    open_slots(3);
+    if (!(ats_out_valid && builder_tr_slot == 0 && tr_valid && tr_rtag[SLOT_W-1:0] == 1
+          && dut.send_valid && dut.send_slot == 5 && dut.slot_send == 32'hFFFF_FFBC))
+      fail($sformatf("set-up: outbound register %0d (valid %0d), request register %0d (valid %0d), send register %0d (valid %0d), waiting %h",
+                     builder_tr_slot, ats_out_valid, tr_rtag[SLOT_W-1:0], tr_valid, dut.send_slot, dut.send_valid,
+                     dut.slot_send));
+
+    // Release the stream at the edge that opens slot 6
+    complete(6);
+    first         = sent_size();
+    errors_before = bound_errors;
+    add_miss(new_page());
+    opened = 1'b0;
+    waited = 0;
+    while (!opened) begin
+      @(negedge clk);
+      #0.1;
+      if (dut.insert_open && dut.slot_pick == 6) begin
+        ready_mode    = READY_OPEN;
+        ats_out_ready = 1'b1;
+        opened        = 1'b1;
+      end else if (++waited > WAIT_LIMIT) begin
+        abort("slot 6 did not open");
+      end
+    end
+    wait_cycles(3);
+    if (wait_begin[6] != take_edge[5] || !began_with_take[6])
+      fail("set-up: slot 6 did not open at the take of 5");
+
+    // Stale drops of 0, 1 and 5 after they left on ats_out_
+    stale_queue.push_back(0);
+    stale_queue.push_back(1);
+    stale_queue.push_back(5);
+    wait_cycles(4);
+    cpl_queue.push_back(0);
+    cpl_queue.push_back(1);
+    cpl_queue.push_back(5);
+    wait_requests(first + 35);
+
+    expected = '{0, 1, 5};
+    for (int s = 7; s < REQ_SLOTS; s++)
+      expected.push_back(s);
+    expected = {expected, 0, 1, 2, 3, 4, 5, 6};
+    expect_order(first, expected, "held requests");
+    on_port = port_wait[6] ? -1 : port_final[6];
+    takes   = wait_takes[6];
+    if (on_port != REQ_SLOTS + 1 || takes != REQ_SLOTS - 1)
+      fail($sformatf("slot 6 waited behind %0d requests on ats_out_ and %0d takes, the case needs %0d and %0d",
+                     on_port, takes, REQ_SLOTS + 1, REQ_SLOTS - 1));
+    if (bound_errors != errors_before)
+      fail("the bound failed during the case");
+    drain();
+    end_case(name, $sformatf(" (slot 6 behind %0d Translation Requests on ats_out_, limit %0d, and %0d takes, limit %0d)",
+                             on_port, port_limit, takes, take_limit));
+  endtask
+
+  // Slots 12 to 31 stream out while completions for 0 to 11 arrive, 4 of
+  // them stale, and two Invalidate Completions go out. Every cycle of the
+  // stream without a message must follow a completion taken two edges
+  // before, which kept the request register from loading. The Invalidate
+  // Completions are driven straight into the builder, because their source
+  // lies outside the miss table.
+  task automatic case_stream_gaps();
+    string name;
+    int    first;
+    int    expected [$];
+    name = "f, gaps in the request stream";
+    begin_case(name);
+    use_builder(1'b1);
+    fill_slots();
+    let_requests(12);
+    stale_queue.push_back(4);
+    wait_cycles(3);
+
+    first              = sent_size();
+    stream_length      = REQ_SLOTS - 12 + 1;
+    stream_requests    = 0;
+    stream_gaps        = 0;
+    stream_ics         = 0;
+    stream_completions = 0;
+    stream_on          = 1'b1;
+    ready_mode         = READY_OPEN;
+    for (int s = 0; s < 12; s++)
+      cpl_queue.push_back(s);
+    wait_cycles(4);
+    ic_queue.push_back(1);
+    wait_cycles(6);
+    ic_queue.push_back(2);
+    wait_requests(first + stream_length);
+    wait_cycles(2);
+    stream_on = 1'b0;
+
+    expected.delete();
+    for (int s = 12; s < REQ_SLOTS; s++)
+      expected.push_back(s);
+    expected.push_back(4);
+    expect_order(first, expected, "stream");
+    if (stream_ics != 2)
+      fail($sformatf("%0d Invalidate Completions inside the stream, 2 sent", stream_ics));
+    if (stream_gaps == 0)
+      fail("no completion held the stream");
+    if (stream_gaps > stream_completions)
+      fail($sformatf("%0d cycles without a message for %0d completions", stream_gaps, stream_completions));
+    drain();
+    end_case(name, $sformatf(" (%0d requests, %0d cycles without a message, each after one of %0d completions, %0d Invalidate Completions)",
+                             stream_requests, stream_gaps, stream_completions, stream_ics));
+  endtask
+
+  // One request out and nothing else waiting, so the send register holds
+  // none and keeps that slot. After the stale drop the search must end on
+  // the register's own slot and send the request again.
+  task automatic case_lone_resend();
+    string name;
+    int    slot;
+    int    first;
+    name = "g, stale request sent again with nothing else waiting";
+    begin_case(name);
+    use_builder(1'b1);
+    ready_mode = READY_OPEN;
+    first = sent_size();
+    open_slots(1);
+    if (sent_size() == first) begin
+      fail($sformatf("slot %0d, open alone, not sent", dut.send_slot));
+      end_case(name, "");
+      abort("the request of the case stays unsent");
+    end
+    slot = sent_slot(sent_size() - 1);
+    if (dut.send_valid || dut.send_slot != slot || slot_valid != 32'(1) << slot)
+      fail($sformatf("set-up: send register %0d (valid %0d), slots %h open, expected slot %0d alone",
+                     dut.send_slot, dut.send_valid, slot_valid, slot));
+    stale_queue.push_back(slot);
+    wait_cycles(2);
+    first = sent_size();
+    complete(slot);
+    if (sent_size() == first) begin
+      fail($sformatf("slot %0d not sent again after its stale completion was dropped", slot));
+      end_case(name, "");
+      abort("the request of the case stays unsent");
+    end
+    if (sent_slot(first) != slot)
+      fail($sformatf("slot %0d sent after the drop of slot %0d", sent_slot(first), slot));
+    drain();
+    end_case(name, $sformatf(" (slot %0d sent again)", slot));
+  endtask
+
   // Misses faster than the request stream, joins, stale marks and
   // completions in random order
   task automatic case_random();
@@ -852,9 +1295,21 @@ module atc_send_unit_tb;
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
+  function automatic bit selected(string letter);
+    for (int k = 0; k < chosen.len(); k++)
+      if (chosen.substr(k, k) == letter)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   initial begin
     bit passed;
     void'($urandom(11));
+    if (!$value$plusargs("cases=%s", chosen))
+      chosen = "abcdefgr";
+    void'($value$plusargs("take_limit=%d", take_limit));
+    void'($value$plusargs("port_limit=%d", port_limit));
+    wait_from_open = $test$plusargs("wait_from_open");
     foreach (credits[s])
       credits[s] = MISS_DEPTH;
     foreach (id_busy[id])
@@ -871,6 +1326,8 @@ module atc_send_unit_tb;
       sent_cycle[s]      = 0;
       wait_begin[s]      = 0;
       take_edge[s]       = 0;
+      port_sent[s]       = 1'b0;
+      port_final[s]      = 0;
     end
 
     // Power-on reset of both domains
@@ -880,16 +1337,33 @@ module atc_send_unit_tb;
     wait_cycles(8);
     bound_on = 1'b1;
 
-    case_wrap();
-    case_open_at_send();
-    case_completion_at_send();
-    case_core_reset();
-    case_random();
+    if (selected("a"))
+      case_wrap();
+    if (selected("b"))
+      case_open_at_send();
+    if (selected("c"))
+      case_completion_at_send();
+    if (selected("d"))
+      case_core_reset();
+    if (selected("e"))
+      case_held_requests();
+    if (selected("f"))
+      case_stream_gaps();
+    if (selected("g"))
+      case_lone_resend();
+    if (selected("r")) begin
+      use_builder(1'b0);
+      case_random();
+    end
 
     phase = "end";
-    $display("unit bound: %s (most takes of other slots during one wait %0d, limit %0d; most requests leaving the request register %0d, limit %0d)",
-             bound_errors == 0 ? "PASS" : "FAIL", most_takes, TAKE_LIMIT, most_leaves, LEAVE_LIMIT);
-    passed = bound_errors == 0;
+    if (model_takes.size() != 0)
+      order_fail($sformatf("%0d takes of the model never left the request register", model_takes.size()));
+    $display("unit bound: %s (most takes of other slots during one wait %0d, limit %0d; most requests leaving the request register %0d, limit %0d; most on ats_out_ %0d, limit %0d)",
+             bound_errors == 0 ? "PASS" : "FAIL", most_takes, take_limit, most_leaves, LEAVE_LIMIT, most_port, port_limit);
+    $display("unit order: %s (%0d requests checked against the send register model, %0d out of order)",
+             order_errors == 0 ? "PASS" : "FAIL", model_checked, order_errors);
+    passed = bound_errors == 0 && order_errors == 0;
     foreach (case_passed[k])
       passed &= case_passed[k];
     $display("unit bench: %0d Translation Requests, %0d completions", tr_count, cpl_count);

@@ -13,10 +13,11 @@ case "${1:-}" in
   --release)      mode=top-release ;;
   --unit)         mode=unit ;;
   --unit-release) mode=unit-release ;;
-  *)              echo "usage: $0 [--release | --unit | --unit-release]" >&2; exit 2 ;;
+  --unit-bad)     mode=unit-bad ;;
+  *)              echo "usage: $0 [--release | --unit | --unit-release | --unit-bad]" >&2; exit 2 ;;
 esac
 if [ $# -gt 1 ]; then
-  echo "usage: $0 [--release | --unit | --unit-release]" >&2
+  echo "usage: $0 [--release | --unit | --unit-release | --unit-bad]" >&2
   exit 2
 fi
 
@@ -31,7 +32,7 @@ fi
 
 ECO1=build/atc_top_eco1
 case $mode in
-  top|unit)
+  top|unit|unit-bad)
     RTL_DIR=$ECO1/rtl
     DESIGN=$ECO1/design.json
     if [ ! -f "$ECO1/rtl/patched" ] || [ ! -f "$DESIGN" ]; then
@@ -94,6 +95,11 @@ unit_files() {
   for file in $(python3 scripts/rtl_files.py atc_miss_table "$RTL_DIR"); do
     echo "$file"
   done
+  if [ ! -f "$RTL_DIR/atc_ats_builder.sv" ]; then
+    echo "eco1: atc_ats_builder not found in $RTL_DIR" >&2
+    return 1
+  fi
+  echo "$RTL_DIR/atc_ats_builder.sv"
   echo views/models/fakeram7_128x64.sv
   echo views/models/ICGx1_ASAP7_75t_R.sv
   echo tests/eco1/atc_send_unit_tb.sv
@@ -183,14 +189,16 @@ run_top() {
 # ----------------------------------------------------------------------------
 run_unit() {
   local release=$1 list="$WORK/unit_$2.f" name="unit_$2" verdict caught=""
-  unit_files > "$list"
+  if ! unit_files > "$list"; then
+    return 1
+  fi
   if ! grep -q "/atc_miss_table.sv$" "$list"; then
     echo "eco1: atc_miss_table not found in $RTL_DIR" >&2
     return 1
   fi
   simulate "$name" "$UNIT_BENCH" "$list"
-  grep -E "^(unit case|  case b|unit bound|unit bench)" "$WORK/$name.log"
-  grep -E "^(CHECK|BOUND) FAILED" "$WORK/$name.log" | head -6
+  grep -E "^(unit case|  case b|unit bound|unit order|unit bench)" "$WORK/$name.log"
+  grep -E "^(CHECK|BOUND|ORDER) FAILED" "$WORK/$name.log" | head -6
   verdict=$(grep -E "^UNIT (PASS|FAIL)" "$WORK/$name.log" | tail -1)
   printf "%s  (%.1f s)\n" "${verdict:-no verdict}" "$seconds"
   if [ "$release" = 0 ]; then
@@ -220,10 +228,86 @@ run_unit() {
   return 0
 }
 
+# ----------------------------------------------------------------------------
+# Bad inputs of the unit bench
+# ----------------------------------------------------------------------------
+# bad_run NAME RTL PATTERN PLUSARGS...: the run must end in UNIT FAIL with a
+# line that matches PATTERN.
+bad_run() {
+  local name=$1 rtl=$2 pattern=$3 list line
+  shift 3
+  list="$WORK/bad_$name.f"
+  if ! RTL_DIR=$rtl unit_files > "$list"; then
+    echo "MISSED  $name: no file list"
+    return 1
+  fi
+  simulate "bad_$name" "$UNIT_BENCH" "$list" "$@"
+  line=$(grep -E "$pattern" "$WORK/bad_$name.log" | head -1)
+  if grep -q "^UNIT FAIL" "$WORK/bad_$name.log" && [ -n "$line" ]; then
+    printf "caught  %-14s %5.1f s  %s\n" "$name" "$seconds" "$line"
+    return 0
+  fi
+  printf "MISSED  %-14s %5.1f s  (status %d), see %s\n" "$name" "$seconds" $status "$WORK/bad_$name.log"
+  return 1
+}
+
+# broken_copy NAME PATTERN REPLACEMENT: the patched RTL with one line of the
+# miss table changed
+broken_copy() {
+  local name=$1 pattern=$2 replacement=$3 copy="$WORK/bad_$1_rtl"
+  rm -rf "$copy"
+  cp -r "$RTL_DIR" "$copy"
+  sed -i "s/$pattern/$replacement/" "$copy/atc_miss_table.sv"
+  if cmp -s "$RTL_DIR/atc_miss_table.sv" "$copy/atc_miss_table.sv"; then
+    echo "MISSED  $name: the line to break was not found" >&2
+    return 1
+  fi
+  echo "$copy"
+}
+
+# Limits one below the specification's, the wait counted from the edge that
+# opens the slot, and broken copies: requests through the request register
+# only every other cycle (no_overlap), the search leaving out the register's
+# own slot while it holds none (no_own_slot), and the search seeing a slot in
+# the cycle that opens it (sees_open).
+run_unit_bad() {
+  local failed=0 copy
+  bad_run port_limit "$RTL_DIR" "^BOUND FAILED.* 33 other Translation Requests on ats_out_, limit 32" \
+    +cases=e +port_limit=32 || failed=1
+  bad_run take_limit "$RTL_DIR" "^BOUND FAILED.* 31 takes of other slots, limit 30" \
+    +cases=e +take_limit=30 || failed=1
+  bad_run wait_from_open "$RTL_DIR" "^BOUND FAILED.*slot 5 taken twice while slot 6 waits" \
+    +cases=e +wait_from_open || failed=1
+
+  if copy=$(broken_copy no_overlap 'send_valid \&\& (!tr_valid || tr_ready) \&\& !cpl_take;' \
+            'send_valid \&\& !tr_valid \&\& !cpl_take;'); then
+    bad_run no_overlap "$copy" "^CHECK FAILED \(f, .*no message on ats_out_" +cases=f || failed=1
+  else
+    failed=1
+  fi
+  if copy=$(broken_copy no_own_slot '^\(\s*\)if (send_valid)$' '\1if (1'"'"'b1)'); then
+    bad_run no_own_slot "$copy" "^CHECK FAILED \(g, .*not sent" +cases=g || failed=1
+  else
+    failed=1
+  fi
+  if copy=$(broken_copy sees_open 'send_wait  = slot_send \& send_mask;' \
+            "send_wait  = (slot_send | ((insert_open || park_move) ? REQ_SLOTS'(1) << slot_pick : '0)) \\& send_mask;"); then
+    bad_run sees_open "$copy" "^CHECK FAILED \(b, .*did not leave right after 8" +cases=b || failed=1
+    if ! grep -q "^ORDER FAILED" "$WORK/bad_sees_open.log"; then
+      echo "MISSED  sees_open: the order model passed"
+      failed=1
+    fi
+  else
+    failed=1
+  fi
+  return $failed
+}
+
 case $mode in
   top)          run_top 0 eco1 ;;
   top-release)  run_top 1 release ;;
   unit)         run_unit 0 eco1 ;;
   unit-release) run_unit 1 release ;;
+  unit-bad)     run_unit_bad ;;
 esac
 exit $?
