@@ -17,7 +17,7 @@ include tools/tools.mk
         cts-slice groute-slice route-slice final-slice gds-slice picture-slice \
         synth-top floorplan-top pdn-top scan-top gpl-top place-top cts-top groute-top route-top \
         eco-top final-top gds-top picture-top abstract-top handoff handoff-load \
-        rtl-eco1 synth-eco1 final-top-eco1 gds-top-eco1 eco1-bench eco1-bench-release eco1-unit eco1-unit-release \
+        rtl-eco1 synth-eco1 final-top-eco1 gds-top-eco1 eco1-bench eco1-bench-release eco1-unit eco1-unit-release eco1-unit-bad \
         flat-timing sensor-timing check-timing-cases \
         equiv-slice equiv-top xcheck xcheck-bad park park-bad mutants-unit model-bad check-floorplan check-floorplan-cases check-views \
         scan-shift-slice scan-shift-top scan-faults-slice scan-faults-top scan-faults-cases scan-faults-bad \
@@ -401,6 +401,9 @@ eco1-unit: $(ECO1)/rtl/patched
 
 eco1-unit-release: $(ECO1)/rtl/patched
 	@SIM="$(SIM)" ECO1_BENCH_DIR=$(BUILD)/eco1_bench tests/eco1/run.sh --unit-release
+
+eco1-unit-bad: $(ECO1)/rtl/patched
+	@SIM="$(SIM)" ECO1_BENCH_DIR=$(BUILD)/eco1_bench tests/eco1/run.sh --unit-bad
 
 # Netlist difference: the registers whose next state changed, the release
 # layout's cells that only they read, and the patched logic that feeds them

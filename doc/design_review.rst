@@ -13,8 +13,10 @@ slices (plan sections 2.1, 4.1, 4.2 and 6.3), and V1 to V13 from the review
 of the request pools (interface specification sections 2.5, 2.6, 4.1, 4.2 and
 4.7, plan sections 4.2 and 4.2.1), and W1 to W13 from two reviews of the
 miss table's park (interface specification sections 2.6 and 4.2, plan section
-4.3), W6 to W13 on the park of chains that replaced the first one, each made
-from the requirements and those sections alone.
+4.3), W6 to W13 on the park of chains that replaced the first one, and X1 to
+X4 from the review of the send order of release 1.2 (interface specification
+sections 2.6 and 3.1, plan section 4.3), each made from the requirements and
+those sections alone.
 
 1 Findings
 ==========
@@ -369,8 +371,13 @@ The findings and their disposition are listed in the following table.
      - Waiting Translation Requests leave lowest slot first, so with
        ``ats_out_`` throttled a high slot has no stated bound on its wait.
      - medium
-     - No change in this release; the order is that of release 1.0.
-     - not tested: no bounded-wait assertion is written (open)
+     - Release 1.2: requests are taken round robin from the send register's
+       slot, as a functional ECO of the top (plan sections 4.3 and 6.4), with
+       the bound of section 3.1.
+     - ``make eco1-bench`` (bench ``atc_send_order_tb``, run by the ECO's
+       sign-off on the RTL and netlists), which fails on release 1.1 with
+       ``make eco1-bench-release``; ``make eco1-unit``; park model, bound
+       invariant at two slots
    * - V8
      - The pool was said to hold eight accepted requests, but the ingress
        register holds a ninth.
@@ -516,3 +523,40 @@ The findings and their disposition are listed in the following table.
      - low
      - Reworded in section 4.2 and in the table of section 4.7.
      - review of the text only
+   * - X1
+     - The bound of 32 requests leaving on ``ats_out_`` during a wait counted
+       only the outbound register, but the request register can hold a
+       second one. With the stream stalled, slot 0 in the outbound register,
+       slot 1 in the request register and slot 5 in the send register, slot
+       6 opening as the stream resumes and stale drops of slots 0, 1 and 5,
+       33 others leave before slot 6.
+     - high
+     - Section 3.1 states 33, with both registers as the reason.
+     - ``make eco1-unit`` case e (33 reached, limit 33); the top-level bench
+       ``atc_send_order_tb`` checks 33
+   * - X2
+     - A wait was said to begin in the cycle the slot opens, which counts the
+       take in that cycle and lets the slot just taken be taken twice more
+       (32 takes of other slots in the sequence of X1).
+     - medium
+     - Section 3.1: a request waits from the cycle after its slot opens or
+       its stale completion is dropped, and a slot that begins to wait after
+       the register has loaded is passed over once.
+     - ``make eco1-unit`` case e and the order model over every case; the
+       bound counted from the opening edge fails in ``make eco1-unit-bad``
+   * - X3
+     - Requests were said to leave on successive cycles while
+       ``ats_out_ready`` is high, but a completion taken by the miss table
+       and an Invalidate Completion each take a cycle, and a dropped stale
+       completion sends again.
+     - medium
+     - Section 3.1 states the gaps and the second send.
+     - ``make eco1-unit`` case f (every gap follows a completion taken)
+   * - X4
+     - "The first slot after its own" did not say that the register's own
+       slot is searched last, which a model needs when a lone slot's stale
+       completion is dropped; "holds slot 0" after reset mixed the slot with
+       the register being empty.
+     - low
+     - Section 3.1 reworded.
+     - ``make eco1-unit`` case g (a lone stale slot is sent again)

@@ -827,10 +827,31 @@ response credits and miss credits, and the drain before the Invalidate Completio
 edge the environment chooses whether a lookup, a fill or an invalidation arrives and whether
 the client and the miss table take an entry, so that full-rate lookups are among the cases.
 
+Park model
+~~~~~~~~~~
+
+``atc_park.m`` advances the miss table's compare and insert stages, its
+slots, the park, the completion intake, the answer engine and the waiter
+pool by one ``core_clk`` edge per step, and checks that a page has one chain
+at most, that slots open in the order of the misses that needed them, and
+that no answer carries a translation older than a parsed invalidation.
+Waiting Translation Requests leave round robin from the slot after the one
+that left last, starting after slot 0 as after a core reset, and a request
+leaves its slot in one step between any two edges. The send register and the
+outbound register are not modelled, so the next slot is chosen as a request
+leaves, and a slot that begins to wait after the register has loaded is
+never passed over in the model. The model checks the bound of interface
+specification section 3.1 on the slots: while a request waits, at most
+SLOTS - 1 requests of other slots leave, one from each slot at most. One
+slot has no order, so the bound is checked at two slots with a park of two,
+where the model reaches 1,412,199 states in 189 s with four threads. A copy
+that sends the lowest waiting slot first, as release 1.1 did, fails the bound
+at two slots (``make model-bad``).
+
 Properties
 ~~~~~~~~~~
 
-Both models check the properties in the following table.
+The message and pipeline models check the properties in the following table.
 
 =============  ===========================================================================
 Property       Check
