@@ -18,6 +18,7 @@ include tools/tools.mk
         synth-top floorplan-top pdn-top scan-top gpl-top place-top cts-top groute-top route-top \
         eco-top final-top gds-top picture-top abstract-top handoff handoff-load \
         rtl-eco1 synth-eco1 final-top-eco1 gds-top-eco1 eco1-bench eco1-bench-release eco1-unit eco1-unit-release eco1-unit-bad \
+        abstract-top-eco1 xcheck-eco1 scan-shift-top-eco1 check-floorplan-eco1 rate-seeds-eco1 r1-seeds-eco1 early-top-eco1 \
         flat-timing sensor-timing check-timing-cases \
         equiv-slice equiv-top xcheck xcheck-bad park park-bad mutants-unit model-bad check-floorplan check-floorplan-cases check-views \
         scan-shift-slice scan-shift-top scan-faults-slice scan-faults-top scan-faults-cases scan-faults-bad \
@@ -405,6 +406,31 @@ eco1-unit-release: $(ECO1)/rtl/patched
 eco1-unit-bad: $(ECO1)/rtl/patched
 	@SIM="$(SIM)" ECO1_BENCH_DIR=$(BUILD)/eco1_bench tests/eco1/run.sh --unit-bad
 
+# Own checks of the ECO's layout and of the patched RTL
+xcheck-eco1: $(ECO1)/rtl/patched
+	@SIM="$(SIM)" RTL_DIR=$(ECO1)/rtl XCHECK_DIR=$(BUILD)/xcheck_eco1 tests/xcheck/run.sh
+
+scan-shift-top-eco1: $(ECO1)/final.odb $(TOP)/scan_chains.txt $(SLICE)/4_place.v $(SLICE)/scan_chains.txt
+	@SIM="$(SIM)" $(PYTHON) scripts/scan_shift.py --top atc_top --netlist $(ECO1)/final.v \
+	  --chains $(TOP)/scan_chains.txt --block-netlist $(SLICE)/4_place.v \
+	  --block-chains $(SLICE)/scan_chains.txt --clocks core_clk fabric_clk --out $(ECO1)/scan
+
+check-floorplan-eco1: $(ECO1)/final.odb $(TOP)/2_floorplan.odb
+	@$(PYTHON) scripts/check_floorplan.py --level atc_top --layout-cmd "$(LAYOUT_CMD)" \
+	  --def $(ECO1)/final.def --floorplan-db $(TOP)/2_floorplan.odb --slice-lef $(SLICE)/atc_slice.lef
+
+rate-seeds-eco1: $(ECO1)/rtl/patched
+	@SIM="$(SIM)" $(PYTHON) scripts/rate_seeds.py --design $(ECO1)/design.json \
+	  --out $(BUILD)/rate_seeds_eco1 --jobs $(THREADS)
+
+r1-seeds-eco1: $(ECO1)/rtl/patched
+	@SIM="$(SIM)" $(PYTHON) scripts/r1_seeds.py --design $(ECO1)/design.json \
+	  --out $(BUILD)/r1_seeds_eco1 --jobs $(THREADS)
+
+early-top-eco1: $(ECO1)/synth.v abstract-slice
+	$(SIGNOFF) run signoff/atc_top_eco1.toml --early $(ECO1)/synth.v \
+	  --out $(BUILD)/signoff/atc_top_eco1.early -j $(THREADS)
+
 # Netlist difference: the registers whose next state changed, the release
 # layout's cells that only they read, and the patched logic that feeds them
 ECO1_LEFS := $(CELL_LEFS) $(TOP_LEFS)
@@ -442,6 +468,28 @@ $(ECO1)/final.gds: $(ECO1)/final.def $(SLICE)/final.gds scripts/merge_gds.py
 	  --lef-only "fakeram*" "droop_sensor" --out $@ > $(ECO1)/gds.log 2>&1 \
 	  || (tail -5 $(ECO1)/gds.log; exit 1)
 
+# Abstract and timing views of the ECO's top, as for the release
+abstract-top-eco1: $(ECO1)/atc_top.lef $(ECO1)/atc_top_ss.lib $(ECO1)/atc_top_tt.lib $(ECO1)/atc_top_ff.lib
+ECO1_VIEW_ENV = LEVEL=atc_top LEVEL_DIR=flow/top RESULTS=$(ECO1) SDC_FILES="$(TOP_ABSTRACT_SDC)" \
+                $(call LAYOUT_VARS,$(TOP_LIBS),$(TOP_LEFS)) ABSTRACT_DB=final.odb
+
+$(ECO1)/abstract.md5: $(ECO1)/final.odb flow/common/abstract.tcl $(TOP_ABSTRACT_SDC) $(COMMON_TCL) $(TOP_VIEWS_ALL)
+$(ECO1)/atc_top.lef $(ECO1)/atc_top_ss.lib &: $(ECO1)/abstract.md5
+	@echo "abstract  atc_top_eco1 ss"
+	@$(ECO1_VIEW_ENV) CORNER=ss $(LAYOUT_CMD) $(LAYOUT_LOG) $(ECO1)/abstract_ss.log flow/common/abstract.tcl \
+	  > /dev/null || (tail -5 $(ECO1)/abstract_ss.log; exit 1)
+$(ECO1)/atc_top_tt.lib: $(ECO1)/abstract.md5
+	@echo "abstract  atc_top_eco1 tt"
+	@$(ECO1_VIEW_ENV) CORNER=tt LIB_FILES="$(TOP_TT_LIBS)" $(LAYOUT_CMD) $(LAYOUT_LOG) $(ECO1)/abstract_tt.log \
+	  flow/common/abstract.tcl > /dev/null || (tail -5 $(ECO1)/abstract_tt.log; exit 1)
+$(ECO1)/atc_top_ff.lib: $(ECO1)/abstract.md5
+	@echo "abstract  atc_top_eco1 ff"
+	@$(ECO1_VIEW_ENV) CORNER=ff LIB_FILES="$(TOP_FAST_LIBS)" $(LAYOUT_CMD) $(LAYOUT_LOG) $(ECO1)/abstract_ff.log \
+	  flow/common/abstract.tcl > /dev/null || (tail -5 $(ECO1)/abstract_ff.log; exit 1)
+$(ECO1)/abstract_ss.spef: $(ECO1)/atc_top.lef ;
+$(ECO1)/abstract_tt.spef: $(ECO1)/atc_top_tt.lib ;
+$(ECO1)/abstract_ff.spef: $(ECO1)/atc_top_ff.lib ;
+
 # ============================================================================
 # Hand-off
 # ============================================================================
@@ -453,27 +501,28 @@ HANDOFF_MODES  := func capture shift
 HANDOFF_LEVELS := atc_slice atc_top
 SENSOR_MODELS  := views/models/droop_sensor_stim_pkg.sv views/models/droop_sensor.sv
 
-handoff: gds-slice gds-top abstract-slice abstract-top \
-         $(foreach corner,ss tt ff,$(SLICE)/abstract_$(corner).spef $(TOP)/abstract_$(corner).spef)
+handoff: gds-slice gds-top-eco1 abstract-slice abstract-top-eco1 \
+         $(foreach corner,ss tt ff,$(SLICE)/abstract_$(corner).spef $(ECO1)/abstract_$(corner).spef)
 	@test "$(ABSTRACT_DB)" = final.odb || (echo "slice views are not from the routed database"; exit 1)
 	@rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	@mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS) droop_sensor budgets) $(HANDOFF_LOGS)
 
 	@echo "hand-off  GDS"
-	@cp $(TOP)/final.gds $(HANDOFF)/atc_top/atc_top.gds
+	@cp $(ECO1)/final.gds $(HANDOFF)/atc_top/atc_top.gds
 	@cp $(SLICE)/final.gds $(HANDOFF)/atc_slice/atc_slice.gds
 
 	@echo "hand-off  LEF"
-	@$(PYTHON) scripts/handoff_lef.py --lef $(TOP)/atc_top.lef --def $(TOP)/final.def \
+	@$(PYTHON) scripts/handoff_lef.py --lef $(ECO1)/atc_top.lef --def $(ECO1)/final.def \
 	  --out $(HANDOFF)/atc_top/atc_top.lef | tee $(HANDOFF_LOGS)/lef.log
 	@cp $(SLICE)/atc_slice.lef $(HANDOFF)/atc_slice/
 
 	@echo "hand-off  Liberty, netlists, SPEF"
-	@for level in $(HANDOFF_LEVELS); do \
-	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+	@for pair in atc_slice:$(SLICE) atc_top:$(ECO1); do \
+	  level=$${pair%%:*}; dir=$${pair#*:}; \
+	  cp $$dir/final.v $(HANDOFF)/$$level/$$level.v; \
 	  for corner in ss tt ff; do \
-	    cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/; \
-	    cp $(BUILD)/$$level/abstract_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
+	    cp $$dir/$${level}_$$corner.lib $(HANDOFF)/$$level/; \
+	    cp $$dir/abstract_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
 	  done; \
 	done
 
@@ -643,12 +692,13 @@ check-bumps-cases:
 # ----------------------------------------------------------------------------
 # Flat and sensor timing
 # ----------------------------------------------------------------------------
-# One corner a session: setup at SS, hold at FF. The slice comes from its
-# sign-off copies. TIMING_TOP="--top-db $(TOP)/5_cts.odb" times a placed top
-# on estimated wires.
+# One corner a session: setup at SS, hold at FF. The top is the ECO's layout
+# and the slice comes from its sign-off copies. TIMING_TOP="--top-netlist
+# $(TOP)/final.v --top-spef $(TOP)/final.spef" times release 1.1, and
+# TIMING_TOP="--top-db $(TOP)/5_cts.odb" a placed top on estimated wires.
 TIMING       ?= $(BUILD)/timing
 SLICE_SIGNED := $(BUILD)/signoff/atc_slice
-TIMING_TOP   ?= --top-netlist $(TOP)/final.v --top-spef $(TOP)/final.spef
+TIMING_TOP   ?= --top-netlist $(ECO1)/final.v --top-spef $(ECO1)/final.spef
 SENSOR_VIEW   = views/droop_sensor/droop_sensor_$(1).lib
 
 flat_args = --corner $(1) --libs "$(2) $(MISS_RAM_LIB) $(WAY_RAM_LIB) $(call SENSOR_VIEW,$(1))" \
@@ -747,24 +797,27 @@ ci:
 # hide the next.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-OWN_CHECKS   := scan-shift-slice scan-shift-top xcheck flat-timing sensor-timing
+# The levels of release 1.2 are the slice and the ECO's top; the atc_top
+# configuration stays, because its database is the ECO's start.
+SIGNOFF_LEVELS ?= atc_slice atc_top_eco1
+OWN_CHECKS   := scan-shift-slice scan-shift-top-eco1 xcheck xcheck-eco1 flat-timing sensor-timing \
+                check-floorplan-eco1 eco1-bench eco1-bench-release eco1-unit eco1-unit-release \
+                rate-seeds-eco1 r1-seeds-eco1 handoff-load
 
 signoff: handoff
 	@failed=""; \
-	for level in atc_slice atc_top; do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	for level in atc_slice atc_top; do \
-	  $(MAKE) --no-print-directory check-floorplan LEVEL=$$level || failed="$$failed check-floorplan-$$level"; \
-	done; \
+	$(MAKE) --no-print-directory check-floorplan LEVEL=atc_slice || failed="$$failed check-floorplan-atc_slice"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff passed"
 
 clean:
-	rm -rf $(SLICE) $(TOP)
+	rm -rf $(SLICE) $(TOP) $(ECO1)
 
 $(SLICE) $(TOP):
 	mkdir -p $@

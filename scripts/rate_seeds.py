@@ -24,12 +24,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--design", default="design.json")
     args = parser.parse_args()
 
     simulator = os.environ.get("SIM", "")
     if not simulator:
         sys.exit("rate_seeds.py: no simulator command (set SIM)")
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
     bench = design["bench"]
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
