@@ -18,7 +18,7 @@ include tools/tools.mk
         synth-top floorplan-top pdn-top scan-top gpl-top place-top cts-top groute-top route-top \
         eco-top final-top gds-top picture-top abstract-top handoff handoff-load \
         rtl-eco1 synth-eco1 final-top-eco1 gds-top-eco1 eco1-bench eco1-bench-release eco1-unit eco1-unit-release eco1-unit-bad \
-        abstract-top-eco1 xcheck-eco1 scan-shift-top-eco1 check-floorplan-eco1 rate-seeds-eco1 r1-seeds-eco1 early-top-eco1 \
+        picture-top-eco1 abstract-top-eco1 xcheck-eco1 scan-shift-top-eco1 check-floorplan-eco1 rate-seeds-eco1 r1-seeds-eco1 early-top-eco1 \
         flat-timing sensor-timing check-timing-cases \
         equiv-slice equiv-top xcheck xcheck-bad park park-bad mutants-unit model-bad check-floorplan check-floorplan-cases check-views \
         scan-shift-slice scan-shift-top scan-faults-slice scan-faults-top scan-faults-cases scan-faults-bad \
@@ -586,6 +586,14 @@ $(TOP)/final.png: $(TOP)/final.def flow/common/picture.tcl
 	@echo "picture  $@"
 	@TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(TOP_LEFS)" RESOLUTION=0.35 \
 	DEF=$< PICTURE=$@ $(PICTURE_CMD) flow/common/picture.tcl > $(TOP)/picture_final.log 2>&1
+
+picture-top-eco1: $(ECO1)/final_eco.png
+
+$(ECO1)/final_eco.png: $(ECO1)/final.def flow/common/eco_picture.tcl
+	@echo "picture  $@"
+	@TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(TOP_LEFS)" NEW_CELLS="*eco1_cell*" MARGIN=10 \
+	DEF=$< PICTURE=$@ PICTURE_NEW=$(ECO1)/final_eco_new.png $(PICTURE_CMD) flow/common/eco_picture.tcl > $(ECO1)/picture_eco.log 2>&1 \
+	  || (tail -5 $(ECO1)/picture_eco.log; exit 1)
 
 %/4_place.png: %/4_place.odb flow/common/picture.tcl
 	@echo "picture  $@"

@@ -727,6 +727,10 @@ Commit     Change                           Reason
 39c2d77    a park of four chains in the     the bench's test=full run with the pools:
            miss table, for misses that      45 Translation Requests against 40 (run
            find no chain and no free slot   R14), 40 with the park (run R15)
+b8cd39d    Translation Requests taken round design review V7 (no bound on the wait of
+           robin from the send register's   a high slot); the send-order bench fails on
+           slot, as the patch of the        release 1.1 with a slot behind 371 others
+           release 1.2 ECO (section 6.4)    (``make eco1-bench-release``)
 ========== ================================ ==========================================
 
 Before release 1.1 a freely ordered request pool in each port was tried for
