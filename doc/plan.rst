@@ -777,6 +777,51 @@ planned. The request crossbar with its pools (24,638 cells), the miss table
 with its park (18,561) and the response crossbar (14,335) are the largest
 units of the top (run R15).
 
+6.4 Release 1.2 ECO
+-------------------
+
+Release 1.2 changes the send order of the miss table (section 4.3) as a
+functional ECO of ``atc_top`` on the routed database of release 1.1. The
+RTL and the scripts of release 1.1 are kept, so ``make`` rebuilds that
+database unchanged. ``make rtl-eco1`` applies the patch in
+``eco/eco1_send_order/`` to a copy of the RTL under ``build/``, and the copy
+is synthesized as the release is. The slice is not touched.
+
+The netlist difference (``scripts/eco_diff.py``) compares the next state of
+every register and macro input of the two syntheses under random patterns,
+drawn in blocks of different set-bit probabilities so that wide AND and OR
+terms toggle. Only the five ``send_slot`` bits of the send register change.
+The logic that only they read in the routed layout is removed, and the
+patched synthesis's cone of those bits is added, read from the layout's
+register outputs. The cone is counted in the following table.
+
+==================================== ================ ================
+Cells of the changed logic            Release 1.1      Patched RTL
+==================================== ================ ================
+Cone of the five bits at synthesis    152              258
+Cells that only the five bits read    50               147
+Removed from and added to the layout  50               256
+==================================== ================ ================
+
+The first patch took the lowest waiting slot above the register's with the
+priority loop of release 1.1, which synthesized as a chain of 14 gates and
+missed setup by 132.5 ps on the routed layout. The search is therefore a
+tree of halves over 64 bits (section 4.3). A first difference also read
+release 1.1 logic whose function matched a net of the new cone, but that
+logic decodes the old mask through a ripple of AND gates and a high-fanout
+buffer, and the paths missed by 16 to 27 ps, so the new cone reads only the
+layout's register outputs.
+
+The ECO stage (``flow/common/eco_patch.tcl``, ``make gds-top-eco1``) runs
+on the release's final database. It removes the fill and the old cells,
+adds the new ones in the control region's group, puts each at the centre of
+its pins and legalizes it with every start cell locked, so no cell of the
+start moves. The changed paths are repaired with only the new cells and
+their nets open to change, first on placement estimates and again on
+extracted wires after routing, and the nets that were touched are routed
+incrementally. Nothing is added to the north band. The stage then fills
+the rows and writes the database, DEF, netlist and parasitics.
+
 7 Power
 =======
 
