@@ -1003,3 +1003,18 @@ Run                   Content
                       port's arbiter and drain under a stall, a slow slice with
                       six invalidations in flight
 ===================== ========================================================
+
+The reference model takes Translation Requests in any order, as the
+interface specification allows, so the send order of release 1.2 needs no
+change there. The message model has one request slot and so no send order.
+The order and its bound are checked by the park model (section 9.1), by the
+miss table's directed send-order cases (``make eco1-unit``) and by the
+top-level send-order bench ``atc_send_order_tb``. That bench is written from
+the interface specification as well, and the ECO's sign-off runs it on the
+RTL and on both netlists as an extra bench. It throttles ``ats_out_ready`` to
+one cycle in four, misses on new pages from every port and answers each
+Translation Request after a fixed delay. It cannot see a slot open, so it
+counts the Translation Requests of other slots that leave later than 8
+cycles after the completion that freed a slot, and holds them to the 33 of
+section 3.1. On release 1.1 one slot waits behind 371 others
+(``make eco1-bench-release``).
