@@ -156,7 +156,7 @@ timescale = "1ns/1ps"
 # unchanged. The cells that it removes are the logic that only the send
 # register's slot bits read (scripts/eco_diff.py, build/atc_top_eco1/patch.json).
 [frozen]
-start  = "build/atc_top/final.odb"
+start  = "build/atc_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   "u_miss_table._16687_",

@@ -189,18 +189,16 @@ if {[llength $waiting] > 0} {
   error "eco: [llength $waiting] new cells have no placed neighbour"
 }
 
-# Only the new cells may move while they are legalized.
+# The start's cells stay locked until the fill, because the legalizer and
+# the repairs otherwise shift neighbours of a grown cell by a site.
 set locked {}
 foreach inst [$block getInsts] {
-  if {![dict exists $is_added [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
 detailed_placement -max_displacement $eco_max_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
 # Nothing new in the north band, whose routing has no margin. It is the
 # highest box of the crossbar's region.
@@ -264,21 +262,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $repaired] > 0} {
-  set is_repaired [dict create]
-  foreach inst $repaired {
-    dict set is_repaired [$inst getName] 1
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $is_repaired [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
   detailed_placement -max_displacement $eco_max_displacement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
 }
 check_placement
 
@@ -363,20 +347,12 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 
-set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $routed [$inst getName]] && [dict get $routed [$inst getName]] eq
-      [list [[$inst getMaster] getName] {*}[$inst getLocation]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } elseif {![dict exists $routed [$inst getName]]} {
+  if {![dict exists $routed [$inst getName]]} {
     $group addInst $inst
   }
 }
 detailed_placement -max_displacement $eco_max_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement
 
 set again 0
@@ -406,10 +382,23 @@ puts "eco: $again pins of resized or moved cells routed again"
 # ----------------------------------------------------------------------------
 # Fill and results
 # ----------------------------------------------------------------------------
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 filler_placement $fill_cells
 global_connect
 check_placement
 check_supplies $supply_nets
+
+set moved 0
+foreach inst $locked {
+  if {[lrange [dict get $before [$inst getName]] 1 2] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+if {$moved > 0} {
+  error "eco: $moved cells of the start moved"
+}
 
 write_db $::env(RESULTS)/final.odb
 write_def $::env(RESULTS)/final.def
