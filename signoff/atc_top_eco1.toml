@@ -210,7 +210,7 @@ except = [
   "u_miss_table._26180_",
   "u_miss_table._26181_",
 ]
-reason = "the ECO removes the old next-slot logic of the send register, which only the send register's slot bits read, and the fill in the rows where the new logic is placed"
+reason = "the ECO removes the old next-slot logic of the send register, which only the send register's slot bits read"
 
 # ----------------------------------------------------------------------------
 # ECO bounds
@@ -273,28 +273,24 @@ reason = "SEQ and NONSEQ transfers are served alike, so only htrans[1] matters, 
 # ----------------------------------------------------------------------------
 # Mutants
 # ----------------------------------------------------------------------------
-# The draw changes with the RTL. On the RTL of commit 87b5051 five survived
-# the bench (28 of 30 and 17 of 20 caught); one of them, 111 (slice 3's
-# feed register holding the cache enable at 1), was caught once the register
-# test disables the cache with a cached region on every slice. On the RTL
-# with the miss table's park (commit 91f75ed) five survive (28 of 30 and 16
-# of 20 caught, one more proved equivalent), for these reasons, which are
-# argued from the RTL and not proved (the prover cannot model the design's
-# memories). The unit benches of make mutants-unit catch 2; no legal test
-# catches the others.
+# The draw changes with the RTL. On the patched RTL of the ECO (run R18)
+# five survive the bench (28 of 30 and 17 of 20 caught, one more proved
+# equivalent), the same five as on the RTL of release 1.1 under other
+# numbers, for these reasons, which are argued from the RTL and not proved.
+# The unit bench of the response crossbar in make mutants-unit catches 2;
+# no legal test catches the others.
 #   2    bit 0 of the response arbiter's masked request stuck at 0: source 0
 #        is then taken only when no source above the pointer asks, which
 #        changes the order of one port's responses from different slices,
 #        which the interface leaves free, and delays a port's first response
 #        after reset from slice 0 by one cycle (8 against the plan's 7), which
-#        the bench's limit of 9 lets pass. The response crossbar's unit bench
-#        in make mutants-unit catches it.
+#        the bench's limit of 9 lets pass
 #   7    stage_fill without reset: differs for one cycle in reset, and the
 #        way registers that it drives are written before they are read
-#   104  the park's empty flag stuck at 0 in a park key's clock enable: the
+#   105  the park's empty flag stuck at 0 in a park key's clock enable: the
 #        key register of the next free entry is then also written when a
 #        miss opens a slot directly, and a free entry's key is never read
 #        before the entry is written again as it is taken
-#   106, 109  state == IDLE on the slice fill's operand loads: read only in
+#   107, 110  state == IDLE on the slice fill's operand loads: read only in
 #        the gap and write cycles, and the fill FIFO's head is the same from
 #        setup to its pop while the top keeps to the fill credits
