@@ -32,3 +32,20 @@ atc_top,setup_slack_ns,0.013623
 atc_top,synth_cells,71869
 atc_top,timed_endpoints,128505
 atc_top,wire_length_um,878189
+atc_top_eco1,bench_cycles,7886
+atc_top_eco1,bench_hit_latency_max,7
+atc_top_eco1,bench_lookups_per_cycle,4
+atc_top_eco1,bench_lookups_per_cycle_random,3.915
+atc_top_eco1,cell_area_um2,16045.8
+atc_top_eco1,core_area_um2,88468.3
+atc_top_eco1,die_area_um2,89769.3
+atc_top_eco1,excepted_endpoints,7666
+atc_top_eco1,exceptions,12
+atc_top_eco1,hold_slack_ns,0.009474
+atc_top_eco1,max_delays_ns,4
+atc_top_eco1,period_ns,1
+atc_top_eco1,power_mw,147.19
+atc_top_eco1,setup_slack_ns,0.016875
+atc_top_eco1,synth_cells,72387
+atc_top_eco1,timed_endpoints,128505
+atc_top_eco1,wire_length_um,880802
