@@ -214,6 +214,17 @@ run did not measure the figure.
      - 0 (router and sign-off DRC)
      - 11,647 and 71,869 (sign-off's count)
      - 16,027 cells, die 89,769
+   * - R18
+     - 1395281, 9b3c108
+     - atc_top_eco1
+     - ECO on the routed top of release 1.1 (50 cells removed, 260 added, 347 nets routed again); sign-off to DRC, then the record checks
+     - +16.9 (sign-off)
+     - 0
+     - +9.5 (FF)
+     - incremental routes only; router violations 0
+     - 0 (router and sign-off DRC)
+     - 72,387 (sign-off's count)
+     - 16,046 cells, die 89,769
 
 R01 and R02 ran with ``FILL_DEPTH`` = 8, R05 to R14 with 12. Hold of R01 to
 R06 is reported before the clock tree and without hold repair.
