@@ -23,6 +23,15 @@ R16 on the RTL of release 1.1), and so is the top (SIGNOFF PASS in run
 R16). In run R17 both levels gave SIGNOFF PASS again, also with the
 sign-off command's release bars.
 
+Release 1.2 changes only the order in which waiting Translation Requests
+leave (interface specification, section 3.1), by a functional ECO of the
+top's routed layout (run R18). The views that ``make handoff`` builds now
+come from the ECO's top. Its outline, pins, abstract LEF and constraints are
+those of release 1.1, byte for byte, and so are every view of the slice. The
+top's Liberty views keep the same pins, and their timing values, the
+netlist, the parasitics and the GDS are new. The top's setup and hold
+figures of release 1.2 are +16.9 ps and +9.5 ps at sign-off (run R18).
+
 1 Outline and pins
 ==================
 
