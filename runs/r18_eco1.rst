@@ -91,8 +91,9 @@ commit 1395281::
    PASS  mutants      2 of 2 items passed, 2877 s
    PASS  drc          3 of 3 items passed, 2978 s
 
-The run ended after its DRC check with no verdict, because the session that
-ran it stopped. Its remaining checks (exceptions, constrained, clocks, sdc,
+The run ended after its DRC check with no verdict: the kernel's
+out-of-memory killer stopped it (11 GB resident) while the record run below
+and the hand-off build ran beside it on the 47 GB machine. Its remaining checks (exceptions, constrained, clocks, sdc,
 levels, goals, faults, record) were not run by it. A second run with
 ``--record --only bench,size,placement,routing,power,slack,constrained,exceptions``
 passed its eight checks and wrote the level's figures to
