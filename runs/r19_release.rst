@@ -39,8 +39,7 @@ The picture is that of run R18, whose layout this run rebuilt unchanged.
 1.2 atc_top_eco1
 ----------------
 
-At the time of this record the run was in its exceptions check, with every
-check that had ended passing::
+::
 
    PASS  frozen       7 of 7 items passed, 480 s
    PASS  slack        63 of 63 items passed, 1466 s
@@ -48,6 +47,30 @@ check that had ended passing::
    PASS  ir           3 of 3 items passed, 2167 s
    PASS  drc          3 of 3 items passed, 3976 s
    PASS  mutants      2 of 2 items passed, 4122 s
+   PASS  exceptions   3 of 3 items passed, 7681 s
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail nets_rerouted: 762 (at most 400)
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=72387 die_area_um2=89769 power_mw=147.19
+     setup_slack_ns=0.016875 hold_slack_ns=0.009474 ...
+   SIGNOFF FAIL atc_top_eco1 (not signed off): 31 passed; failed: goals; not applicable: antenna, rebuilt
+
+The frozen check's figures are 260 cells added, 50 removed, none resized
+and none moved. The bound of 400 rerouted nets was set before the run from
+the netlist difference and the stage's 347 touched nets. The sign-off
+command counts 762, because the router's incremental detailed route also
+redrew wires of neighbouring nets. The miss stands in ``signoff/pending``.
+
+1.3 Own checks
+--------------
+
+All passed on this build: scan shift of both levels, the four-state reset
+check on the RTL of release 1.1 and on the patched RTL, flat timing (13 of
+13 at SS and at FF), the sensor interface (4 of 4 at SS and FF), the
+floorplan checks (ECO top 11 of 11, slice 7 of 7), the send-order benches
+on the patched RTL and their failing runs on release 1.1, ``make
+rate-seeds-eco1``, ``make r1-seeds-eco1`` (12 of 12) and ``make
+handoff-load``.
 
 2 Release runs
 ==============
@@ -63,4 +86,5 @@ two sign-off runs of an earlier attempt on another clone, and run again.
    SIGNOFF PASS atc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ``signoff run signoff/atc_top_eco1.toml --release -j 2`` was still running
-at the time of this record (bench, routing and IR passed).
+at the time of this record (bench, routing, IR and gatesim passed). With the
+goal above open it cannot pass the release bars. Release 1.2 is not tagged.

@@ -225,6 +225,17 @@ run did not measure the figure.
      - 0 (router and sign-off DRC)
      - 72,387 (sign-off's count)
      - 16,046 cells, die 89,769
+   * - R19
+     - 9b3c108 (release 1.2 candidate)
+     - atc_slice, atc_top_eco1
+     - ``make signoff`` from an empty build: slice SIGNOFF PASS (also ``--release``); ECO top SIGNOFF FAIL on its goal of at most 400 rerouted nets (762), 31 checks passed
+     - slice +81.0, ECO top +16.9 (sign-off)
+     - 0
+     - slice +10.1, ECO top +9.5 (FF)
+     - as R17 and R18; router violations 0
+     - 0 (router and sign-off DRC)
+     - 11,647 and 72,387 (sign-off's count)
+     - 16,046 cells, die 89,769
 
 R01 and R02 ran with ``FILL_DEPTH`` = 8, R05 to R14 with 12. Hold of R01 to
 R06 is reported before the clock tree and without hold repair.
