@@ -17,8 +17,8 @@ include tools/tools.mk
         cts-slice groute-slice route-slice final-slice gds-slice picture-slice \
         synth-top floorplan-top pdn-top scan-top gpl-top place-top cts-top groute-top route-top \
         eco-top final-top gds-top picture-top abstract-top handoff handoff-load \
-        rtl-eco1 synth-eco1 final-top-eco1 gds-top-eco1 eco1-bench eco1-bench-release eco1-unit eco1-unit-release eco1-unit-bad \
-        picture-top-eco1 abstract-top-eco1 xcheck-eco1 scan-shift-top-eco1 check-floorplan-eco1 rate-seeds-eco1 r1-seeds-eco1 early-top-eco1 \
+        send-order-bench send-order-bench-release send-order-unit send-order-unit-release send-order-unit-bad \
+        reset-race reset-race-release \
         flat-timing sensor-timing check-timing-cases \
         equiv-slice equiv-top xcheck xcheck-bad park park-bad mutants-unit model-bad check-floorplan check-floorplan-cases check-views \
         scan-shift-slice scan-shift-top scan-faults-slice scan-faults-top scan-faults-cases scan-faults-bad \
@@ -354,143 +354,6 @@ $(TOP)/atc_top_ff.lib: $(TOP)/abstract.md5
 	  || (tail -5 $(TOP)/abstract_ff.log; exit 1)
 
 # ============================================================================
-# atc_top_eco1: send order of the Translation Requests
-# ============================================================================
-# The patch applies to a copy of the RTL of release 1.1, which stays as it is
-# so that the release database above is rebuilt unchanged.
-ECO1       := $(BUILD)/atc_top_eco1
-ECO1_PATCH := eco/eco1_send_order/send_order.patch
-ECO1_RTL   := $(patsubst $(RTL_DIR)/%,$(ECO1)/rtl/%,$(TOP_RTL))
-ECO1_ALL   := $(patsubst $(RTL_DIR)/%,$(ECO1)/rtl/%,$(wildcard $(RTL_DIR)/*.sv))
-
-rtl-eco1:   $(ECO1)/rtl/patched
-synth-eco1: $(ECO1)/synth.v
-
-$(ECO1)/rtl.md5: $(wildcard $(RTL_DIR)/*.sv) $(ECO1_PATCH) design.json scripts/eco_design.py
-$(ECO1)/rtl/patched $(ECO1)/design.json &: $(ECO1)/rtl.md5
-	@echo "patch  $(ECO1_PATCH)"
-	@rm -rf $(ECO1)/rtl && mkdir -p $(ECO1)/rtl/rtl
-	@cp $(RTL_DIR)/*.sv $(ECO1)/rtl/rtl/
-	@cd $(ECO1)/rtl && patch -s -p1 < $(CURDIR)/$(ECO1_PATCH)
-	@mv $(ECO1)/rtl/rtl/*.sv $(ECO1)/rtl/ && rmdir $(ECO1)/rtl/rtl
-	@$(PYTHON) scripts/eco_design.py --design design.json --rtl $(ECO1)/rtl --out $(ECO1)/design.json
-	@touch $(ECO1)/rtl/patched
-$(ECO1_ALL): $(ECO1)/rtl/patched ;
-
-# Synthesis of the patched RTL, as for the release
-$(ECO1)/synth.md5: $(ECO1)/rtl/patched $(TOP_SDC) tools/synth.tcl flow/platform.mk $(SENSOR_LIB)
-$(ECO1)/synth.md5: STAMP_SETTINGS = units="$(TOP_UNITS)" patch=$(shell md5sum < $(ECO1_PATCH) | cut -c1-32)
-$(ECO1)/synth.v: $(ECO1)/synth.md5
-	@echo "synthesis  atc_top_eco1"
-	@SYNTH_TOP=atc_top SYNTH_NETLIST=$@ SYNTH_RTL="$(ECO1_RTL)" SYNTH_BLACKBOXES=atc_slice \
-	SYNTH_KEEP="$(TOP_UNITS)" \
-	SYNTH_SDC="$(TOP_SDC)" SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_STAGES=$(ECO1)/stages THREADS=$(THREADS) \
-	SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MISS_RAM_LIB) $(SENSOR_LIB)" \
-	SYNTH_MACRO_LEFS="$(MISS_RAM_LEF) $(SENSOR_LEF)" \
-	$(SYNTH_CMD) > $(ECO1)/synth.log 2>&1 || (tail -20 $(ECO1)/synth.log; exit 1)
-
-# Send-order benches: the top-level bench and the miss table's directed
-# cases on the patched RTL, and the same seen to fail on release 1.1
-eco1-bench: $(ECO1)/rtl/patched
-	@SIM="$(SIM)" ECO1_BENCH_DIR=$(BUILD)/eco1_bench tests/eco1/run.sh
-
-eco1-bench-release: $(ECO1)/rtl/patched
-	@SIM="$(SIM)" ECO1_BENCH_DIR=$(BUILD)/eco1_bench tests/eco1/run.sh --release
-
-eco1-unit: $(ECO1)/rtl/patched
-	@SIM="$(SIM)" ECO1_BENCH_DIR=$(BUILD)/eco1_bench tests/eco1/run.sh --unit
-
-eco1-unit-release: $(ECO1)/rtl/patched
-	@SIM="$(SIM)" ECO1_BENCH_DIR=$(BUILD)/eco1_bench tests/eco1/run.sh --unit-release
-
-eco1-unit-bad: $(ECO1)/rtl/patched
-	@SIM="$(SIM)" ECO1_BENCH_DIR=$(BUILD)/eco1_bench tests/eco1/run.sh --unit-bad
-
-# Own checks of the ECO's layout and of the patched RTL
-xcheck-eco1: $(ECO1)/rtl/patched
-	@SIM="$(SIM)" RTL_DIR=$(ECO1)/rtl XCHECK_DIR=$(BUILD)/xcheck_eco1 tests/xcheck/run.sh
-
-scan-shift-top-eco1: $(ECO1)/final.odb $(TOP)/scan_chains.txt $(SLICE)/4_place.v $(SLICE)/scan_chains.txt
-	@SIM="$(SIM)" $(PYTHON) scripts/scan_shift.py --top atc_top --netlist $(ECO1)/final.v \
-	  --chains $(TOP)/scan_chains.txt --block-netlist $(SLICE)/4_place.v \
-	  --block-chains $(SLICE)/scan_chains.txt --clocks core_clk fabric_clk --out $(ECO1)/scan
-
-check-floorplan-eco1: $(ECO1)/final.odb $(TOP)/2_floorplan.odb
-	@$(PYTHON) scripts/check_floorplan.py --level atc_top --layout-cmd "$(LAYOUT_CMD)" \
-	  --def $(ECO1)/final.def --floorplan-db $(TOP)/2_floorplan.odb --slice-lef $(SLICE)/atc_slice.lef
-
-rate-seeds-eco1: $(ECO1)/rtl/patched
-	@SIM="$(SIM)" $(PYTHON) scripts/rate_seeds.py --design $(ECO1)/design.json \
-	  --out $(BUILD)/rate_seeds_eco1 --jobs $(THREADS)
-
-r1-seeds-eco1: $(ECO1)/rtl/patched
-	@SIM="$(SIM)" $(PYTHON) scripts/r1_seeds.py --design $(ECO1)/design.json \
-	  --out $(BUILD)/r1_seeds_eco1 --jobs $(THREADS)
-
-early-top-eco1: $(ECO1)/synth.v abstract-slice
-	$(SIGNOFF) run signoff/atc_top_eco1.toml --early $(ECO1)/synth.v \
-	  --out $(BUILD)/signoff/atc_top_eco1.early -j $(THREADS)
-
-# Netlist difference: the registers whose next state changed, the release
-# layout's cells that only they read, and the patched logic that feeds them
-ECO1_LEFS := $(CELL_LEFS) $(TOP_LEFS)
-$(ECO1)/patch.md5: $(TOP)/synth.v $(ECO1)/synth.v $(TOP)/final.v scripts/eco_diff.py scripts/scan_faults.py
-$(ECO1)/patch.tcl $(ECO1)/patch.json &: $(ECO1)/patch.md5
-	@echo "netlist difference  atc_top_eco1"
-	@$(PYTHON) scripts/eco_diff.py --before $(TOP)/synth.v --after $(ECO1)/synth.v --layout $(TOP)/final.v \
-	  --lef $(ECO1_LEFS) --no-reuse --out $(ECO1)/patch.json --tcl $(ECO1)/patch.tcl > $(ECO1)/patch.log 2>&1 \
-	  || (tail -5 $(ECO1)/patch.log; exit 1)
-	@grep "^eco_diff:" $(ECO1)/patch.log
-
-# The ECO on the release's routed database: the old cells out, the new ones
-# placed beside their pins without moving any other cell, the touched nets
-# routed again, the changed paths repaired, fill
-ECO1_ENV = LEVEL=atc_top LEVEL_DIR=flow/top RESULTS=$(ECO1) SDC_FILES="$(TOP_SDC)" \
-           $(call LAYOUT_VARS,$(TOP_LIBS),$(TOP_LEFS)) FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
-           ECO_START=../atc_top/final.odb ECO_SETTINGS=flow/eco1/settings.tcl ECO_PATCH=$(ECO1)/patch.tcl
-final-top-eco1: $(ECO1)/final.odb
-gds-top-eco1:   $(ECO1)/final.gds
-
-$(ECO1)/final.odb: private THREADS = $(ROUTE_THREADS)
-$(ECO1)/final.md5: $(TOP)/final.odb $(ECO1)/patch.tcl flow/common/eco_patch.tcl flow/eco1/settings.tcl \
-                   $(TOP_SET) $(COMMON_TCL) $(TOP_SDC) $(TOP_VIEWS_ALL)
-$(ECO1)/final.odb: $(ECO1)/final.md5
-	@echo "layout  atc_top_eco1 final.odb"
-	@$(ECO1_ENV) $(LAYOUT_CMD) $(LAYOUT_LOG) $(ECO1)/final.log flow/common/eco_patch.tcl > /dev/null \
-	  || (tail -5 $(ECO1)/final.log; exit 1)
-	@cat $(ECO1)/reports/eco_summary.txt
-$(ECO1)/final.def $(ECO1)/final.v $(ECO1)/final.spef: $(ECO1)/final.odb ;
-
-$(ECO1)/final.gds: $(ECO1)/final.def $(SLICE)/final.gds scripts/merge_gds.py
-	@echo "gds  atc_top_eco1"
-	@$(GDS_PYTHON) scripts/merge_gds.py --def $< --tech-lef $(TECH_LEF) \
-	  --lef $(CELL_LEFS) $(TOP_LEFS) --gds $(CELL_GDS) $(SLICE)/final.gds \
-	  --lef-only "fakeram*" "droop_sensor" --out $@ > $(ECO1)/gds.log 2>&1 \
-	  || (tail -5 $(ECO1)/gds.log; exit 1)
-
-# Abstract and timing views of the ECO's top, as for the release
-abstract-top-eco1: $(ECO1)/atc_top.lef $(ECO1)/atc_top_ss.lib $(ECO1)/atc_top_tt.lib $(ECO1)/atc_top_ff.lib
-ECO1_VIEW_ENV = LEVEL=atc_top LEVEL_DIR=flow/top RESULTS=$(ECO1) SDC_FILES="$(TOP_ABSTRACT_SDC)" \
-                $(call LAYOUT_VARS,$(TOP_LIBS),$(TOP_LEFS)) ABSTRACT_DB=final.odb
-
-$(ECO1)/abstract.md5: $(ECO1)/final.odb flow/common/abstract.tcl $(TOP_ABSTRACT_SDC) $(COMMON_TCL) $(TOP_VIEWS_ALL)
-$(ECO1)/atc_top.lef $(ECO1)/atc_top_ss.lib &: $(ECO1)/abstract.md5
-	@echo "abstract  atc_top_eco1 ss"
-	@$(ECO1_VIEW_ENV) CORNER=ss $(LAYOUT_CMD) $(LAYOUT_LOG) $(ECO1)/abstract_ss.log flow/common/abstract.tcl \
-	  > /dev/null || (tail -5 $(ECO1)/abstract_ss.log; exit 1)
-$(ECO1)/atc_top_tt.lib: $(ECO1)/abstract.md5
-	@echo "abstract  atc_top_eco1 tt"
-	@$(ECO1_VIEW_ENV) CORNER=tt LIB_FILES="$(TOP_TT_LIBS)" $(LAYOUT_CMD) $(LAYOUT_LOG) $(ECO1)/abstract_tt.log \
-	  flow/common/abstract.tcl > /dev/null || (tail -5 $(ECO1)/abstract_tt.log; exit 1)
-$(ECO1)/atc_top_ff.lib: $(ECO1)/abstract.md5
-	@echo "abstract  atc_top_eco1 ff"
-	@$(ECO1_VIEW_ENV) CORNER=ff LIB_FILES="$(TOP_FAST_LIBS)" $(LAYOUT_CMD) $(LAYOUT_LOG) $(ECO1)/abstract_ff.log \
-	  flow/common/abstract.tcl > /dev/null || (tail -5 $(ECO1)/abstract_ff.log; exit 1)
-$(ECO1)/abstract_ss.spef: $(ECO1)/atc_top.lef ;
-$(ECO1)/abstract_tt.spef: $(ECO1)/atc_top_tt.lib ;
-$(ECO1)/abstract_ff.spef: $(ECO1)/atc_top_ff.lib ;
-
-# ============================================================================
 # Hand-off
 # ============================================================================
 # GDS, abstracts, timing views, netlists, parasitics and constraints of both
@@ -501,23 +364,23 @@ HANDOFF_MODES  := func capture shift
 HANDOFF_LEVELS := atc_slice atc_top
 SENSOR_MODELS  := views/models/droop_sensor_stim_pkg.sv views/models/droop_sensor.sv
 
-handoff: gds-slice gds-top-eco1 abstract-slice abstract-top-eco1 \
-         $(foreach corner,ss tt ff,$(SLICE)/abstract_$(corner).spef $(ECO1)/abstract_$(corner).spef)
+handoff: gds-slice gds-top abstract-slice abstract-top \
+         $(foreach corner,ss tt ff,$(SLICE)/abstract_$(corner).spef $(TOP)/abstract_$(corner).spef)
 	@test "$(ABSTRACT_DB)" = final.odb || (echo "slice views are not from the routed database"; exit 1)
 	@rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	@mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS) droop_sensor budgets) $(HANDOFF_LOGS)
 
 	@echo "hand-off  GDS"
-	@cp $(ECO1)/final.gds $(HANDOFF)/atc_top/atc_top.gds
+	@cp $(TOP)/final.gds $(HANDOFF)/atc_top/atc_top.gds
 	@cp $(SLICE)/final.gds $(HANDOFF)/atc_slice/atc_slice.gds
 
 	@echo "hand-off  LEF"
-	@$(PYTHON) scripts/handoff_lef.py --lef $(ECO1)/atc_top.lef --def $(ECO1)/final.def \
+	@$(PYTHON) scripts/handoff_lef.py --lef $(TOP)/atc_top.lef --def $(TOP)/final.def \
 	  --out $(HANDOFF)/atc_top/atc_top.lef | tee $(HANDOFF_LOGS)/lef.log
 	@cp $(SLICE)/atc_slice.lef $(HANDOFF)/atc_slice/
 
 	@echo "hand-off  Liberty, netlists, SPEF"
-	@for pair in atc_slice:$(SLICE) atc_top:$(ECO1); do \
+	@for pair in atc_slice:$(SLICE) atc_top:$(TOP); do \
 	  level=$${pair%%:*}; dir=$${pair#*:}; \
 	  cp $$dir/final.v $(HANDOFF)/$$level/$$level.v; \
 	  for corner in ss tt ff; do \
@@ -587,14 +450,6 @@ $(TOP)/final.png: $(TOP)/final.def flow/common/picture.tcl
 	@TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(TOP_LEFS)" RESOLUTION=0.35 \
 	DEF=$< PICTURE=$@ $(PICTURE_CMD) flow/common/picture.tcl > $(TOP)/picture_final.log 2>&1
 
-picture-top-eco1: $(ECO1)/final_eco.png
-
-$(ECO1)/final_eco.png: $(ECO1)/final.def flow/common/eco_picture.tcl
-	@echo "picture  $@"
-	@TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(TOP_LEFS)" NEW_CELLS="*eco1_cell*" MARGIN=10 \
-	DEF=$< PICTURE=$@ PICTURE_NEW=$(ECO1)/final_eco_new.png $(PICTURE_CMD) flow/common/eco_picture.tcl > $(ECO1)/picture_eco.log 2>&1 \
-	  || (tail -5 $(ECO1)/picture_eco.log; exit 1)
-
 %/4_place.png: %/4_place.odb flow/common/picture.tcl
 	@echo "picture  $@"
 	@TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(WAY_RAM_LEF) $(MISS_RAM_LEF) $(SENSOR_LEF) $(wildcard $(SLICE)/atc_slice.lef)" \
@@ -643,6 +498,34 @@ park-bad:
 # copy of the RTL with its mutant put back
 mutants-unit:
 	@SIM="$(SIM)" MUTANTS_DIR=$(BUILD)/mutants tests/mutants/run.sh
+
+# Send order of the Translation Requests: the top-level bench and the miss
+# table's directed cases, and both seen to fail on the order of release 1.1,
+# the patch in eco/eco1_send_order reversed on a copy of the RTL
+SEND_ORDER = SIM="$(SIM)" SEND_ORDER_DIR=$(BUILD)/send_order tests/eco1/run.sh
+
+send-order-bench:
+	@$(SEND_ORDER)
+
+send-order-bench-release:
+	@$(SEND_ORDER) --release
+
+send-order-unit:
+	@$(SEND_ORDER) --unit
+
+send-order-unit-release:
+	@$(SEND_ORDER) --unit-release
+
+send-order-unit-bad:
+	@$(SEND_ORDER) --unit-bad
+
+# Reset assertion seen by kept registers one edge apart, and the same
+# benches seen to fail on the RTL of release 1.2
+reset-race:
+	@SIM="$(SIM)" RESET_RACE_DIR=$(BUILD)/reset_race tests/reset_race/run.sh
+
+reset-race-release:
+	@SIM="$(SIM)" RESET_RACE_DIR=$(BUILD)/reset_race tests/reset_race/run.sh --release
 
 check-floorplan: $(BUILD)/$(LEVEL)/4_place.odb
 	@$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --layout-cmd "$(LAYOUT_CMD)" \
@@ -700,13 +583,12 @@ check-bumps-cases:
 # ----------------------------------------------------------------------------
 # Flat and sensor timing
 # ----------------------------------------------------------------------------
-# One corner a session: setup at SS, hold at FF. The top is the ECO's layout
-# and the slice comes from its sign-off copies. TIMING_TOP="--top-netlist
-# $(TOP)/final.v --top-spef $(TOP)/final.spef" times release 1.1, and
-# TIMING_TOP="--top-db $(TOP)/5_cts.odb" a placed top on estimated wires.
+# One corner a session: setup at SS, hold at FF. The slice comes from its
+# sign-off copies. TIMING_TOP="--top-db $(TOP)/5_cts.odb" times a placed top
+# on estimated wires.
 TIMING       ?= $(BUILD)/timing
 SLICE_SIGNED := $(BUILD)/signoff/atc_slice
-TIMING_TOP   ?= --top-netlist $(ECO1)/final.v --top-spef $(ECO1)/final.spef
+TIMING_TOP   ?= --top-netlist $(TOP)/final.v --top-spef $(TOP)/final.spef
 SENSOR_VIEW   = views/droop_sensor/droop_sensor_$(1).lib
 
 flat_args = --corner $(1) --libs "$(2) $(MISS_RAM_LIB) $(WAY_RAM_LIB) $(call SENSOR_VIEW,$(1))" \
@@ -805,12 +687,10 @@ ci:
 # hide the next.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-# The levels of release 1.2 are the slice and the ECO's top; the atc_top
-# configuration stays, because its database is the ECO's start.
-SIGNOFF_LEVELS ?= atc_slice atc_top_eco1
-OWN_CHECKS   := scan-shift-slice scan-shift-top-eco1 xcheck xcheck-eco1 flat-timing sensor-timing \
-                check-floorplan-eco1 eco1-bench eco1-bench-release eco1-unit eco1-unit-release \
-                rate-seeds-eco1 r1-seeds-eco1 handoff-load
+SIGNOFF_LEVELS ?= atc_slice atc_top
+OWN_CHECKS   := scan-shift-slice scan-shift-top xcheck flat-timing sensor-timing \
+                send-order-bench send-order-bench-release send-order-unit send-order-unit-release \
+                reset-race reset-race-release rate-seeds r1-seeds handoff-load
 
 signoff: handoff
 	@failed=""; \
@@ -820,12 +700,14 @@ signoff: handoff
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	$(MAKE) --no-print-directory check-floorplan LEVEL=atc_slice || failed="$$failed check-floorplan-atc_slice"; \
+	for level in atc_slice atc_top; do \
+	  $(MAKE) --no-print-directory check-floorplan LEVEL=$$level || failed="$$failed check-floorplan-$$level"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff passed"
 
 clean:
-	rm -rf $(SLICE) $(TOP) $(ECO1)
+	rm -rf $(SLICE) $(TOP)
 
 $(SLICE) $(TOP):
 	mkdir -p $@

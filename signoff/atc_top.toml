@@ -173,6 +173,15 @@ names  = [
 reason = "SEQ and NONSEQ transfers are served alike, so only htrans[1] matters, and the writable register fields take hwdata[1:0] and hwdata[15:8] only"
 
 # ----------------------------------------------------------------------------
+# Send-order bench
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top       = "atc_send_order_tb"
+files     = ["model/atc_model_pkg.sv", "tests/eco1/atc_send_order_tb.sv"]
+plusargs  = ["+host_delay=2", "+host_delay=30"]
+timescale = "1ns/1ps"
+
+# ----------------------------------------------------------------------------
 # Mutants
 # ----------------------------------------------------------------------------
 # The draw changes with the RTL. On the RTL of commit 87b5051 five survived

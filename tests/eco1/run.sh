@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # run.sh
-# Send order benches on the patched or released RTL
+# Send order benches on the RTL and on the order of release 1.1
 # ============================================================================
 
 set -u
@@ -26,29 +26,35 @@ if [ -z "${SIM:-}" ] && [ -f tools/tools.mk ]; then
   SIM=$(sed -n 's/^SIM *[:?]\?= *//p' tools/tools.mk | head -1)
 fi
 if [ -z "${SIM:-}" ]; then
-  echo "eco1: no simulator command (set SIM, or define SIM in tools/tools.mk)" >&2
+  echo "send order: no simulator command (set SIM, or define SIM in tools/tools.mk)" >&2
   exit 1
 fi
 
-ECO1=build/atc_top_eco1
+WORK=${SEND_ORDER_DIR:-build/send_order}
+mkdir -p "$WORK"
+WORK=$(cd "$WORK" && pwd)
+
+# The order of release 1.1: a copy of the RTL with the send-order patch
+# reversed
 case $mode in
   top|unit|unit-bad)
-    RTL_DIR=$ECO1/rtl
-    DESIGN=$ECO1/design.json
-    if [ ! -f "$ECO1/rtl/patched" ] || [ ! -f "$DESIGN" ]; then
-      echo "eco1: no patched RTL in $ECO1, run make rtl-eco1 first" >&2
-      exit 1
-    fi
-    ;;
-  *)
     RTL_DIR=rtl
     DESIGN=design.json
     ;;
+  *)
+    RTL_DIR=$WORK/release_rtl
+    DESIGN=$WORK/release_design.json
+    rm -rf "$RTL_DIR" && mkdir -p "$RTL_DIR/rtl"
+    cp rtl/*.sv "$RTL_DIR/rtl/"
+    if ! (cd "$RTL_DIR" && patch -s -R -p1 < "$OLDPWD/eco/eco1_send_order/send_order.patch"); then
+      echo "send order: the patch does not reverse on rtl/" >&2
+      exit 1
+    fi
+    mv "$RTL_DIR"/rtl/*.sv "$RTL_DIR"/ && rmdir "$RTL_DIR/rtl"
+    python3 scripts/eco_design.py --design design.json --rtl "$RTL_DIR" --out "$DESIGN" || exit 1
+    ;;
 esac
 
-WORK=${ECO1_BENCH_DIR:-build/eco1_bench}
-mkdir -p "$WORK"
-WORK=$(cd "$WORK" && pwd)
 
 # The same runs as the bench's sign-off entry
 TOP_BENCH=atc_send_order_tb
@@ -79,13 +85,13 @@ for name in design["files"]:
 for cell in sorted(cells):
     model = pathlib.Path("views/models") / f"{cell}.sv"
     if not model.is_file():
-        sys.exit(f"eco1: no model of the kit cell {cell}")
+        sys.exit(f"send order: no model of the kit cell {cell}")
     files.append(str(model))
 files += design["files"]
 files += ["model/atc_model_pkg.sv", "tests/eco1/atc_send_order_tb.sv"]
 for name in files:
     if not pathlib.Path(name).is_file():
-        sys.exit(f"eco1: {name} not found")
+        sys.exit(f"send order: {name} not found")
 print("\n".join(files))
 EOF
 }
@@ -96,7 +102,7 @@ unit_files() {
     echo "$file"
   done
   if [ ! -f "$RTL_DIR/atc_ats_builder.sv" ]; then
-    echo "eco1: atc_ats_builder not found in $RTL_DIR" >&2
+    echo "send order: atc_ats_builder not found in $RTL_DIR" >&2
     return 1
   fi
   echo "$RTL_DIR/atc_ats_builder.sv"
@@ -123,7 +129,7 @@ simulate() {
         # shellcheck disable=SC2086
         if ! timeout 900 $SIM --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --timescale 1ns/1ps \
              -f "$list" --top-module "$top" -Mdir "$objects" > "$WORK/$name.build.log" 2>&1; then
-          echo "eco1: the simulator did not build $top, see $WORK/$name.build.log" >&2
+          echo "send order: the simulator did not build $top, see $WORK/$name.build.log" >&2
           tail -5 "$WORK/$name.build.log" >&2
           status=3
           seconds=0
@@ -193,7 +199,7 @@ run_unit() {
     return 1
   fi
   if ! grep -q "/atc_miss_table.sv$" "$list"; then
-    echo "eco1: atc_miss_table not found in $RTL_DIR" >&2
+    echo "send order: atc_miss_table not found in $RTL_DIR" >&2
     return 1
   fi
   simulate "$name" "$UNIT_BENCH" "$list"
@@ -205,13 +211,13 @@ run_unit() {
     if [ "$verdict" = "UNIT PASS" ] && [ $status -eq 0 ]; then
       return 0
     fi
-    echo "eco1: unit bench failed (status $status), see $WORK/$name.log" >&2
+    echo "send order: unit bench failed (status $status), see $WORK/$name.log" >&2
     return 1
   fi
 
   # A run that did not finish catches nothing
   if [ -z "$verdict" ] || ! grep -q "^unit bound:" "$WORK/$name.log"; then
-    echo "eco1: unit bench on release 1.1 did not finish with a verdict (status $status), see $WORK/$name.log" >&2
+    echo "send order: unit bench on release 1.1 did not finish with a verdict (status $status), see $WORK/$name.log" >&2
     return 1
   fi
   if grep -q "^unit case a, .*: FAIL" "$WORK/$name.log"; then
@@ -251,7 +257,7 @@ bad_run() {
   return 1
 }
 
-# broken_copy NAME PATTERN REPLACEMENT: the patched RTL with one line of the
+# broken_copy NAME PATTERN REPLACEMENT: the RTL with one line of the
 # miss table changed
 broken_copy() {
   local name=$1 pattern=$2 replacement=$3 copy="$WORK/bad_$1_rtl"
@@ -304,9 +310,9 @@ run_unit_bad() {
 }
 
 case $mode in
-  top)          run_top 0 eco1 ;;
+  top)          run_top 0 rtl ;;
   top-release)  run_top 1 release ;;
-  unit)         run_unit 0 eco1 ;;
+  unit)         run_unit 0 rtl ;;
   unit-release) run_unit 1 release ;;
   unit-bad)     run_unit_bad ;;
 esac
