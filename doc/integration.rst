@@ -259,7 +259,8 @@ section 1.2.
    * - Case
      - Behaviour
    * - Both resets (power-on)
-     - Every state is cleared.
+     - Every state is cleared, the orphan bits and the accepted Invalidate
+       Requests included, so the host's ATS state must be reset with them.
    * - Core reset alone
      - The translation state is cleared and the state that the host relies
        on is kept. The AHB-Lite slave is served throughout. It can recover

@@ -37,20 +37,27 @@ In the scan modes both clocks run at 100 MHz.
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous. Each is
 synchronized into its own domain. A reset takes effect at the first edge of its
-clock after the port falls, and a transfer on that edge is discarded with the
-rest of the state. The logic leaves reset two edges after the port rises.
+clock after the port falls. On that edge a client request, or an AHB-Lite
+transfer at a fabric reset, is discarded with the rest of the state, while a
+beat that transfers on ``ats_in_`` or ``ats_out_`` counts as delivered
+(section 4.6). The logic leaves reset two edges after the port rises.
 These edge counts hold for a port change at least 1 ns ahead of the edge,
 which is the reset ports' timing budget. A later change may take one edge
 more. Both clocks must run while a reset is asserted, for at least four edges
 of each clock.
 
 After the core reset releases, each slice clears its 256 rows. Until the clear
-has finished (272 ``core_clk`` cycles after the release), ``cl_req_ready``,
-``ats_in_ready``, ``cl_rsp_valid`` and ``ats_out_valid`` are 0.
+has finished, ``cl_req_ready``, ``ats_in_ready``, ``cl_rsp_valid`` and
+``ats_out_valid`` are 0. The readies rise at the 274th ``core_clk`` edge after
+the release, which is the 276th edge after the port rises in functional mode
+and the 274th in test mode. Only ``ats_in_ready`` can rise later, while 32
+accepted Invalidate Requests wait to be completed.
 
 The following table lists what each reset does when it is asserted alone.
-"Both" means that both resets are asserted at the same time, which is the
-power-on case.
+"Both" means that the two resets overlap, as at power-on. Any overlap acts as
+both, because the both-resets signal is the AND of the two synchronized resets
+in ``core_clk``. The fabric reset reaches ``core_clk`` through two more flops,
+so its start and its end are seen there two ``core_clk`` edges late.
 
 =============================================== ============= ============= ======
 State                                           core alone    fabric alone  both
@@ -372,10 +379,10 @@ relative to the completions around it.
   requested page but touches its 2 MB region, the waiters are answered, but
   the completion is not cached.
 
-A chain that waits in the park when the invalidation arrives is not marked,
-because its Translation Request is sent after the invalidation. A slot that
-opens while the invalidation marks the slots, or whose request has not left
-yet, can be marked or not. Either outcome follows the rules above.
+A chain that waits in the park when the invalidation arrives, a slot that
+opens while the invalidation marks the slots, and a slot whose request has not
+left yet can each be marked or not, because their Translation Requests leave
+after the invalidation. Either outcome follows the rules above.
 
 The Invalidate Completion is sent when every slice has applied the
 invalidation, every completion that arrived before it has answered all its
@@ -406,9 +413,10 @@ sent is simply freed. An Invalidate Completion that a core reset takes out of
 the output register is sent after the clear, and Invalidate Completions keep
 the order of their requests across the reset.
 A message on ``ats_in_`` that a core reset cut is discarded up to its last
-beat. A message that had not started is parsed normally. An Invalidate
-Request whose header had been accepted is completed after the clear, even when
-its second beat was cut.
+beat, and the discarded beats are not counted in CNT_UNEXPECTED. A message
+that had not started is parsed normally. An Invalidate Request whose header
+had been accepted is completed after the clear, even when its second beat was
+cut.
 
 4.7 Other meeting points
 ------------------------
@@ -441,8 +449,8 @@ either order is correct and a testbench must accept both.
        from the completion of the new request. If it is no-fill, the joined
        miss is answered from the completion, which is not cached.
    * - A miss that opens a slot while an Invalidate Request marks the slots
-     - The slot is not marked, because its request is sent after the
-       invalidation. Its completion is used normally.
+     - The slot can be marked or not (section 4.4). Either outcome answers
+       the miss correctly.
    * - A lookup and a fill, merge or split that use one row of a way
      - The lookup reads the row either wholly before or wholly after the
        operation's write, because all the ways that change are written in
@@ -485,8 +493,9 @@ either order is correct and a testbench must accept both.
 ----------------
 
 The AHB-Lite slave decodes ``ahb_haddr[11:0]`` as listed below. Registers are
-32 bits wide. Unlisted addresses and accesses other than a word get a two-cycle
-ERROR response and have no effect.
+32 bits wide, and bits that the map does not list read 0. Unlisted addresses
+and accesses other than a word get a two-cycle ERROR response and have no
+effect.
 
 ======= ================ ====== ======= ============= =========================================
 Address Name             Domain Access  Reset         Content
@@ -496,8 +505,11 @@ Address Name             Domain Access  Reset         Content
                                                       1 temperature), [15:8] threshold
 0x008   SNS_CODE         fabric RO      0             [9:0] last code, [16] a code has been
                                                       captured since reset
-0x00C   SNS_ALARM        fabric RW1C    0             [0] alarm seen (sticky, write 1 to
-                                                      clear), [1] alarm now (read only)
+0x00C   SNS_ALARM        fabric RW1C    0             [0] alarm seen, set in every cycle in
+                                                      which the sensor's alarm is high (write
+                                                      1 to clear, which takes effect only
+                                                      once the alarm has fallen), [1] alarm
+                                                      now (read only)
 0x010   CONFIG           core   RW      0x3           [0] enable, [1] merge
 0x014   STATUS           core   RO                    [0] epoch, [1] clear done, [13:8]
                                                       Invalidate Requests accepted and not
@@ -508,10 +520,13 @@ Address Name             Domain Access  Reset         Content
 0x024   CNT_MISS         core   RO      0             lookups that missed
 0x028   CNT_FILL         core   RO      0             fills installed as new entries
 0x02C   CNT_MERGE        core   RO      0             fills merged into an entry
-0x030   CNT_SPLIT        core   RO      0             entries split by an invalidation
+0x030   CNT_SPLIT        core   RO      0             runs that lost their middle to an
+                                                      invalidation, whether or not the
+                                                      right piece was placed
 0x034   CNT_DROP         core   RO      0             fills already covered by an entry
 0x038   CNT_STALE        core   RO      0             completions dropped as stale
-0x03C   CNT_UNEXPECTED   core   RO      0             inbound messages discarded
+0x03C   CNT_UNEXPECTED   core   RO      0             inbound messages discarded as unexpected
+                                                      (section 3.2)
 ======= ================ ====== ======= ============= =========================================
 
 A read of SNAPSHOT returns 0, and writes to read-only registers are ignored.
@@ -553,4 +568,6 @@ Pin                             Direction    Timing
 =============================== ============ ======================
 
 With ``test_mode`` = 1, the sensor's outputs are replaced by 0 before any
-register or port sees them.
+register or port sees them. SNS_CODE[16] nevertheless reads 1 in test mode,
+although no code is captured, because the code register's clock gate passes
+its clock in every cycle.

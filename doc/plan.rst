@@ -188,13 +188,16 @@ bounds the delay of a single fill or invalidation under full-rate lookups
 A fill is handled as follows.
 
 * A fill that an entry of the same PASID and region already covers is dropped.
-* A fill that continues an entry of the same PASID, region and permissions,
-  in both the virtual and the physical page numbers, is merged into it. A
-  merged run that leaves its 32 KB block moves from way 2 or 3 to way 0 or 1,
-  and its old slot is cleared.
+* A fill that adjoins an entry of the same PASID, region and permissions on
+  either side, in both the virtual and the physical page numbers, is merged
+  into it. A merged run that leaves its 32 KB block moves from way 2 or 3 to
+  way 0 or 1, and its old slot is cleared.
 * Otherwise the fill takes a free way, ways 2, 3, 0, 1 in that order for a run
-  inside one block, or ways 0, 1 for a longer run. With no free way, the
-  victim is chosen by a round-robin counter.
+  inside one block, or ways 0, 1 for a longer run. With no free way, one
+  two-bit counter of the slice names the victim. It names one of the four
+  ways for a run inside one block, and its low bit names way 0 or 1 for a
+  longer run. The counter advances with each fill that replaces an entry and
+  is cleared by a core reset.
 
 Ways 2 and 3 are read at the block of the fill's first page. A completion
 covers a naturally aligned range, so a fill inside one block can only join a
@@ -442,10 +445,15 @@ in the cycle after it is taken. An open slot of its PASID whose page lies in
 its range is marked stale, and one whose region overlaps the range is marked
 no-fill. The ordering unit compares two slots per cycle, so the marking takes
 16 cycles, and no inbound message behind the Invalidate Request is taken
-before it has finished. A slot that opens during the marking holds a request
-made after the invalidation and is left unmarked. A stale completion is
-dropped, and its request is sent again. A no-fill completion answers its
-waiters and is not cached.
+before it has finished. A slot that opens later in the marking holds a
+request made after the invalidation and is left unmarked. A slot that is
+open in the first cycle of the marking is marked like any other, even when
+its request has not left yet, or when a miss or a park entry opened it after
+the Invalidate Request arrived on ``ats_in_``. Such a mark costs a resend or
+an uncached answer, never a wrong translation. At the ports either outcome
+can therefore be seen (interface specification, section 4.4). A stale
+completion is dropped, and its request is sent again. A no-fill completion
+answers its waiters and is not cached.
 
 The invalidation enters the slice command queue behind the fills that arrived
 before it, without waiting for the marking, and goes to all four slices at
