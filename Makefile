@@ -336,7 +336,8 @@ TOP_ABSTRACT_SDC := constraints/atc_top_func.sdc constraints/atc_top.sdc
 TOP_TT_LIBS := $(TYPICAL_CELL_LIBS) $(MISS_RAM_LIB) views/droop_sensor/droop_sensor_tt.lib $(SLICE)/atc_slice_tt.lib
 abstract-top: $(TOP)/atc_top.lef $(TOP)/atc_top_ss.lib $(TOP)/atc_top_tt.lib $(TOP)/atc_top_ff.lib
 
-$(TOP)/abstract.md5: $(TOP)/final.odb flow/common/abstract.tcl $(TOP_ABSTRACT_SDC) $(COMMON_TCL) $(TOP_VIEWS_ALL)
+$(TOP)/abstract.md5: $(TOP)/final.odb flow/common/abstract.tcl $(TOP_ABSTRACT_SDC) $(COMMON_TCL) $(TOP_VIEWS_ALL) \
+                    $(SLICE)/atc_slice_tt.lib
 $(TOP)/atc_top.lef $(TOP)/atc_top_ss.lib &: $(TOP)/abstract.md5
 	@echo "abstract  atc_top ss"
 	@$(TOP_ENV) SDC_FILES="$(TOP_ABSTRACT_SDC)" ABSTRACT_DB=final.odb CORNER=ss \
