@@ -81,7 +81,9 @@
       "+test=scatter",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=stress"
+      "+test=stress",
+      "+test=long_messages",
+      "+test=fabric_ready"
     ],
     "timescale": "1ns/1ps"
   },
