@@ -1,0 +1,810 @@
+// ============================================================================
+// atc_reset_race_tb.sv
+// Reset assertion seen one edge apart by kept state
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module atc_reset_race_tb;
+
+  import atc_model_pkg::*;
+
+  localparam int EARLY = 0;
+  localparam int LATE  = 1;
+
+  // A port change this far ahead of an edge is inside the reset ports'
+  // timing budget of 1 ns, so it may take effect one edge later.
+  localparam real LATE_CHANGE = 0.75;
+
+  localparam int WAIT_LIMIT  = 4000;
+  localparam int HOST_DELAY  = 12;
+  localparam int RESET_EDGES = 6;
+
+  localparam logic [19:0] PASID = 20'h00C31;
+  localparam logic [1:0]  CONFIG_OLD = 2'h1;
+  localparam logic [1:0]  CONFIG_NEW = 2'h2;
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+  real  core_period   = 1.0;
+  real  fabric_period = 2.5;
+  logic core_clk      = 1'b0;
+  logic fabric_clk    = 1'b0;
+
+  logic core_rst_n   [2] = '{1'b0, 1'b0};
+  logic fabric_rst_n [2] = '{1'b0, 1'b0};
+
+  initial begin
+    fork
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #(fabric_period * 0.37);
+        forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
+      end
+    join_none
+  end
+
+  // --------------------------------------------------------------------------
+  // Inputs shared by both copies of the design
+  // --------------------------------------------------------------------------
+  logic [7:0]   cl_req_valid  = '0;
+  logic [639:0] cl_req_data   = '0;
+  logic [7:0]   cl_rsp_ready  = '1;
+  logic         ats_out_ready = 1'b1;
+  logic         ats_in_valid  = 1'b0;
+  logic [127:0] ats_in_data   = '0;
+  logic         ats_in_last   = 1'b0;
+  logic         ahb_hsel      = 1'b0;
+  logic [11:0]  ahb_haddr     = '0;
+  logic [1:0]   ahb_htrans    = 2'b00;
+  logic         ahb_hwrite    = 1'b0;
+  logic [2:0]   ahb_hsize     = 3'b010;
+  logic [31:0]  ahb_hwdata    = '0;
+  logic         ahb_hready;
+  logic         test_mode     = 1'b0;
+  logic         scan_en       = 1'b0;
+  logic [11:0]  scan_in       = '0;
+
+  // --------------------------------------------------------------------------
+  // Outputs of each copy
+  // --------------------------------------------------------------------------
+  logic [7:0]   cl_req_ready  [2];
+  logic [7:0]   cl_rsp_valid  [2];
+  logic [511:0] cl_rsp_data   [2];
+  logic         ats_out_valid [2];
+  logic [127:0] ats_out_data  [2];
+  logic         ats_out_last  [2];
+  logic         ats_in_ready  [2];
+  logic [31:0]  ahb_hrdata    [2];
+  logic         ahb_hreadyout [2];
+  logic         ahb_hresp     [2];
+  logic         sns_alarm     [2];
+  logic [11:0]  scan_out      [2];
+
+  // The early copy's reset port falls before edge E, the late copy's before
+  // edge E + 1. Everything else is the same until the copy of the named
+  // registers right after E.
+  atc_top early (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n[EARLY]),
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n[EARLY]),
+    .cl_req_valid  (cl_req_valid),
+    .cl_req_ready  (cl_req_ready[EARLY]),
+    .cl_req_data   (cl_req_data),
+    .cl_rsp_valid  (cl_rsp_valid[EARLY]),
+    .cl_rsp_ready  (cl_rsp_ready),
+    .cl_rsp_data   (cl_rsp_data[EARLY]),
+    .ats_out_valid (ats_out_valid[EARLY]),
+    .ats_out_ready (ats_out_ready),
+    .ats_out_data  (ats_out_data[EARLY]),
+    .ats_out_last  (ats_out_last[EARLY]),
+    .ats_in_valid  (ats_in_valid),
+    .ats_in_ready  (ats_in_ready[EARLY]),
+    .ats_in_data   (ats_in_data),
+    .ats_in_last   (ats_in_last),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata[EARLY]),
+    .ahb_hreadyout (ahb_hreadyout[EARLY]),
+    .ahb_hresp     (ahb_hresp[EARLY]),
+    .sns_alarm     (sns_alarm[EARLY]),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out[EARLY])
+  );
+
+  atc_top late (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n[LATE]),
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n[LATE]),
+    .cl_req_valid  (cl_req_valid),
+    .cl_req_ready  (cl_req_ready[LATE]),
+    .cl_req_data   (cl_req_data),
+    .cl_rsp_valid  (cl_rsp_valid[LATE]),
+    .cl_rsp_ready  (cl_rsp_ready),
+    .cl_rsp_data   (cl_rsp_data[LATE]),
+    .ats_out_valid (ats_out_valid[LATE]),
+    .ats_out_ready (ats_out_ready),
+    .ats_out_data  (ats_out_data[LATE]),
+    .ats_out_last  (ats_out_last[LATE]),
+    .ats_in_valid  (ats_in_valid),
+    .ats_in_ready  (ats_in_ready[LATE]),
+    .ats_in_data   (ats_in_data),
+    .ats_in_last   (ats_in_last),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata[LATE]),
+    .ahb_hreadyout (ahb_hreadyout[LATE]),
+    .ahb_hresp     (ahb_hresp[LATE]),
+    .sns_alarm     (sns_alarm[LATE]),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out[LATE])
+  );
+
+  // --------------------------------------------------------------------------
+  // Checked copy
+  // --------------------------------------------------------------------------
+  // The copy whose registers are overwritten is the one that the bench
+  // drives and checks. Both see the same inputs, so they agree up to edge E.
+  int target = EARLY;
+
+  assign ahb_hready = ahb_hreadyout[target];
+
+  // --------------------------------------------------------------------------
+  // Error reporting
+  // --------------------------------------------------------------------------
+  int     errors       = 0;
+  int     trial_errors = 0;
+  longint cycle        = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    trial_errors++;
+    $display("CHECK FAILED at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Host page table
+  // --------------------------------------------------------------------------
+  function automatic logic [39:0] page_ppn(logic [51:0] vpn);
+    return vpn[39:0] ^ 40'h00_5A5A_5000;
+  endfunction
+
+  localparam logic [5:0] PAGE_PERM = 6'h03;
+
+  // --------------------------------------------------------------------------
+  // Client ports
+  // --------------------------------------------------------------------------
+  typedef struct {
+    logic [51:0] vpn;
+    logic [7:0]  tag;
+  } lookup_t;
+
+  lookup_t     send_queue[PORTS][$];
+  logic [51:0] waiting[PORTS][int];
+  logic [7:0]  next_tag[PORTS];
+  longint      issued   = 0;
+  longint      answered = 0;
+
+  function automatic void issue(int port, logic [51:0] vpn);
+    lookup_t lookup;
+    lookup.vpn = vpn;
+    lookup.tag = next_tag[port];
+    next_tag[port]++;
+    send_queue[port].push_back(lookup);
+    issued++;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Host requests and inbound messages
+  // --------------------------------------------------------------------------
+  typedef struct {
+    logic [7:0]  rtag;
+    logic [51:0] vpn;
+  } request_t;
+
+  typedef struct {
+    longint       due;
+    bit           orphan;
+    int           slot;
+    logic [127:0] header;
+    logic [127:0] body;
+  } message_t;
+
+  request_t live[int];
+  request_t owed[int];
+  message_t inbound[$];
+  message_t current;
+  int       held[$];
+  bit       host_busy        = 1'b0;
+  int       host_beat        = 0;
+  bit       host_hold        = 1'b0;
+  bit       host_pause       = 1'b0;
+  bit       out_block        = 1'b0;
+  logic     expected_epoch   = 1'b0;
+  longint   requests_seen    = 0;
+  longint   expected_discard = 0;
+  bit       slot_seen[REQUEST_SLOTS];
+
+  function automatic message_t completion_of(request_t request, int slot, bit orphan);
+    message_t message;
+    message.due    = cycle + HOST_DELAY;
+    message.orphan = orphan;
+    message.slot   = slot;
+    message.header = completion_header(request.rtag, STATUS_OK);
+    message.body   = completion_body(page_ppn(request.vpn), 6'd0, PAGE_PERM);
+    return message;
+  endfunction
+
+  function automatic void translation_request(logic [127:0] beat);
+    request_t request;
+    string    problem;
+    int       slot;
+    problem = check_translation_request(beat, expected_epoch);
+    if (problem != "")
+      fail(problem);
+    request.rtag = beat[119:112];
+    request.vpn  = beat[51:0];
+    slot         = int'(beat[116:112]);
+    if (beat[99:80] != PASID)
+      fail($sformatf("Translation Request for pasid %h", beat[99:80]));
+    if (owed.exists(slot))
+      fail($sformatf("slot %0d given out again (rtag %h, vpn %h) while the completion of its old request rtag %h is outstanding",
+                     slot, request.rtag, request.vpn, owed[slot].rtag));
+    if (live.exists(slot))
+      fail($sformatf("slot %0d given out again while its request rtag %h is open", slot, live[slot].rtag));
+    live[slot]      = request;
+    slot_seen[slot] = 1'b1;
+    requests_seen++;
+    if (host_hold)
+      held.push_back(slot);
+    else
+      inbound.push_back(completion_of(request, slot, 1'b0));
+  endfunction
+
+  function automatic void release_held();
+    foreach (held[k])
+      if (live.exists(held[k]))
+        inbound.push_back(completion_of(live[held[k]], held[k], 1'b0));
+    held.delete();
+  endfunction
+
+  // Completions of orphaned requests, sent when the bench asks for them
+  function automatic void send_old_completions();
+    foreach (owed[slot])
+      inbound.push_back(completion_of(owed[slot], slot, 1'b1));
+  endfunction
+
+  // The checked copy's core reset: waiting lookups are lost, and every sent
+  // request whose completion has not started is orphaned.
+  function automatic void core_reset_seen();
+    for (int i = 0; i < PORTS; i++) begin
+      waiting[i].delete();
+      send_queue[i].delete();
+    end
+    cl_req_valid = '0;
+    answered     = issued;
+    foreach (live[slot])
+      owed[slot] = live[slot];
+    live.delete();
+    held.delete();
+    inbound.delete();
+    expected_discard = 0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Cycle process
+  // --------------------------------------------------------------------------
+  int core_reset_edges = 0;
+
+  always @(posedge core_clk) begin
+    bit           transfer;
+    logic [63:0]  response;
+    logic [51:0]  vpn;
+    cycle++;
+
+    if (!core_rst_n[target]) begin
+      core_reset_edges++;
+      if (core_reset_edges == 1)
+        core_reset_seen();
+    end else begin
+      core_reset_edges = 0;
+    end
+
+    if (core_reset_edges == 0) begin
+      // Client requests and responses
+      for (int i = 0; i < PORTS; i++) begin
+        if (cl_req_valid[i] && cl_req_ready[target][i] === 1'b1) begin
+          waiting[i][int'(cl_req_data[80*i +: 8])] = cl_req_data[80*i + 28 +: 52];
+          cl_req_valid[i] <= 1'b0;
+        end else if (!cl_req_valid[i] && send_queue[i].size() > 0) begin
+          lookup_t lookup;
+          lookup = send_queue[i].pop_front();
+          cl_req_valid[i] <= 1'b1;
+          cl_req_data[80*i +: 80] <= client_request(PASID, lookup.vpn, lookup.tag);
+        end
+
+        if (cl_rsp_valid[target][i] === 1'b1 && cl_rsp_ready[i]) begin
+          response = cl_rsp_data[target][64*i +: 64];
+          if (!waiting[i].exists(int'(response[7:0]))) begin
+            fail($sformatf("port %0d response with tag %0d that no lookup holds", i, response[7:0]));
+          end else begin
+            vpn = waiting[i][int'(response[7:0])];
+            waiting[i].delete(int'(response[7:0]));
+            answered++;
+            if (response[55:54] != STATUS_OK || response[47:8] != page_ppn(vpn) || response[53:48] != PAGE_PERM)
+              fail($sformatf("port %0d lookup of vpn %h answered with status %b ppn %h perm %h, expected ppn %h perm %h",
+                             i, vpn, response[55:54], response[47:8], response[53:48], page_ppn(vpn), PAGE_PERM));
+          end
+        end
+      end
+
+      // Outbound stream
+      if (ats_out_valid[target] === 1'b1 && ats_out_ready) begin
+        if (ats_out_data[target][127:124] == MSG_TRANSLATION_REQUEST)
+          translation_request(ats_out_data[target]);
+        else
+          fail($sformatf("ats_out message type %h", ats_out_data[target][127:124]));
+      end
+
+      // Inbound stream, one message after another
+      transfer = ats_in_valid && ats_in_ready[target] === 1'b1;
+      if (transfer) begin
+        if (host_beat == 0) begin
+          if (current.orphan) begin
+            owed.delete(current.slot);
+            expected_discard++;
+          end else begin
+            live.delete(current.slot);
+          end
+        end
+        host_beat++;
+        if (host_beat == 2) begin
+          host_busy = 1'b0;
+          host_beat = 0;
+        end
+      end
+      if (!host_busy && !host_pause && inbound.size() > 0 && inbound[0].due <= cycle) begin
+        current   = inbound.pop_front();
+        host_busy = 1'b1;
+        host_beat = 0;
+      end
+      if (host_busy && (transfer || !ats_in_valid)) begin
+        ats_in_valid <= 1'b1;
+        ats_in_data  <= host_beat == 0 ? current.header : current.body;
+        ats_in_last  <= host_beat == 1;
+      end else if (!host_busy) begin
+        ats_in_valid <= 1'b0;
+      end
+    end else begin
+      ats_in_valid <= 1'b0;
+      host_busy    = 1'b0;
+      host_beat    = 0;
+    end
+    ats_out_ready <= !out_block;
+  end
+
+  // --------------------------------------------------------------------------
+  // AHB-Lite master
+  // --------------------------------------------------------------------------
+  // Starts at a fabric_clk edge; returns at the edge that ends the data
+  // phase, or as soon as the checked copy's fabric reset is asserted.
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit aborted);
+    int count;
+    aborted     = 1'b0;
+    rdata       = '0;
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr  <= address;
+    ahb_hwrite <= write;
+    count       = 0;
+    do begin
+      @(posedge fabric_clk);
+      count++;
+    end while (ahb_hready !== 1'b1 && fabric_rst_n[target] && count < WAIT_LIMIT);
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= wdata;
+    if (!fabric_rst_n[target]) begin
+      aborted = 1'b1;
+      return;
+    end
+    do begin
+      @(posedge fabric_clk);
+      count++;
+    end while (ahb_hreadyout[target] !== 1'b1 && fabric_rst_n[target] && count < WAIT_LIMIT);
+    if (!fabric_rst_n[target] || count >= WAIT_LIMIT) begin
+      aborted = 1'b1;
+      return;
+    end
+    rdata = ahb_hrdata[target];
+    if (ahb_hresp[target] === 1'b1)
+      fail($sformatf("AHB %s at %h gave ERROR", write ? "write" : "read", address));
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] rdata);
+    bit aborted;
+    @(posedge fabric_clk);
+    ahb_access(1'b0, address, '0, rdata, aborted);
+    if (aborted)
+      fail($sformatf("AHB read at %h did not complete", address));
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit          aborted;
+    @(posedge fabric_clk);
+    ahb_access(1'b1, address, wdata, rdata, aborted);
+    if (aborted)
+      fail($sformatf("AHB write at %h did not complete", address));
+  endtask
+
+  task automatic read_counters(output logic [31:0] value[COUNTERS]);
+    ahb_write(REG_SNAPSHOT, 32'h1);
+    for (int c = 0; c < COUNTERS; c++)
+      ahb_read(REG_CNT_HIT + 12'(4 * c), value[c]);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sequencing helpers
+  // --------------------------------------------------------------------------
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_answered(input string what);
+    longint start;
+    start = cycle;
+    while (answered < issued && cycle - start < WAIT_LIMIT)
+      @(posedge core_clk);
+    if (answered < issued)
+      fail($sformatf("%s: %0d lookups unanswered", what, issued - answered));
+    wait_cycles(20);
+  endtask
+
+  task automatic wait_requests(input longint count, input string what);
+    longint start;
+    start = cycle;
+    while (requests_seen < count && cycle - start < WAIT_LIMIT)
+      @(posedge core_clk);
+    if (requests_seen < count)
+      fail($sformatf("%s: %0d of %0d Translation Requests sent", what, requests_seen, count));
+  endtask
+
+  task automatic wait_clear();
+    longint start;
+    start = cycle;
+    while (!(cl_req_ready[target] != 8'h00 && !$isunknown(cl_req_ready[target])) && cycle - start < 2000)
+      @(posedge core_clk);
+    if (cl_req_ready[target] == 8'h00)
+      fail("client ports never ready after reset");
+  endtask
+
+  // Both resets of both copies, as at power-on, so that the copies agree
+  // again before each trial
+  task automatic power_on();
+    @(posedge core_clk);
+    #(core_period * 0.25);
+    core_rst_n   = '{1'b0, 1'b0};
+    fabric_rst_n = '{1'b0, 1'b0};
+    wait_cycles(12);
+    #(core_period * 0.25);
+    core_rst_n     = '{1'b1, 1'b1};
+    fabric_rst_n   = '{1'b1, 1'b1};
+    expected_epoch = 1'b0;
+    owed.delete();
+    for (int s = 0; s < REQUEST_SLOTS; s++)
+      slot_seen[s] = 1'b0;
+    wait_clear();
+  endtask
+
+  // A core reset alone that both copies see on the same edge
+  task automatic core_reset_both();
+    @(posedge core_clk);
+    #(core_period * 0.25);
+    core_rst_n = '{1'b0, 1'b0};
+    wait_cycles(RESET_EDGES);
+    #(core_period * 0.25);
+    core_rst_n     = '{1'b1, 1'b1};
+    expected_epoch = ~expected_epoch;
+    wait_clear();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register copies
+  // --------------------------------------------------------------------------
+  function automatic int ones(logic [REQUEST_SLOTS-1:0] bits);
+    int count;
+    count = 0;
+    for (int s = 0; s < REQUEST_SLOTS; s++)
+      count += int'(bits[s]);
+    return count;
+  endfunction
+
+  // Returns the number of bits that the copy changed
+  function automatic int copy_miss_table(string endpoint, int to);
+    logic [REQUEST_SLOTS-1:0] previous;
+    if (endpoint == "orphan") begin
+      if (to == EARLY) begin
+        previous = early.u_miss_table.orphan;
+        early.u_miss_table.orphan = late.u_miss_table.orphan;
+        return ones(previous ^ late.u_miss_table.orphan);
+      end
+      previous = late.u_miss_table.orphan;
+      late.u_miss_table.orphan = early.u_miss_table.orphan;
+      return ones(previous ^ early.u_miss_table.orphan);
+    end
+    if (to == EARLY) begin
+      previous = early.u_miss_table.awaiting;
+      early.u_miss_table.awaiting = late.u_miss_table.awaiting;
+      return ones(previous ^ late.u_miss_table.awaiting);
+    end
+    previous = late.u_miss_table.awaiting;
+    late.u_miss_table.awaiting = early.u_miss_table.awaiting;
+    return ones(previous ^ early.u_miss_table.awaiting);
+  endfunction
+
+  function automatic int copy_fabric_state(int to);
+    if (to == EARLY) begin
+      if (early.u_reg_bridge.fabric_state == late.u_reg_bridge.fabric_state)
+        return 0;
+      early.u_reg_bridge.fabric_state = late.u_reg_bridge.fabric_state;
+      return 1;
+    end
+    if (late.u_reg_bridge.fabric_state == early.u_reg_bridge.fabric_state)
+      return 0;
+    late.u_reg_bridge.fabric_state = early.u_reg_bridge.fabric_state;
+    return 1;
+  endfunction
+
+  // ==========================================================================
+  // Orphan bits across a core reset
+  // ==========================================================================
+  // Slot A's request left long before the reset, slot B's `lead` edges
+  // before edge E. Both must stay orphaned until their old completions
+  // arrive, through a second core reset that brings the epoch bit back.
+  task automatic orphan_trial(input string endpoint, input int to, input int lead, input int number);
+    logic [31:0] counters[COUNTERS];
+    logic [51:0] base;
+    longint      start;
+    int          changed;
+    int          slots;
+
+    target       = to;
+    trial_errors = 0;
+    base         = {43'h0_C000 + 43'(number * 4), 9'd0};
+    power_on();
+
+    // Slot A, then slot B held at ats_out_ until its edge
+    host_hold = 1'b1;
+    issue(0, base + 52'd1);
+    wait_requests(requests_seen + 1, "slot A");
+    out_block = 1'b1;
+    wait_cycles(2);
+    issue(1, base + 52'd2);
+    start = cycle;
+    while (ats_out_valid[target] !== 1'b1 && cycle - start < WAIT_LIMIT)
+      @(posedge core_clk);
+
+    // Ready high for one cycle, so that the request leaves at edge T
+    wait_cycles(4);
+    #(core_period * 0.25);
+    out_block = 1'b0;
+    @(posedge core_clk);
+    #(core_period * 0.25);
+    out_block = 1'b1;
+    @(posedge core_clk);
+
+    // Edge E is `lead` edges after T
+    repeat (lead - 1) @(posedge core_clk);
+    #(core_period - LATE_CHANGE);
+    if (live.size() != 2)
+      fail($sformatf("%0d requests open before the reset, expected 2", live.size()));
+    core_rst_n[EARLY] = 1'b0;
+    @(posedge core_clk);
+    #(core_period * 0.1);
+    changed = copy_miss_table(endpoint, to);
+    #(core_period - LATE_CHANGE - core_period * 0.1);
+    core_rst_n[LATE] = 1'b0;
+    wait_cycles(RESET_EDGES);
+    #(core_period * 0.25);
+    core_rst_n     = '{1'b1, 1'b1};
+    expected_epoch = ~expected_epoch;
+    out_block      = 1'b0;
+    host_hold      = 1'b0;
+    wait_clear();
+    if (owed.size() != 2)
+      fail($sformatf("%0d requests orphaned by the reset, expected 2", owed.size()));
+
+    // More misses than free slots, answered as they come
+    for (int k = 0; k < 36; k++)
+      issue(k % PORTS, base + 52'(16 + k));
+    wait_answered("after the first reset");
+
+    // Second reset: the epoch bit has its old value again
+    core_reset_both();
+    host_hold = 1'b1;
+    for (int k = 0; k < PORTS; k++)
+      issue(k, base + 52'(64 + k));
+    wait_requests(requests_seen + PORTS, "after the second reset");
+    send_old_completions();
+    wait_cycles(60);
+    host_hold = 1'b0;
+    release_held();
+    wait_answered("old completions after the second reset");
+    if (owed.size() != 0)
+      fail($sformatf("%0d old completions not delivered", owed.size()));
+
+    // Every slot is free again once the old completions have arrived
+    host_hold = 1'b1;
+    for (int s = 0; s < REQUEST_SLOTS; s++)
+      slot_seen[s] = 1'b0;
+    for (int k = 0; k < REQUEST_SLOTS; k++)
+      issue(k % PORTS, base + 52'(128 + k));
+    wait_cycles(400);
+    slots = 0;
+    for (int s = 0; s < REQUEST_SLOTS; s++)
+      slots += int'(slot_seen[s]);
+    if (slots != REQUEST_SLOTS)
+      fail($sformatf("%0d of %0d request slots open at once after the old completions", slots, REQUEST_SLOTS));
+    host_hold = 1'b0;
+    release_held();
+    wait_answered("all slots");
+
+    read_counters(counters);
+    if (64'(counters[CNT_UNEXPECTED]) != expected_discard)
+      fail($sformatf("CNT_UNEXPECTED %0d, expected %0d", counters[CNT_UNEXPECTED], expected_discard));
+
+    $display("orphan trial %0d, %s copied %s, reset %0d edges after slot B's request: copy changed %0d bits, %s",
+             number, endpoint, to == EARLY ? "late to early" : "early to late", lead, changed,
+             trial_errors == 0 ? "PASS" : "FAIL");
+  endtask
+
+  // ==========================================================================
+  // Register command across a fabric reset
+  // ==========================================================================
+  // The previous bridge command is a CONFIG write of CONFIG_OLD that a core
+  // reset has since undone, or a SNAPSHOT write. The access in progress is a
+  // CONFIG write of CONFIG_NEW, or a STATUS read. The fabric reset falls
+  // `offset` edges from the edge that takes the access's address phase.
+  task automatic command_trial(input string kind, input int to, input int offset, input int number);
+    logic [31:0] captured[COUNTERS];
+    logic [31:0] reread[COUNTERS];
+    logic [31:0] value;
+    logic [51:0] base;
+    bit          aborted;
+    int          changed;
+    string       names[COUNTERS] = '{"CNT_HIT", "CNT_MISS", "CNT_FILL", "CNT_MERGE", "CNT_SPLIT", "CNT_DROP",
+                                     "CNT_STALE", "CNT_UNEXPECTED"};
+
+    target       = to;
+    trial_errors = 0;
+    base         = {43'h0_D000 + 43'(number * 4), 9'd0};
+    power_on();
+
+    if (kind == "config") begin
+      ahb_write(REG_CONFIG, 32'(CONFIG_OLD));
+      core_reset_both();
+    end else begin
+      for (int k = 0; k < 4; k++)
+        issue(k, base + 52'(k));
+      wait_answered("snapshot set-up");
+      for (int k = 0; k < 8; k++)
+        issue(k, base + 52'(k % 4));
+      wait_answered("snapshot set-up");
+      read_counters(captured);
+      ahb_write(REG_SNAPSHOT, 32'h1);
+      for (int k = 0; k < 8; k++)
+        issue(k, base + 52'(k % 4));
+      wait_answered("snapshot set-up");
+    end
+
+    // The address phase is taken at edge P; edge E is P + offset
+    @(posedge fabric_clk);
+    fork
+      begin
+        @(posedge fabric_clk);
+        if (kind == "config")
+          ahb_access(1'b1, REG_CONFIG, 32'(CONFIG_NEW), value, aborted);
+        else
+          ahb_access(1'b0, REG_STATUS, '0, value, aborted);
+      end
+      begin
+        repeat (offset + 1) @(posedge fabric_clk);
+        #(fabric_period - LATE_CHANGE);
+        fabric_rst_n[EARLY] = 1'b0;
+        @(posedge fabric_clk);
+        #(fabric_period * 0.1);
+        changed = copy_fabric_state(to);
+        #(fabric_period - LATE_CHANGE - fabric_period * 0.1);
+        fabric_rst_n[LATE] = 1'b0;
+      end
+    join
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'b00;
+    repeat (RESET_EDGES) @(posedge fabric_clk);
+    #(fabric_period * 0.25);
+    fabric_rst_n = '{1'b1, 1'b1};
+    repeat (2) @(posedge fabric_clk);
+
+    if (kind == "config") begin
+      ahb_read(REG_CONFIG, value);
+      if (value[1:0] != CONFIG_RESET[1:0] && value[1:0] != CONFIG_NEW)
+        fail($sformatf("CONFIG reads %h after a fabric reset during a write of %h; the previous command wrote %h",
+                       value, CONFIG_NEW, CONFIG_OLD));
+    end else begin
+      for (int c = 0; c < COUNTERS; c++) begin
+        ahb_read(REG_CNT_HIT + 12'(4 * c), reread[c]);
+        if (reread[c] != captured[c])
+          fail($sformatf("%s reads %0d after a fabric reset during a STATUS read, %0d at the last SNAPSHOT write",
+                         names[c], reread[c], captured[c]));
+      end
+    end
+
+    $display("command trial %0d, %s, fabric_state copied %s, reset at address phase %s%0d edges: copy changed %0d, %s",
+             number, kind, to == EARLY ? "late to early" : "early to late", offset < 0 ? "- " : "+ ",
+             offset < 0 ? -offset : offset, changed, trial_errors == 0 ? "PASS" : "FAIL");
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+  initial begin
+    string cases;
+    int    number;
+    int    leads[];
+    string endpoints[];
+    string kinds[];
+
+    leads     = '{1, 2, 3, 6};
+    endpoints = '{"orphan", "awaiting"};
+    kinds     = '{"config", "snapshot"};
+    cases     = "orphan,command";
+    void'($value$plusargs("cases=%s", cases));
+    for (int i = 0; i < PORTS; i++)
+      next_tag[i] = '0;
+    number = 0;
+
+    if (cases != "command") begin
+      foreach (endpoints[e])
+        for (int to = EARLY; to <= LATE; to++)
+          foreach (leads[l]) begin
+            orphan_trial(endpoints[e], to, leads[l], number);
+            number++;
+          end
+    end
+    if (cases != "orphan") begin
+      foreach (kinds[k])
+        for (int to = EARLY; to <= LATE; to++)
+          for (int offset = -1; offset <= 8; offset++) begin
+            command_trial(kinds[k], to, offset, number);
+            number++;
+          end
+    end
+
+    $display("reset race bench: %0d trials, %0d checks failed", number, errors);
+    if (errors == 0)
+      $display("RACE PASS");
+    else
+      $display("RACE FAIL");
+    $finish;
+  end
+
+endmodule
