@@ -8,15 +8,17 @@ set -u
 cd "$(dirname "$0")/../.."
 
 usage() {
-  echo "usage: $0 [--rtl DIR] [--cases orphan | command]" >&2
+  echo "usage: $0 [--rtl DIR | --release] [--cases orphan | command]" >&2
   exit 2
 }
 
 RTL_DIR=rtl
+release=0
 cases=""
 while [ $# -gt 0 ]; do
   case "$1" in
-    --rtl)   [ $# -ge 2 ] || usage; RTL_DIR=$2; shift 2 ;;
+    --rtl)     [ $# -ge 2 ] || usage; RTL_DIR=$2; shift 2 ;;
+    --release) release=1; shift ;;
     --cases) [ $# -ge 2 ] || usage; cases=$2; shift 2 ;;
     *)       usage ;;
   esac
@@ -35,15 +37,28 @@ if [ -z "${SIM:-}" ]; then
   exit 1
 fi
 
+WORK=${RESET_RACE_DIR:-build/reset_race}
+mkdir -p "$WORK"
+WORK=$(cd "$WORK" && pwd)
+
+# Release 1.2 read the falling reset as data in the kept state: a copy of
+# the RTL with release_1_2.patch, which puts those reads back
+if [ $release = 1 ]; then
+  RTL_DIR=$WORK/release_rtl
+  rm -rf "$RTL_DIR" && mkdir -p "$RTL_DIR"
+  cp -r rtl "$RTL_DIR/"
+  if ! (cd "$RTL_DIR" && patch -s -p1 < "$OLDPWD/tests/reset_race/release_1_2.patch"); then
+    echo "reset_race: release_1_2.patch does not apply to rtl/" >&2
+    exit 1
+  fi
+  RTL_DIR=$RTL_DIR/rtl
+fi
+
 if [ ! -f "$RTL_DIR/atc_top.sv" ]; then
   echo "reset_race: atc_top not found in $RTL_DIR" >&2
   exit 1
 fi
 RTL_DIR=$(cd "$RTL_DIR" && pwd)
-
-WORK=${RESET_RACE_DIR:-build/reset_race}
-mkdir -p "$WORK"
-WORK=$(cd "$WORK" && pwd)
 
 # ----------------------------------------------------------------------------
 # File list
@@ -75,7 +90,7 @@ fi
 # ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------
-log="$WORK/reset_race${cases:+_$cases}.log"
+log="$WORK/reset_race${cases:+_$cases}$([ $release = 1 ] && echo _release).log"
 plusargs=()
 if [ -n "$cases" ]; then
   plusargs=("+cases=$cases")
@@ -91,6 +106,23 @@ grep -E "^(orphan trial|command trial|reset race bench:)" "$log"
 grep -E "^CHECK FAILED" "$log" | head -6
 verdict=$(grep -E "^RACE (PASS|FAIL)" "$log" | tail -1)
 echo "${verdict:-no verdict} ($seconds s, RTL from $RTL_DIR, log $log)"
+
+# The release's RTL must fail both kinds of trial, each with its symptom
+if [ $release = 1 ]; then
+  missed=""
+  if [ "$cases" != command ] && ! grep -q "^CHECK FAILED.*given out again" "$log"; then
+    missed="$missed orphan"
+  fi
+  if [ "$cases" != orphan ] && ! grep -q "^CHECK FAILED.*CONFIG reads" "$log"; then
+    missed="$missed command"
+  fi
+  if [ "$verdict" = "RACE FAIL" ] && [ -z "$missed" ]; then
+    echo "release 1.2 caught by the reset race bench"
+    exit 0
+  fi
+  echo "reset_race: release 1.2 not caught (${verdict:-no verdict}; missed:${missed:- none})" >&2
+  exit 1
+fi
 if [ "$verdict" = "RACE PASS" ] && [ $status -eq 0 ]; then
   exit 0
 fi
