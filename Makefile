@@ -23,7 +23,7 @@ include tools/tools.mk
         equiv-slice equiv-top xcheck xcheck-bad park park-bad mutants-unit model-bad check-floorplan check-floorplan-cases check-views \
         scan-shift-slice scan-shift-top scan-faults-slice scan-faults-top scan-faults-cases scan-faults-bad \
         bumps-top check-bumps-cases \
-        early-slice early-top pictures model rate-model bench r1-seeds rate-seeds ci signoff clean FORCE
+        early-slice early-top pictures model rate-model bench r1-seeds rate-seeds rate-windows ci signoff clean FORCE
 
 all: gds-slice
 
@@ -667,6 +667,11 @@ r1-seeds:
 # at every seed and on the mean
 rate-seeds:
 	@SIM="$(SIM)" $(PYTHON) scripts/rate_seeds.py --out $(BUILD)/rate_seeds --jobs $(THREADS)
+
+# The same rate counted at the client ports in twenty successive windows of
+# 2,000 cycles at each of 32 seeds
+rate-windows:
+	@SIM="$(SIM)" $(PYTHON) scripts/rate_windows.py --out $(BUILD)/rate_windows --jobs $(THREADS)
 
 # CI takes the slice through global placement and runs every check on its
 # own, so that one failure does not hide the next.
