@@ -300,13 +300,15 @@ A hit is answered from a slice. The response is presented 7 ``core_clk``
 cycles after the edge that accepts the request, when neither the slice nor the
 response port is busy. Each slice accepts one lookup per cycle, so the block
 serves four lookups per cycle when the requests of every port spread evenly
-over the slices. When each request's slice is independent and random, requests
-wait for their slice in the request pools, and the rate falls to about 3.91
-lookups per cycle. Both figures count accepted requests per ``core_clk`` cycle
-over a window of 2,000 cycles, with every port offering a request in every
-cycle and every client ready for responses (testbench run ``test=workload``,
-which measures both). A request that waits in its port's request pool is
-answered later by the cycles that it waits there.
+over the slices (testbench run ``test=workload``). When each request's slice
+is independent and random, requests wait for their slice in the request pools,
+and the rate falls to 3.905 lookups per cycle on the mean of 640 windows of
+2,000 cycles at 32 seeds (standard error 0.0015). One window has a standard
+deviation of 0.032, 38% of the windows are below 3.9, and the lowest is 3.791
+(run R20, ``make rate-windows``). Both figures count the requests accepted at
+the client ports per ``core_clk`` cycle, with every port offering a hit in
+every cycle and every client ready for responses. A request that waits in its
+port's request pool is answered later by the cycles that it waits there.
 
 A port whose client holds ``cl_rsp_ready`` low keeps its responses in the
 block. A slice goes on looking up until its response queue fills behind a

@@ -352,9 +352,10 @@ reaches 3.9 both at seed 1 and on the mean over twelve seeds. The bench's worklo
 seeds 1 to 12 (``make rate-seeds``, run R14), gives 3.915 at seed 1, 3.909 on
 the mean and 3.879 at the worst seed (seed 10); seeds 4, 10 and 11 stay
 below 3.9. With seven entries the mean was 3.900 and seed 1 3.869. One
-workload window is 2,000 cycles, over which the figure spreads by about
-0.02 from seed to seed. The workload that spreads each port's requests over
-the four slices in turn still reaches 4.0.
+workload window is 2,000 cycles. Counted at the client ports, such a window
+has a standard deviation of 0.032 about a mean of 3.905 (640 windows at 32
+seeds, ``make rate-windows``, run R20). The workload that spreads each port's
+requests over the four slices in turn still reaches 4.0.
 
 At synthesis the request crossbar with the pools has 24,054 own cells
 (3,970.9 um2) against 12,379 (1,733.3 um2) in release 1.0, and the client
