@@ -65,8 +65,8 @@ The findings and their disposition are listed in the following table.
        the core samples it.
      - medium
      - The configuration lives in the core domain only. The handshake's data
-       registers have no reset. HREADYOUT stays low after a fabric reset until
-       the handshake is idle.
+       registers have no reset. A transfer after a fabric reset is held with
+       HREADYOUT low until the handshake is idle.
      - bench ``test=fabric_reset``
    * - R5
      - Counters on the fabric clock see about one event in twenty at the rated

@@ -271,14 +271,21 @@ section 1.2.
        at all.
    * - First cycles after a core reset
      - ``cl_req_ready``, ``ats_in_ready``, ``cl_rsp_valid`` and
-       ``ats_out_valid`` stay 0 for 272 ``core_clk`` cycles after the
-       release, while the slices clear their rows.
-   * - First cycles after a fabric reset
-     - HREADYOUT stays low until the register handshake reads idle.
+       ``ats_out_valid`` stay 0 until the 276th ``core_clk`` edge after
+       ``core_rst_n`` rises, while the slices clear their rows.
+   * - During and after a fabric reset
+     - HREADYOUT is 1 throughout the reset. A data phase of the block that is
+       under way when a fabric reset alone falls ends with OKAY, a read
+       returning 0. A transfer whose address phase is sampled at the first or
+       second ``fabric_clk`` edge after ``fabric_rst_n`` rises has no effect,
+       so the master's first transfer to the block must start after the
+       second edge, as it does behind a two-flop reset synchronizer of its
+       own. A later transfer is held with HREADYOUT low until the register
+       handshake reads idle.
 
-No port accepts a transfer while the logic behind it is in reset, so the
-first transfer after a release can come in any cycle once the ready above is
-high.
+The stream ports hold every ready at 0 while the logic behind them is in
+reset, so a client or the PCIe controller can offer its first transfer in any
+cycle and is held until the ready rises.
 
 6 Test
 ======

@@ -87,8 +87,17 @@ slave and the sensor registers, but not the fabric half of the register
 handshake, which is reset only together with the core domain. A core-register
 access that had started therefore finishes in the core domain, and a write that
 was in progress when the fabric reset was asserted takes effect completely or
-not at all. After the fabric reset releases, HREADYOUT stays low until the
-handshake reads idle.
+not at all.
+
+HREADYOUT is 1 from the edge at which a fabric reset takes effect until the
+logic leaves reset, and afterwards whenever no data phase of the slave is under
+way. A data phase of the slave that is under way when a fabric reset alone
+takes effect ends at the next ``fabric_clk`` edge with an OKAY response. A read
+then returns 0 and a fabric-register write is lost. A transfer whose address
+phase is sampled before the logic leaves reset, at the first or second edge
+after the port rises, ends with OKAY and has no effect. A transfer may start in
+any cycle after that. Until the register handshake reads idle, its data phase
+is held with HREADYOUT low.
 
 2 Ports
 =======
@@ -514,8 +523,9 @@ Address Name             Domain Access  Reset         Content
                                                       now (read only)
 0x010   CONFIG           core   RW      0x3           [0] enable, [1] merge
 0x014   STATUS           core   RO                    [0] epoch, [1] clear done, [13:8]
-                                                      Invalidate Requests accepted and not
-                                                      yet completed
+                                                      Invalidate Requests whose last beat
+                                                      was accepted and that are not yet
+                                                      completed
 0x018   SNAPSHOT         core   WO                    any write copies every counter into its
                                                       snapshot register
 0x020   CNT_HIT          core   RO      0             lookups that hit

@@ -83,9 +83,13 @@ A small set of core-domain registers is reset only when both resets are
 asserted together. They carry state that must outlive a core reset alone,
 because the host does not know that the core has been reset: the epoch bit of
 the request tags, the orphan bits of the request slots, the queue of accepted
-Invalidate Requests and the parser's in-message state. The both-resets signal
-is the synchronized core reset ANDed with the fabric reset synchronized into
-``core_clk``.
+Invalidate Requests and the parser's in-message state. They see the start of a
+core reset only through one registered copy of the synchronized reset, because
+that reset falls asynchronously and could reach two of them on different
+edges. The fabric half of the register handshake, which a fabric reset alone
+does not reset, sees that reset through a registered copy of its own for the
+same reason. The both-resets signal is the synchronized core reset ANDed with
+the fabric reset synchronized into ``core_clk``.
 
 After a core reset each slice clears its 256 rows in 256 cycles. The top keeps
 every ready low until 272 cycles after its reset releases, which covers the
