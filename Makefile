@@ -503,7 +503,7 @@ mutants-unit:
 # Send order of the Translation Requests: the top-level bench and the miss
 # table's directed cases, and both seen to fail on the order of release 1.1,
 # the patch in eco/eco1_send_order reversed on a copy of the RTL
-SEND_ORDER = SIM="$(SIM)" SEND_ORDER_DIR=$(BUILD)/send_order tests/eco1/run.sh
+SEND_ORDER = SIM="$(SIM)" SEND_ORDER_DIR=$(BUILD)/send_order tests/send_order/run.sh
 
 send-order-bench:
 	@$(SEND_ORDER)

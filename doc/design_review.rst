@@ -371,12 +371,11 @@ The findings and their disposition are listed in the following table.
      - Waiting Translation Requests leave lowest slot first, so with
        ``ats_out_`` throttled a high slot has no stated bound on its wait.
      - medium
-     - Release 1.2: requests are taken round robin from the send register's
-       slot, as a functional ECO of the top (plan sections 4.3 and 6.4), with
-       the bound of section 3.1.
-     - ``make eco1-bench`` (bench ``atc_send_order_tb``, run by the ECO's
-       sign-off on the RTL and netlists), which fails on release 1.1 with
-       ``make eco1-bench-release``; ``make eco1-unit``; park model, bound
+     - Requests are taken round robin from the send register's slot (plan
+       section 4.3), with the bound of section 3.1.
+     - ``make send-order-bench`` (bench ``atc_send_order_tb``, run by the
+       top's sign-off on the RTL and netlists), which fails on release 1.1 with
+       ``make send-order-bench-release``; ``make send-order-unit``; park model, bound
        invariant at two slots
    * - V8
      - The pool was said to hold eight accepted requests, but the ingress
@@ -532,7 +531,7 @@ The findings and their disposition are listed in the following table.
        33 others leave before slot 6.
      - high
      - Section 3.1 states 33, with both registers as the reason.
-     - ``make eco1-unit`` case e (33 reached, limit 33); the top-level bench
+     - ``make send-order-unit`` case e (33 reached, limit 33); the top-level bench
        ``atc_send_order_tb`` checks 33
    * - X2
      - A wait was said to begin in the cycle the slot opens, which counts the
@@ -542,8 +541,8 @@ The findings and their disposition are listed in the following table.
      - Section 3.1: a request waits from the cycle after its slot opens or
        its stale completion is dropped, and a slot that begins to wait after
        the register has loaded is passed over once.
-     - ``make eco1-unit`` case e and the order model over every case; the
-       bound counted from the opening edge fails in ``make eco1-unit-bad``
+     - ``make send-order-unit`` case e and the order model over every case; the
+       bound counted from the opening edge fails in ``make send-order-unit-bad``
    * - X3
      - Requests were said to leave on successive cycles while
        ``ats_out_ready`` is high, but a completion taken by the miss table
@@ -551,7 +550,7 @@ The findings and their disposition are listed in the following table.
        completion sends again.
      - medium
      - Section 3.1 states the gaps and the second send.
-     - ``make eco1-unit`` case f (every gap follows a completion taken)
+     - ``make send-order-unit`` case f (every gap follows a completion taken)
    * - X4
      - "The first slot after its own" did not say that the register's own
        slot is searched last, which a model needs when a lone slot's stale
@@ -559,4 +558,4 @@ The findings and their disposition are listed in the following table.
        the register being empty.
      - low
      - Section 3.1 reworded.
-     - ``make eco1-unit`` case g (a lone stale slot is sent again)
+     - ``make send-order-unit`` case g (a lone stale slot is sent again)

@@ -743,7 +743,7 @@ Commit     Change                           Reason
 b8cd39d    Translation Requests taken round design review V7 (no bound on the wait of
            robin from the send register's   a high slot); the send-order bench fails on
            slot, as the patch of the        release 1.1 with a slot behind 371 others
-           release 1.2 ECO (section 6.4)    (``make eco1-bench-release``)
+           release 1.2 ECO (section 6.4)    (``make send-order-bench-release``)
 ========== ================================ ==========================================
 
 Before release 1.1 a freely ordered request pool in each port was tried for
@@ -793,12 +793,13 @@ units of the top (run R15).
 6.4 Release 1.2 ECO
 -------------------
 
-Release 1.2 changes the send order of the miss table (section 4.3) as a
+Release 1.2 changed the send order of the miss table (section 4.3) as a
 functional ECO of ``atc_top`` on the routed database of release 1.1. The
-RTL and the scripts of release 1.1 are kept, so ``make`` rebuilds that
-database unchanged. ``make rtl-eco1`` applies the patch in
-``eco/eco1_send_order/`` to a copy of the RTL under ``build/``, and the copy
-is synthesized as the release is. The slice is not touched.
+change is now in the RTL, and the top is laid out from it. The ECO's patch
+(``eco/eco1_send_order/``), its scripts and its sign-off configuration
+(``atc_top_eco1``) stay in the tree and run at commit 733bef1, where
+``make rtl-eco1`` applies the patch to a copy of the RTL under ``build/`` and
+the copy is synthesized as the release is. The slice was not touched.
 
 The netlist difference (``scripts/eco_diff.py``) compares the next state of
 every register and macro input of the two syntheses under random patterns,
@@ -833,7 +834,10 @@ start moves. The changed paths are repaired with only the new cells and
 their nets open to change, first on placement estimates and again on
 extracted wires after routing, and the nets that were touched are routed
 incrementally. Nothing is added to the north band. The stage then fills
-the rows and writes the database, DEF, netlist and parasitics.
+the rows and writes the database, DEF, netlist and parasitics. Its sign-off
+failed on one of the ECO's own goals, 762 nets rerouted against a bound of
+400, because the router's incremental detailed route redrew neighbouring
+nets (run R19), so release 1.2 was not signed off.
 
 7 Power
 =======
@@ -1021,13 +1025,13 @@ The reference model takes Translation Requests in any order, as the
 interface specification allows, so the send order of release 1.2 needs no
 change there. The message model has one request slot and so no send order.
 The order and its bound are checked by the park model (section 9.1), by the
-miss table's directed send-order cases (``make eco1-unit``) and by the
+miss table's directed send-order cases (``make send-order-unit``) and by the
 top-level send-order bench ``atc_send_order_tb``. That bench is written from
-the interface specification as well, and the ECO's sign-off runs it on the
+the interface specification as well, and the top's sign-off runs it on the
 RTL and on both netlists as an extra bench. It throttles ``ats_out_ready`` to
 one cycle in four, misses on new pages from every port and answers each
 Translation Request after a fixed delay. It cannot see a slot open, so it
 counts the Translation Requests of other slots that leave later than 8
 cycles after the completion that freed a slot, and holds them to the 33 of
 section 3.1. On release 1.1 one slot waits behind 371 others
-(``make eco1-bench-release``).
+(``make send-order-bench-release``).

@@ -177,7 +177,7 @@ reason = "SEQ and NONSEQ transfers are served alike, so only htrans[1] matters, 
 # ----------------------------------------------------------------------------
 [[extra_bench]]
 top       = "atc_send_order_tb"
-files     = ["model/atc_model_pkg.sv", "tests/eco1/atc_send_order_tb.sv"]
+files     = ["model/atc_model_pkg.sv", "tests/send_order/atc_send_order_tb.sv"]
 plusargs  = ["+host_delay=2", "+host_delay=30"]
 timescale = "1ns/1ps"
 

@@ -241,6 +241,7 @@ module atc_reset_race_tb;
   longint   requests_seen    = 0;
   longint   expected_discard = 0;
   bit       slot_seen[REQUEST_SLOTS];
+  logic [4:0] ic_owed[$];
 
   function automatic message_t completion_of(request_t request, int slot, bit orphan);
     message_t message;
@@ -291,8 +292,58 @@ module atc_reset_race_tb;
       inbound.push_back(completion_of(owed[slot], slot, 1'b1));
   endfunction
 
+  function automatic message_t invalidate_of(logic [4:0] itag, logic [19:0] pasid, logic [51:0] vpn);
+    message_t message;
+    message.due    = cycle;
+    message.orphan = 1'b0;
+    message.slot   = 0;
+    message.header = invalidate_header(itag, pasid);
+    message.body   = invalidate_body(vpn, 6'd0);
+    return message;
+  endfunction
+
+  // A completion header closes the open request with its rtag, or else the
+  // orphan's old request, whose completion is discarded and counted. An
+  // Invalidate Request is owed its completion from its header on.
+  function automatic void header_taken(message_t message);
+    int         slot;
+    logic [7:0] rtag;
+    if (message.header[127:124] == MSG_INVALIDATE_REQUEST) begin
+      ic_owed.push_back(message.header[4:0]);
+      return;
+    end
+    slot = message.slot;
+    rtag = message.header[119:112];
+    if (message.orphan) begin
+      owed.delete(slot);
+      expected_discard++;
+    end else if (live.exists(slot) && live[slot].rtag == rtag) begin
+      live.delete(slot);
+    end else begin
+      if (owed.exists(slot) && owed[slot].rtag == rtag)
+        owed.delete(slot);
+      expected_discard++;
+    end
+  endfunction
+
+  function automatic void invalidate_completion(logic [127:0] beat);
+    string problem;
+    problem = check_invalidate_completion(beat);
+    if (problem != "")
+      fail(problem);
+    if (ic_owed.size() == 0)
+      fail($sformatf("Invalidate Completion itag %0d with no accepted Invalidate Request waiting (sent twice or never accepted)",
+                     beat[4:0]));
+    else if (ic_owed[0] != beat[4:0])
+      fail($sformatf("Invalidate Completion itag %0d, expected itag %0d next", beat[4:0], ic_owed[0]));
+    else
+      void'(ic_owed.pop_front());
+  endfunction
+
   // The checked copy's core reset: waiting lookups are lost, and every sent
-  // request whose completion has not started is orphaned.
+  // request whose completion has not started is orphaned. The host keeps its
+  // message in progress and its queue, because the link delivers them after
+  // the reset.
   function automatic void core_reset_seen();
     for (int i = 0; i < PORTS; i++) begin
       waiting[i].delete();
@@ -304,7 +355,6 @@ module atc_reset_race_tb;
       owed[slot] = live[slot];
     live.delete();
     held.delete();
-    inbound.delete();
     expected_discard = 0;
   endfunction
 

@@ -88,7 +88,7 @@ for cell in sorted(cells):
         sys.exit(f"send order: no model of the kit cell {cell}")
     files.append(str(model))
 files += design["files"]
-files += ["model/atc_model_pkg.sv", "tests/eco1/atc_send_order_tb.sv"]
+files += ["model/atc_model_pkg.sv", "tests/send_order/atc_send_order_tb.sv"]
 for name in files:
     if not pathlib.Path(name).is_file():
         sys.exit(f"send order: {name} not found")
@@ -108,7 +108,7 @@ unit_files() {
   echo "$RTL_DIR/atc_ats_builder.sv"
   echo views/models/fakeram7_128x64.sv
   echo views/models/ICGx1_ASAP7_75t_R.sv
-  echo tests/eco1/atc_send_unit_tb.sv
+  echo tests/send_order/atc_send_unit_tb.sv
 }
 
 # ----------------------------------------------------------------------------
