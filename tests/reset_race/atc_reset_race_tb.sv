@@ -369,6 +369,27 @@ module atc_reset_race_tb;
     logic [51:0]  vpn;
     cycle++;
 
+    // Stream beats count at every edge, the first edge of a reset included
+    if (ats_out_valid[target] === 1'b1 && ats_out_ready) begin
+      if (ats_out_data[target][127:124] == MSG_TRANSLATION_REQUEST)
+        translation_request(ats_out_data[target]);
+      else if (ats_out_data[target][127:124] == MSG_INVALIDATE_COMPLETION)
+        invalidate_completion(ats_out_data[target]);
+      else
+        fail($sformatf("ats_out message type %h", ats_out_data[target][127:124]));
+    end
+
+    transfer = ats_in_valid && ats_in_ready[target] === 1'b1;
+    if (transfer) begin
+      if (host_beat == 0)
+        header_taken(current);
+      host_beat++;
+      if (host_beat == 2) begin
+        host_busy = 1'b0;
+        host_beat = 0;
+      end
+    end
+
     if (!core_rst_n[target]) begin
       core_reset_edges++;
       if (core_reset_edges == 1)
@@ -377,8 +398,8 @@ module atc_reset_race_tb;
       core_reset_edges = 0;
     end
 
+    // Client requests and responses
     if (core_reset_edges == 0) begin
-      // Client requests and responses
       for (int i = 0; i < PORTS; i++) begin
         if (cl_req_valid[i] && cl_req_ready[target][i] === 1'b1) begin
           waiting[i][int'(cl_req_data[80*i +: 8])] = cl_req_data[80*i + 28 +: 52];
@@ -404,48 +425,21 @@ module atc_reset_race_tb;
           end
         end
       end
+    end
 
-      // Outbound stream
-      if (ats_out_valid[target] === 1'b1 && ats_out_ready) begin
-        if (ats_out_data[target][127:124] == MSG_TRANSLATION_REQUEST)
-          translation_request(ats_out_data[target]);
-        else
-          fail($sformatf("ats_out message type %h", ats_out_data[target][127:124]));
-      end
-
-      // Inbound stream, one message after another
-      transfer = ats_in_valid && ats_in_ready[target] === 1'b1;
-      if (transfer) begin
-        if (host_beat == 0) begin
-          if (current.orphan) begin
-            owed.delete(current.slot);
-            expected_discard++;
-          end else begin
-            live.delete(current.slot);
-          end
-        end
-        host_beat++;
-        if (host_beat == 2) begin
-          host_busy = 1'b0;
-          host_beat = 0;
-        end
-      end
-      if (!host_busy && !host_pause && inbound.size() > 0 && inbound[0].due <= cycle) begin
-        current   = inbound.pop_front();
-        host_busy = 1'b1;
-        host_beat = 0;
-      end
-      if (host_busy && (transfer || !ats_in_valid)) begin
-        ats_in_valid <= 1'b1;
-        ats_in_data  <= host_beat == 0 ? current.header : current.body;
-        ats_in_last  <= host_beat == 1;
-      end else if (!host_busy) begin
-        ats_in_valid <= 1'b0;
-      end
-    end else begin
+    // Inbound stream, one message after another. A message in progress is
+    // held through a reset and finished after it.
+    if (core_reset_edges == 0 && !host_busy && !host_pause && inbound.size() > 0 && inbound[0].due <= cycle) begin
+      current   = inbound.pop_front();
+      host_busy = 1'b1;
+      host_beat = 0;
+    end
+    if (host_busy && (transfer || !ats_in_valid)) begin
+      ats_in_valid <= 1'b1;
+      ats_in_data  <= host_beat == 0 ? current.header : current.body;
+      ats_in_last  <= host_beat == 1;
+    end else if (!host_busy) begin
       ats_in_valid <= 1'b0;
-      host_busy    = 1'b0;
-      host_beat    = 0;
     end
     ats_out_ready <= !out_block;
   end
@@ -560,6 +554,15 @@ module atc_reset_race_tb;
     fabric_rst_n   = '{1'b1, 1'b1};
     expected_epoch = 1'b0;
     owed.delete();
+    live.delete();
+    held.delete();
+    inbound.delete();
+    ic_owed.delete();
+    host_busy  = 1'b0;
+    host_beat  = 0;
+    host_pause = 1'b0;
+    host_hold  = 1'b0;
+    out_block  = 1'b0;
     for (int s = 0; s < REQUEST_SLOTS; s++)
       slot_seen[s] = 1'b0;
     wait_clear();
@@ -580,48 +583,120 @@ module atc_reset_race_tb;
   // --------------------------------------------------------------------------
   // Register copies
   // --------------------------------------------------------------------------
-  function automatic int ones(logic [REQUEST_SLOTS-1:0] bits);
-    int count;
-    count = 0;
-    for (int s = 0; s < REQUEST_SLOTS; s++)
-      count += int'(bits[s]);
-    return count;
-  endfunction
+  // Each group is copied as a whole from the other copy, so that it sees the
+  // reset assertion one edge apart from the rest of the checked copy. The
+  // groups are the registers that a core reset alone or a fabric reset alone
+  // does not clear.
+  `define RACE_COPY(path) \
+    changed += $countones(early.path ^ late.path); \
+    if (to == EARLY) \
+      early.path = late.path; \
+    else \
+      late.path = early.path;
 
-  // Returns the number of bits that the copy changed
-  function automatic int copy_miss_table(string endpoint, int to);
-    logic [REQUEST_SLOTS-1:0] previous;
-    if (endpoint == "orphan") begin
-      if (to == EARLY) begin
-        previous = early.u_miss_table.orphan;
-        early.u_miss_table.orphan = late.u_miss_table.orphan;
-        return ones(previous ^ late.u_miss_table.orphan);
+  // The ITag queue entries sit in a generate loop, so they are copied by
+  // one process each. Only entries in the queue are counted as changed,
+  // because free entries keep whatever earlier trials left in each copy.
+  event copy_entries;
+  int   entry_to      = EARLY;
+  int   entry_changed = 0;
+
+  for (genvar k = 0; k < ITAGS; k++) begin : g_entry_copy
+    always @(copy_entries) begin
+      if (5'(k - int'(early.u_ordering.itag_rd)) < early.u_ordering.itag_count)
+        entry_changed += $countones(early.u_ordering.g_itag_entry[k].itag ^ late.u_ordering.g_itag_entry[k].itag);
+      if (entry_to == EARLY)
+        early.u_ordering.g_itag_entry[k].itag = late.u_ordering.g_itag_entry[k].itag;
+      else
+        late.u_ordering.g_itag_entry[k].itag = early.u_ordering.g_itag_entry[k].itag;
+    end
+  end
+
+  // Returns the number of bits that the copy changed, apart from the ITag
+  // queue entries
+  function automatic int copy_group(string group, int to);
+    int changed;
+    changed = 0;
+    case (group)
+
+      // Core reset alone
+      "core_in_reset": begin
+        `RACE_COPY(u_miss_table.core_in_reset)
       end
-      previous = late.u_miss_table.orphan;
-      late.u_miss_table.orphan = early.u_miss_table.orphan;
-      return ones(previous ^ early.u_miss_table.orphan);
-    end
-    if (to == EARLY) begin
-      previous = early.u_miss_table.awaiting;
-      early.u_miss_table.awaiting = late.u_miss_table.awaiting;
-      return ones(previous ^ late.u_miss_table.awaiting);
-    end
-    previous = late.u_miss_table.awaiting;
-    late.u_miss_table.awaiting = early.u_miss_table.awaiting;
-    return ones(previous ^ early.u_miss_table.awaiting);
-  endfunction
+      "epoch": begin
+        `RACE_COPY(u_miss_table.epoch)
+      end
+      "orphan": begin
+        `RACE_COPY(u_miss_table.orphan)
+      end
+      "awaiting": begin
+        `RACE_COPY(u_miss_table.awaiting)
+      end
+      "itag_queue": begin
+        `RACE_COPY(u_ordering.itag_rd)
+        `RACE_COPY(u_ordering.itag_wr)
+        `RACE_COPY(u_ordering.itag_count)
+        `RACE_COPY(u_ordering.flush_count)
+        entry_to = to;
+        -> copy_entries;
+      end
+      "parser": begin
+        `RACE_COPY(u_ats_parser.in_message)
+        `RACE_COPY(u_ats_parser.header_seen)
+        `RACE_COPY(u_ats_parser.have_header)
+        `RACE_COPY(u_ats_parser.itag_push)
+        `RACE_COPY(u_ats_parser.cpl_commit)
+        `RACE_COPY(u_ats_parser.hdr_part)
+        `RACE_COPY(u_ats_parser.hdr_slot)
+        `RACE_COPY(u_ats_parser.start_part)
+        `RACE_COPY(u_ats_parser.head_inv)
+        `RACE_COPY(u_ats_parser.head_slot)
+        `RACE_COPY(u_ats_parser.head_status)
+        `RACE_COPY(u_ats_parser.head_pasid)
+        `RACE_COPY(u_ats_parser.head_itag)
+      end
+      "keep": begin
+        `RACE_COPY(u_reset_ctrl.keep_rst_n)
+        `RACE_COPY(u_reset_ctrl.u_fabric_reset_to_core.meta)
+        `RACE_COPY(u_reset_ctrl.u_fabric_reset_to_core.q)
+      end
+      "bridge_core": begin
+        `RACE_COPY(u_reg_bridge.access_write)
+        `RACE_COPY(u_reg_bridge.access_addr)
+        `RACE_COPY(u_reg_bridge.access_wdata)
+        `RACE_COPY(u_reg_bridge.reply_data)
+      end
 
-  function automatic int copy_fabric_state(int to);
-    if (to == EARLY) begin
-      if (early.u_reg_bridge.fabric_state == late.u_reg_bridge.fabric_state)
-        return 0;
-      early.u_reg_bridge.fabric_state = late.u_reg_bridge.fabric_state;
-      return 1;
-    end
-    if (late.u_reg_bridge.fabric_state == early.u_reg_bridge.fabric_state)
-      return 0;
-    late.u_reg_bridge.fabric_state = early.u_reg_bridge.fabric_state;
-    return 1;
+      // Fabric reset alone
+      "fabric_state": begin
+        if (early.u_reg_bridge.fabric_state != late.u_reg_bridge.fabric_state)
+          changed++;
+        if (to == EARLY)
+          early.u_reg_bridge.fabric_state = late.u_reg_bridge.fabric_state;
+        else
+          late.u_reg_bridge.fabric_state = early.u_reg_bridge.fabric_state;
+      end
+      // An RTL whose bridge reads the fabric reset directly has no such copy
+      "fabric_in_reset": begin
+`ifndef RACE_NO_FABRIC_IN_RESET
+        `RACE_COPY(u_reg_bridge.fabric_in_reset)
+`endif
+      end
+      "handshake": begin
+        `RACE_COPY(u_reg_bridge.req)
+        `RACE_COPY(u_reg_bridge.done)
+        `RACE_COPY(u_reg_bridge.u_ack_sync.meta)
+        `RACE_COPY(u_reg_bridge.u_ack_sync.q)
+        `RACE_COPY(u_reg_bridge.u_core_reset_sync.meta)
+        `RACE_COPY(u_reg_bridge.u_core_reset_sync.q)
+      end
+      "fabric_cmd": begin
+        `RACE_COPY(u_reg_bridge.fabric_cmd)
+      end
+
+      default: $fatal(1, "no register group %s", group);
+    endcase
+    return changed;
   endfunction
 
   // ==========================================================================
@@ -670,7 +745,7 @@ module atc_reset_race_tb;
     core_rst_n[EARLY] = 1'b0;
     @(posedge core_clk);
     #(core_period * 0.1);
-    changed = copy_miss_table(endpoint, to);
+    changed = copy_group(endpoint, to);
     #(core_period - LATE_CHANGE - core_period * 0.1);
     core_rst_n[LATE] = 1'b0;
     wait_cycles(RESET_EDGES);
@@ -734,7 +809,7 @@ module atc_reset_race_tb;
   // reset has since undone, or a SNAPSHOT write. The access in progress is a
   // CONFIG write of CONFIG_NEW, or a STATUS read. The fabric reset falls
   // `offset` edges from the edge that takes the access's address phase.
-  task automatic command_trial(input string kind, input int to, input int offset, input int number);
+  task automatic command_trial(input string kind, input string group, input int to, input int offset, input int number);
     logic [31:0] captured[COUNTERS];
     logic [31:0] reread[COUNTERS];
     logic [31:0] value;
@@ -782,7 +857,7 @@ module atc_reset_race_tb;
         fabric_rst_n[EARLY] = 1'b0;
         @(posedge fabric_clk);
         #(fabric_period * 0.1);
-        changed = copy_fabric_state(to);
+        changed = copy_group(group, to);
         #(fabric_period - LATE_CHANGE - fabric_period * 0.1);
         fabric_rst_n[LATE] = 1'b0;
       end
@@ -808,9 +883,219 @@ module atc_reset_race_tb;
       end
     end
 
-    $display("command trial %0d, %s, fabric_state copied %s, reset at address phase %s%0d edges: copy changed %0d, %s",
-             number, kind, to == EARLY ? "late to early" : "early to late", offset < 0 ? "- " : "+ ",
+    $display("command trial %0d, %s, %s copied %s, reset at address phase %s%0d edges: copy changed %0d, %s",
+             number, kind, group, to == EARLY ? "late to early" : "early to late", offset < 0 ? "- " : "+ ",
              offset < 0 ? -offset : offset, changed, trial_errors == 0 ? "PASS" : "FAIL");
+  endtask
+
+  // ==========================================================================
+  // Stream state across a core reset
+  // ==========================================================================
+  // Two requests are outstanding and the Invalidate Completion of ITag
+  // ITAG_HELD waits at ats_out_. From edge H the host sends back to back the
+  // completion of the first request, Invalidate Request ITAG_CUT and the
+  // completion of the second, and the held Invalidate Completion leaves at
+  // H + 1. Edge E is H + delta. After the clear new misses go out before
+  // the host goes on, so a slot whose orphan bit was lost is seen given out
+  // again, and a last Invalidate Request checks that parsing resumes.
+  localparam logic [19:0] OTHER_PASID = 20'h00D77;
+  localparam logic [4:0]  ITAG_HELD   = 5'd5;
+  localparam logic [4:0]  ITAG_CUT    = 5'd6;
+  localparam logic [4:0]  ITAG_AFTER  = 5'd9;
+
+  task automatic stream_trial(input string group, input int to, input int delta, input int number);
+    logic [31:0] counters[COUNTERS];
+    logic [51:0] base;
+    message_t    completions[$];
+    longint      start;
+    int          changed;
+    int          slots;
+
+    target        = to;
+    trial_errors  = 0;
+    entry_changed = 0;
+    changed       = 0;
+    base          = {43'h0_E000 + 43'(number * 4), 9'd0};
+    power_on();
+
+    // Two requests out, their completions kept back
+    host_pause = 1'b1;
+    issue(0, base + 52'd1);
+    issue(1, base + 52'd2);
+    wait_requests(requests_seen + 2, "stream set-up");
+    wait_cycles(HOST_DELAY + 2);
+    completions = inbound;
+    inbound.delete();
+    if (completions.size() != 2)
+      fail($sformatf("%0d completions queued, expected 2", completions.size()));
+
+    // Invalidate Completion held at ats_out_
+    out_block = 1'b1;
+    inbound.push_back(invalidate_of(ITAG_HELD, OTHER_PASID, base));
+    host_pause = 1'b0;
+    start = cycle;
+    while ((host_busy || inbound.size() > 0) && cycle - start < WAIT_LIMIT)
+      @(posedge core_clk);
+    host_pause = 1'b1;
+    while (!(ats_out_valid[target] === 1'b1 && ats_out_data[target][127:124] == MSG_INVALIDATE_COMPLETION)
+           && cycle - start < WAIT_LIMIT)
+      @(posedge core_clk);
+    if (ats_out_valid[target] !== 1'b1)
+      fail("Invalidate Completion of the set-up never presented");
+
+    foreach (completions[k])
+      completions[k].due = cycle;
+    inbound.push_back(completions[0]);
+    inbound.push_back(invalidate_of(ITAG_CUT, OTHER_PASID, base + 52'd1));
+    if (completions.size() > 1)
+      inbound.push_back(completions[1]);
+    wait_cycles(4);
+
+    // Relative edges: this loop body runs just after edge H + r
+    for (int r = -4; r <= 8; r++) begin
+      #(core_period * 0.1);
+      if (r == delta)
+        changed = copy_group(group, to);
+      #(core_period * 0.15);
+      if (r == delta - 1)
+        core_rst_n[EARLY] = 1'b0;
+      if (r == delta)
+        core_rst_n[LATE] = 1'b0;
+      if (r == -2)
+        host_pause = 1'b0;
+      if (r == -1)
+        out_block = 1'b0;
+      if (r == 0)
+        out_block = 1'b1;
+      @(posedge core_clk);
+    end
+    wait_cycles(RESET_EDGES);
+    #(core_period * 0.25);
+    core_rst_n     = '{1'b1, 1'b1};
+    expected_epoch = ~expected_epoch;
+    host_pause     = 1'b1;
+    out_block      = 1'b0;
+    wait_clear();
+
+    // New requests before any old completion
+    for (int k = 0; k < PORTS; k++)
+      issue(k, base + 52'(16 + k));
+    wait_requests(requests_seen + PORTS, "after the reset");
+    inbound.push_back(invalidate_of(ITAG_AFTER, OTHER_PASID, base + 52'd2));
+    host_pause = 1'b0;
+    wait_answered("after the reset");
+    start = cycle;
+    while ((ic_owed.size() > 0 || host_busy || inbound.size() > 0) && cycle - start < WAIT_LIMIT)
+      @(posedge core_clk);
+    foreach (ic_owed[k])
+      fail($sformatf("Invalidate Request itag %0d accepted and never completed", ic_owed[k]));
+    if (host_busy || inbound.size() > 0)
+      fail($sformatf("%0d inbound messages never taken", inbound.size() + int'(host_busy)));
+    foreach (owed[slot])
+      fail($sformatf("old completion of slot %0d never delivered", slot));
+
+    // Every slot is free again
+    host_hold = 1'b1;
+    for (int s = 0; s < REQUEST_SLOTS; s++)
+      slot_seen[s] = 1'b0;
+    for (int k = 0; k < REQUEST_SLOTS; k++)
+      issue(k % PORTS, base + 52'(128 + k));
+    wait_cycles(400);
+    slots = 0;
+    for (int s = 0; s < REQUEST_SLOTS; s++)
+      slots += int'(slot_seen[s]);
+    if (slots != REQUEST_SLOTS)
+      fail($sformatf("%0d of %0d request slots open at once after the reset", slots, REQUEST_SLOTS));
+    host_hold = 1'b0;
+    release_held();
+    wait_answered("all slots");
+
+    read_counters(counters);
+    if (64'(counters[CNT_UNEXPECTED]) != expected_discard)
+      fail($sformatf("CNT_UNEXPECTED %0d, expected %0d", counters[CNT_UNEXPECTED], expected_discard));
+    if (counters[CNT_STALE] != 0)
+      fail($sformatf("CNT_STALE %0d, expected 0", counters[CNT_STALE]));
+
+    $display("stream trial %0d, %s copied %s, reset at H %s%0d edges: copy changed %0d bits, %s",
+             number, group, to == EARLY ? "late to early" : "early to late", delta < 0 ? "- " : "+ ",
+             delta < 0 ? -delta : delta, changed + entry_changed, trial_errors == 0 ? "PASS" : "FAIL");
+  endtask
+
+  // ==========================================================================
+  // Register command across a core reset
+  // ==========================================================================
+  // The previous command is a CONFIG write of CONFIG_OLD that a core reset
+  // has since undone. The access in progress is a CONFIG write of CONFIG_NEW
+  // or a STATUS read, and edge E is the core edge `offset` after the fabric
+  // edge P that takes its address phase. The access is held through the
+  // reset, so it must finish. An acknowledge raised before the reset ends
+  // the data phase within four fabric cycles of the assertion, so a write
+  // that finishes more than ANSWER_MARGIN after the release was answered
+  // after the reset and must hold.
+  localparam real ANSWER_MARGIN = 10.0;
+
+  task automatic core_command_trial(input string kind, input string group, input int to, input int offset,
+                                    input int number);
+    logic [31:0] value;
+    bit          aborted;
+    int          changed;
+    realtime     finished;
+    realtime     released;
+
+    target       = to;
+    trial_errors = 0;
+    changed      = 0;
+    power_on();
+    ahb_write(REG_CONFIG, 32'(CONFIG_OLD));
+    core_reset_both();
+
+    @(posedge fabric_clk);
+    fork
+      begin
+        @(posedge fabric_clk);
+        if (kind == "config")
+          ahb_access(1'b1, REG_CONFIG, 32'(CONFIG_NEW), value, aborted);
+        else
+          ahb_access(1'b0, REG_STATUS, '0, value, aborted);
+        finished = $realtime;
+        if (aborted)
+          fail($sformatf("%s access did not complete across a core reset", kind));
+      end
+      begin
+        repeat (2) @(posedge fabric_clk);
+        repeat (offset) @(posedge core_clk);
+        #(core_period - LATE_CHANGE);
+        core_rst_n[EARLY] = 1'b0;
+        @(posedge core_clk);
+        #(core_period * 0.1);
+        changed = copy_group(group, to);
+        #(core_period - LATE_CHANGE - core_period * 0.1);
+        core_rst_n[LATE] = 1'b0;
+        wait_cycles(RESET_EDGES);
+        #(core_period * 0.25);
+        core_rst_n     = '{1'b1, 1'b1};
+        released       = $realtime;
+        expected_epoch = ~expected_epoch;
+      end
+    join
+    wait_clear();
+
+    ahb_read(REG_CONFIG, value);
+    if (kind == "config") begin
+      if (value[1:0] != CONFIG_RESET[1:0] && value[1:0] != CONFIG_NEW)
+        fail($sformatf("CONFIG holds %h after a core reset during a write of %h; the previous command wrote %h",
+                       value, CONFIG_NEW, CONFIG_OLD));
+      else if (value[1:0] != CONFIG_NEW && finished > released + ANSWER_MARGIN)
+        fail($sformatf("CONFIG holds %h after a write of %h that completed %0.1f ns after the core reset's release",
+                       value, CONFIG_NEW, finished - released));
+    end else if (value[1:0] != CONFIG_RESET[1:0]) begin
+      fail($sformatf("CONFIG holds %h after a core reset during a STATUS read; the previous command wrote %h",
+                     value, CONFIG_OLD));
+    end
+
+    $display("core command trial %0d, %s, %s copied %s, reset %0d core edges after the address phase: copy changed %0d bits, %s",
+             number, kind, group, to == EARLY ? "late to early" : "early to late", offset, changed,
+             trial_errors == 0 ? "PASS" : "FAIL");
   endtask
 
   // ==========================================================================
@@ -821,32 +1106,64 @@ module atc_reset_race_tb;
     int    number;
     int    leads[];
     string endpoints[];
+    string core_groups[];
+    string fabric_groups[];
     string kinds[];
+    string core_kinds[];
+    int    errors_before;
 
-    leads     = '{1, 2, 3, 6};
-    endpoints = '{"orphan", "awaiting"};
-    kinds     = '{"config", "snapshot"};
-    cases     = "orphan,command";
+    leads         = '{1, 2, 3, 6};
+    endpoints     = '{"orphan", "awaiting"};
+    core_groups   = '{"core_in_reset", "epoch", "orphan", "awaiting", "itag_queue", "parser", "keep"};
+    fabric_groups = '{"fabric_state", "fabric_in_reset", "handshake", "fabric_cmd"};
+    kinds         = '{"config", "snapshot"};
+    core_kinds    = '{"config", "status"};
+    cases         = "all";
     void'($value$plusargs("cases=%s", cases));
     for (int i = 0; i < PORTS; i++)
       next_tag[i] = '0;
     number = 0;
 
-    if (cases != "command") begin
+    if (cases == "all" || cases == "orphan") begin
+      errors_before = errors;
       foreach (endpoints[e])
         for (int to = EARLY; to <= LATE; to++)
           foreach (leads[l]) begin
             orphan_trial(endpoints[e], to, leads[l], number);
             number++;
           end
+      $display("reset race bench: orphan trials done, %0d checks failed", errors - errors_before);
     end
-    if (cases != "orphan") begin
-      foreach (kinds[k])
+    if (cases == "all" || cases == "stream") begin
+      errors_before = errors;
+      foreach (core_groups[g])
         for (int to = EARLY; to <= LATE; to++)
-          for (int offset = -1; offset <= 8; offset++) begin
-            command_trial(kinds[k], to, offset, number);
+          for (int delta = -2; delta <= 6; delta++) begin
+            stream_trial(core_groups[g], to, delta, number);
             number++;
           end
+      $display("reset race bench: stream trials done, %0d checks failed", errors - errors_before);
+    end
+    if (cases == "all" || cases == "core") begin
+      errors_before = errors;
+      foreach (core_kinds[k])
+        for (int to = EARLY; to <= LATE; to++)
+          for (int offset = 0; offset <= 22; offset += 2) begin
+            core_command_trial(core_kinds[k], "bridge_core", to, offset, number);
+            number++;
+          end
+      $display("reset race bench: core command trials done, %0d checks failed", errors - errors_before);
+    end
+    if (cases == "all" || cases == "command") begin
+      errors_before = errors;
+      foreach (fabric_groups[g])
+        foreach (kinds[k])
+          for (int to = EARLY; to <= LATE; to++)
+            for (int offset = -1; offset <= 8; offset++) begin
+              command_trial(kinds[k], fabric_groups[g], to, offset, number);
+              number++;
+            end
+      $display("reset race bench: command trials done, %0d checks failed", errors - errors_before);
     end
 
     $display("reset race bench: %0d trials, %0d checks failed", number, errors);

@@ -8,7 +8,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 usage() {
-  echo "usage: $0 [--rtl DIR | --release] [--cases orphan | command]" >&2
+  echo "usage: $0 [--rtl DIR | --release] [--cases orphan | stream | core | command]" >&2
   exit 2
 }
 
@@ -24,9 +24,13 @@ while [ $# -gt 0 ]; do
   esac
 done
 case "$cases" in
-  ""|orphan|command) ;;
+  ""|orphan|stream|core|command) ;;
   *) usage ;;
 esac
+# The release's symptoms come from the orphan and command trials
+if [ $release = 1 ] && { [ "$cases" = stream ] || [ "$cases" = core ]; }; then
+  usage
+fi
 
 # Simulator command from the environment, else from the tools include
 if [ -z "${SIM:-}" ] && [ -f tools/tools.mk ]; then
@@ -95,6 +99,10 @@ plusargs=()
 if [ -n "$cases" ]; then
   plusargs=("+cases=$cases")
 fi
+# A bridge that reads the fabric reset directly has no registered copy of it
+if ! grep -q fabric_in_reset "$RTL_DIR/atc_reg_bridge.sv"; then
+  plusargs+=("+define+RACE_NO_FABRIC_IN_RESET")
+fi
 start=$(date +%s)
 # shellcheck disable=SC2086
 timeout 900 $SIM -f "$list" --top atc_reset_race_tb --timescale 1ns/1ps --cache "$WORK/cache" \
@@ -102,7 +110,9 @@ timeout 900 $SIM -f "$list" --top atc_reset_race_tb --timescale 1ns/1ps --cache 
 status=$?
 seconds=$(( $(date +%s) - start ))
 
-grep -E "^(orphan trial|command trial|reset race bench:)" "$log"
+# Every failed trial, the count of each kind, then the first failed checks
+grep -E "^(orphan|stream|core command|command) trial .*FAIL$" "$log"
+grep -E "^reset race bench:" "$log"
 grep -E "^CHECK FAILED" "$log" | head -6
 verdict=$(grep -E "^RACE (PASS|FAIL)" "$log" | tail -1)
 echo "${verdict:-no verdict} ($seconds s, RTL from $RTL_DIR, log $log)"
