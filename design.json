@@ -81,9 +81,7 @@
       "+test=scatter",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=stress",
-      "+test=long_messages",
-      "+test=fabric_ready"
+      "+test=stress"
     ],
     "timescale": "1ns/1ps"
   },
