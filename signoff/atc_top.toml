@@ -184,15 +184,13 @@ timescale = "1ns/1ps"
 # ----------------------------------------------------------------------------
 # Mutants
 # ----------------------------------------------------------------------------
-# The draw changes with the RTL. On the RTL of commit 87b5051 five survived
-# the bench (28 of 30 and 17 of 20 caught); one of them, 111 (slice 3's
-# feed register holding the cache enable at 1), was caught once the register
-# test disables the cache with a cached region on every slice. On the RTL
-# with the miss table's park (commit 91f75ed) five survive (28 of 30 and 16
-# of 20 caught, one more proved equivalent), for these reasons, which are
-# argued from the RTL and not proved (the prover cannot model the design's
-# memories). The unit benches of make mutants-unit catch 2; no legal test
-# catches the others.
+# The draw changes with the RTL. On the mended RTL (run R21) six survive
+# the bench: the five below, which are the survivors of the earlier RTL
+# under other numbers, and 14, bit 16 of the parser's live slots stuck at
+# 1, which the register test then caught by sending a well-formed completion
+# for every slot that awaits none. The reasons below are argued from the RTL
+# and not proved (the prover cannot model the design's memories). The unit
+# benches of make mutants-unit catch 2; no legal test catches the others.
 #   2    bit 0 of the response arbiter's masked request stuck at 0: source 0
 #        is then taken only when no source above the pointer asks, which
 #        changes the order of one port's responses from different slices,
@@ -200,12 +198,12 @@ timescale = "1ns/1ps"
 #        after reset from slice 0 by one cycle (8 against the plan's 7), which
 #        the bench's limit of 9 lets pass. The response crossbar's unit bench
 #        in make mutants-unit catches it.
-#   7    stage_fill without reset: differs for one cycle in reset, and the
+#   6    stage_fill without reset: differs for one cycle in reset, and the
 #        way registers that it drives are written before they are read
-#   104  the park's empty flag stuck at 0 in a park key's clock enable: the
+#   105  the park's empty flag stuck at 0 in a park key's clock enable: the
 #        key register of the next free entry is then also written when a
 #        miss opens a slot directly, and a free entry's key is never read
 #        before the entry is written again as it is taken
-#   106, 109  state == IDLE on the slice fill's operand loads: read only in
+#   107, 110  state == IDLE on the slice fill's operand loads: read only in
 #        the gap and write cycles, and the fill FIFO's head is the same from
 #        setup to its pop while the top keeps to the fill credits
