@@ -50,7 +50,7 @@ case $mode in
       echo "send order: the patch does not reverse on rtl/" >&2
       exit 1
     fi
-    mv "$RTL_DIR"/rtl/*.sv "$RTL_DIR"/ && rmdir "$RTL_DIR/rtl"
+    mv "$RTL_DIR"/rtl/*.sv "$RTL_DIR"/ && rm -rf "$RTL_DIR/rtl"
     python3 scripts/eco_design.py --design design.json --rtl "$RTL_DIR" --out "$DESIGN" || exit 1
     ;;
 esac
