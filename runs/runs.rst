@@ -236,6 +236,28 @@ run did not measure the figure.
      - 0 (router and sign-off DRC)
      - 11,647 and 72,387 (sign-off's count)
      - 16,046 cells, die 89,769
+   * - R20
+     - 321f70e
+     - atc_top (RTL)
+     - lookup rate on random slices at the client ports, 640 windows of 2,000 cycles: mean 3.9055, one window's standard deviation 0.032
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - R21
+     - 655cb25 (slice), 68f82b3 (top)
+     - atc_slice, atc_top
+     - the top's four mends, laid out from the RTL; ``make signoff`` from an empty build: SIGNOFF PASS at both levels, figures recorded
+     - slice +81.0, top +22.4 (sign-off)
+     - 0
+     - slice +10.1, top +8.2 (FF)
+     - top 28 gcell edges one track over after global-route repair; router violations 0
+     - 0 (router and sign-off DRC)
+     - 11,647 and 71,649 (sign-off's count)
+     - 15,919 cells, die 89,769
 
 R01 and R02 ran with ``FILL_DEPTH`` = 8, R05 to R14 with 12. Hold of R01 to
 R06 is reported before the clock tree and without hold repair.
