@@ -6,7 +6,9 @@
 # The ECO's level takes the top's modes, constraints, macros, crossings,
 # power, bumps and faults. Its design is the patched RTL, which make copies
 # and patches under build/ (make rtl-eco1), and its layout the ECO on the
-# routed database of release 1.1.
+# routed database of release 1.1. The make targets that build both are
+# those of commit 733bef1; later commits carry the send order in the RTL and
+# do not build this level.
 include = ["signoff/atc_top_eco1.limits.toml", "signoff/atc_top.bumps.toml"]
 design  = "build/atc_top_eco1/design.json"
 patience = 3
