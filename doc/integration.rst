@@ -9,28 +9,45 @@ copies of the hardened slice ``atc_slice``, two miss-table SRAMs
 Kilikpass-ATC interface specification, and the structure in the Kilikpass-ATC
 design plan.
 
-The figures below come from the routed layout of run R16, which is release
-1.1 (commit d8c81f2, tagged ``v1.1``, rebuilt unchanged from a clean
-checkout by run R17), unless a section says otherwise. Release 1.1 adds a request pool to
-each client port and a park to the miss table, and grows the top's outline
-to hold them. The slice is the same, byte for byte, as in release 1.0 (run
-R13, commit 7ad8f13), so its figures are those of run R13. Figures that
-could not be taken again from the layout of run R16 name the run that gave
-them.
+The views that ``make handoff`` builds come from the top laid out in run
+R21 and from the slice of run R13. The top was laid out again from the RTL
+with the flow, floorplan and outline of release 1.1. The slice is the same,
+byte for byte, as in releases 1.0 and 1.1, so its figures are those of run
+R13. The top's figures below are those of run R21, and a figure that run
+R21 did not measure names the run that gave it.
 
-The slice is signed off (SIGNOFF PASS in run R13, and again in runs R15 and
-R16 on the RTL of release 1.1), and so is the top (SIGNOFF PASS in run
-R16). In run R17 both levels gave SIGNOFF PASS again, also with the
-sign-off command's release bars.
+The top is signed off (SIGNOFF PASS in run R21, commit 68f82b3), with
++22.4 ps of setup slack at SS and +8.2 ps of hold slack at FF. The slice is
+signed off in run R13 and again in run R21 on the same layout. The layout
+of release 1.2, a functional ECO of the top of release 1.1, is no longer
+delivered, because its change is now part of the RTL.
 
-Release 1.2 changes only the order in which waiting Translation Requests
-leave (interface specification, section 3.1), by a functional ECO of the
-top's routed layout (run R18). The views that ``make handoff`` builds now
-come from the ECO's top. Its outline, pins, abstract LEF and constraints are
-those of release 1.1, byte for byte, and so are every view of the slice. The
-top's Liberty views keep the same pins, and their timing values, the
-netlist, the parasitics and the GDS are new. The top's setup and hold
-figures of release 1.2 are +16.9 ps and +9.5 ps at sign-off (run R18).
+The changes that an integrator sees since release 1.1 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Change
+     - Specified in
+   * - Waiting Translation Requests are taken round robin by slot, so a
+       request waits behind at most 33 other Translation Requests on
+       ``ats_out_``.
+     - interface specification, section 3.1
+   * - An inbound message of more than two beats is discarded and counted
+       in CNT_UNEXPECTED.
+     - interface specification, section 3.2
+   * - HREADYOUT is 1 throughout a fabric reset.
+     - section 5
+   * - The state kept through a core reset alone (miss table and ITag
+       queue) and through a fabric reset alone (register bridge) acts on a
+       registered copy of that reset, so one assertion reaches all of it at
+       the same edge. No edge count at the ports changes.
+     - design plan, section 2.2
+
+The signal pins keep their edges and spans, but the flow placed them again
+for the new netlist, so their positions and some of their layers (section
+1), the abstract and the timing views are new.
 
 1 Outline and pins
 ==================
@@ -45,19 +62,20 @@ centered on the north edge, and the south edge's pins within a span of
 
 The signal pins lie on the die edge on M3 and M5 (north and south edges) and
 on M4 and M6 (east and west edges), as listed below from the routed layout
-of run R16. Positions are pin centers, measured along the edge from the
-south-west corner. The scan and test pins stand at the west end of the south
-band, beside the control region that holds their first buffers.
+of run R21 (the hand-off abstract gives the same positions). Positions are
+pin centers, measured along the edge from the south-west corner. The scan
+and test pins stand at the west end of the south band, beside the control
+region that holds their first buffers.
 
 =========== ==================================== =========== ==================
 Edge        Pins                                 Layers      Span (um)
 =========== ==================================== =========== ==================
-north       ``cl_req_*``, ``cl_rsp_*``           M3, M5      18.2 to 250.8
-north       ``core_clk``, ``core_rst_n``         M3, M5      135.2, 114.9
-south       ``ats_in_*``, ``ats_out_*``          M3, M5      77.7 to 196.6
-south       ``ahb_*``                            M3, M5      76.7 to 132.7
-south       ``fabric_clk``, ``fabric_rst_n``     M3          125.0, 116.8
-east        ``sns_alarm``                        M6          124.2
+north       ``cl_req_*``, ``cl_rsp_*``           M3, M5      24.4 to 253.9
+north       ``core_clk``, ``core_rst_n``         M3, M5      133.0, 159.2
+south       ``ats_in_*``, ``ats_out_*``          M3, M5      76.7 to 195.9
+south       ``ahb_*``                            M3, M5      77.6 to 196.6
+south       ``fabric_clk``, ``fabric_rst_n``     M5          170.2, 159.0
+east        ``sns_alarm``                        M6          5.5
 west        ``scan_in``, ``scan_out``            M4, M6      1.6 to 12.4
 west        ``scan_en``, ``test_mode``           M6, M4      12.4, 11.5
 =========== ==================================== =========== ==================
@@ -93,8 +111,8 @@ spacing beside a strap this wide, between a 0.032 um wire on it and every
 strap. The free tracks are spread evenly over the open runs between the
 straps, two or three pitches apart, so the pattern repeats with the strap
 pitch away from the sensor. The resulting M7 tracks are listed below,
-counted on the routed layout of run R16 against its M7 track pattern and all
-of its M7 metal. The floorplan check of the placed layout of run R16 finds
+counted on the routed layout of run R21 against its M7 track pattern and all
+of its M7 metal. The floorplan check of the placed layout of run R21 finds
 the same 1,443 tracks.
 
 =============================================== ========== ========
@@ -165,8 +183,9 @@ Every pad lands on a strap of its own rail. The sign-off IR-drop analysis
 feeds each rail at three points along each strap under each of its pads (216
 points on VDD, 210 on VSS and 3 on ``VDD_SNS``, in
 ``signoff/atc_top.bumps.toml``, which ``make bumps-top`` generates from the
-routed layout, here that of run R16). The center pad covers the ``VDD_SNS``
-strap at 143.1 um, so only that strap is fed from the bump.
+routed layout). The file was generated from the layout of release 1.1, and
+the layout of run R21 gives the same points. The center pad covers the
+``VDD_SNS`` strap at 143.1 um, so only that strap is fed from the bump.
 
 A bump pattern with a larger pitch, or single-point feeds, raises the drop.
 The design review found about 2.4% at the top with one feed point per bump,
@@ -182,19 +201,19 @@ and keeps its own limit.
 ============= ============== ======================== =========================
 Supply        Limit          Share                    Measured
 ============= ============== ======================== =========================
-VDD           3%             top 2.0%, slice 1.0%     top 1.76%, slice 0.21%
+VDD           3%             top 2.0%, slice 1.0%     top 1.74%, slice 0.21%
 VSS           3%             top 2.0%, slice 1.0%     top 1.87%, slice 0.27%
 ``VDD_SNS``   2%             top only                 0.35%
 ============= ============== ======================== =========================
 
-The top's figures are those of its sign-off IR check of run R16, and the
-slice's those of run R13 on the same slice layout. The top's drop peaks at
-the pins of ``u_slice_3`` on VDD (12.3 mV) and of ``u_slice_1`` on VSS
-(13.1 mV), and at the sensor on ``VDD_SNS`` (2.47 mV). The analysis uses
+The top's figures are those of its sign-off IR check of run R21, and the
+slice's those of run R13, which the slice's sign-off of run R21 gave again.
+The top's drop peaks at the pins of ``u_slice_3`` on VDD (12.2 mV) and of
+``u_slice_1`` on VSS (13.1 mV), and at the sensor on ``VDD_SNS`` (2.47 mV). The analysis uses
 3.5 mW for each ``fakeram_256x128``, 1.5 mW for each ``fakeram7_128x64``
 and 1.5 mW for the sensor. The grid carries VDD and VSS across the sensor
-(design plan, section 6.2). The top drew 147.2 mW on the sustained workload
-at TT in the sign-off run of run R16, with 28.7 mW for each slice.
+(design plan, section 6.2). The top drew 146.9 mW on the sustained workload
+at TT in the sign-off run of run R21, with 28.7 mW for each slice.
 
 4 Clocks
 ========
@@ -202,39 +221,38 @@ at TT in the sign-off run of run R16, with 28.7 mW for each slice.
 ``core_clk`` (1.0 GHz) and ``fabric_clk`` (400 MHz) are asynchronous to each
 other, and the block needs no phase relation between them. Each has one pin
 (section 1) and a tree of its own inside the block. The insertion delays of
-the run R16 layout at SS are listed below from the flow's reports. The tree
+the run R21 layout at SS are listed below from the flow's reports. The tree
 figures are those of the clock tree builder, before routing. The range over
 all clock pins is that of the flow's final report, for the rising edge, with
 the 5% derate and extracted parasitics. The port reference is the late
 arrival, at SS with derates and extracted parasitics, at the register that
-the port budgets count from (section 7). The sign-off run gives it, so its
-figures below are those of run R13, taken at
-``u_ats_builder.ats_out_data[53]`` for ``core_clk`` and
-``u_ahb_slave.state[2]`` for ``fabric_clk``. They have not yet been
-measured on the layout of run R16.
+the port budgets count from (section 7). The sign-off run of R21 takes it at
+``u_miss_table.orphan[29]`` for ``core_clk`` and
+``u_sensor_if.code_last[4]`` for ``fabric_clk``.
 
 ============== ================ ========== ========================== =========
 Clock          Tree latency     Tree skew  All clock pins (final)     Port
                                                                       reference
-                                                                      (run R13)
 ============== ================ ========== ========================== =========
-``core_clk``   248.6 to 467.2   218.6 ps   131.1 ps (slice pin) to    424.8 ps
-               ps                          506.8 ps (request pool
+``core_clk``   225.2 to 457.7   232.5 ps   107.9 ps (slice pin) to    408.1 ps
+               ps                          479.9 ps (request pool
                                            register)
-``fabric_clk`` 142.4 to 149.3   6.9 ps     72.4 ps to 157.0 ps        171.3 ps
-               ps                          (sensor interface)
+``fabric_clk`` 97.2 to 105.1    7.9 ps     45.7 ps to 152.6 ps        97.0 ps
+               ps                          (sensor clock pin)
 ============== ================ ========== ========================== =========
 
 The tree skew includes the clock gates, which ``core_clk`` reaches up to
-226.8 ps before its last register (``fabric_clk`` 70.5 ps). Over the
-registers alone, the timer puts those of ``core_clk`` within 130.6 ps of
-each other after the clock tree, derates included. The flow's reports of run
-R16 give no such figure for ``fabric_clk``, whose registers lay within
-29.6 ps of each other in run R13. The port budgets count from the mean
+247.8 ps before its last register (``fabric_clk`` 62.6 ps). Over the
+registers alone, the timer puts those of ``core_clk`` within 129.4 ps of
+each other after the clock tree, derates included. The flow's reports give
+no such figure for ``fabric_clk``. In the sign-off timing at SS, the clock
+reaches the top's registers within 88.0 ps of each other on ``core_clk``
+and 19.5 ps on ``fabric_clk``, and its port registers within 31.5 ps of the
+mean arrival on ``core_clk`` (1,622 registers) and 13.3 ps on
+``fabric_clk`` (63 registers). The port budgets count from the mean
 arrival, which the sign-off command's helper takes at the register nearest
 the mean of all registers, so the chip must time its own registers against
-the block's clock pin plus that arrival. The spread of the port registers
-alone was not measured, because only a timing run of its own gives it.
+the block's clock pin plus that arrival.
 
 Inside a slice, registers see 92.8 to 229.6 ps from the slice pin, the way
 SRAMs being the latest (run R13, on the same slice layout).
@@ -298,7 +316,7 @@ replaced by 0 before any register or port sees them, so the sensor's analog
 state never reaches a chain.
 
 There are twelve chains, each inside one clock domain. Their lengths in the
-run R16 layout (``scan_chains.txt`` of each level, the slice's unchanged
+run R21 layout (``scan_chains.txt`` of each level, the slice's unchanged
 since run R13) are listed below.
 
 =============== =========================== ============== ==========
@@ -307,34 +325,36 @@ Chains          Path                        Clock          Flops
 0 to 7          two through each slice      ``core_clk``   1,960 or
                 (0 and 1 through                           1,961
                 ``u_slice_0``, and so on)
-8, 9, 10        top                         ``core_clk``   6,740 each
-11              top                         ``fabric_clk`` 87
+8, 9, 10        top                         ``core_clk``   6,739 each
+11              top                         ``fabric_clk`` 88
 =============== =========================== ============== ==========
 
-The longest chain takes 6,740 shift cycles, 67.4 us at 100 MHz. The reset
+The longest chain takes 6,739 shift cycles, 67.4 us at 100 MHz. The reset
 synchronizers are not scanned.
 
-Every chain of the run R16 layout is closed: ``make scan-shift-top``
-shifts a pattern through all twelve (section 3 of the run R16 record).
+Every chain of the run R21 layout is closed: ``make scan-shift-top``
+shifts a pattern through all twelve (section 3 of the run R21 record).
 
 A stuck-at fault simulation of 65,536 random capture patterns on the placed
-netlists of run R17, with the SRAMs and the sensor as black boxes, detects
-80.6% of the top's uncollapsed pin faults (86.0% of the testable ones) and
-67.5% of the slice's (70.9%). Because the test mode holds every clock gate
-open, no fault in the gates' enable logic is detected in capture. Memory
-test and deterministic patterns are left to the chip's test flow.
+netlists of release 1.1 (run R17), with the SRAMs and the sensor as black
+boxes, detects 80.6% of the top's uncollapsed pin faults (86.0% of the
+testable ones) and 67.5% of the slice's (70.9%). It has not been run on the
+top of run R21, so the top's figures are those of the layout of release
+1.1. Because the test mode holds every clock gate open, no fault in the
+gates' enable logic is detected in capture. Memory test and deterministic
+patterns are left to the chip's test flow.
 
 Each test input (``scan_en``, ``test_mode`` and ``scan_in``) drives a
 BUFx8 buffer of its own, placed in the control region's south band next to
-the west edge, from which its tree is built. In run R16, measured from the
-pin to the center of the cell, 2 of these 14 buffers lie within 3 um of
-their pin, 8 more within 10 um, and the other four 11.4 to 37.8 um from it
-(``scan_in[1]``). The two reset inputs have such a buffer too, 2.9 um
-(``core_rst_n``) and 2.2 um (``fabric_rst_n``) from the pin. The north
-slices' scan outputs lie 260 to 290 um from the south-west corner in a
-straight line, and each reaches its pin through 20 or 21 buffers. Five of
-these are the ECO's repeaters, the last 1.9 to 2.5 um from the pin, and the
-others come from the flow's slew and timing repairs.
+the west edge, from which its tree is built. In run R21, measured in a
+straight line from the pin to the center of the cell, 8 of these 14 buffers
+lie within 3 um of their pin, 5 more within 10 um, and the last 27.2 um
+from it (``scan_in[0]``). The two reset inputs have such a buffer too,
+2.1 um (``core_rst_n``) and 3.4 um (``fabric_rst_n``) from the pin. The
+north slices' scan outputs lie 260 to 286 um from their pins in a straight
+line, and each reaches its pin through 16 buffers. Five of these are
+repeaters of the flow's ECO step, the last 1.7 to 3.2 um from the pin, and
+the others come from the flow's port buffering and slew repair.
 
 7 Port budgets
 ==============
@@ -492,46 +512,27 @@ take their layout from their owners, placed by their LEF views.
 10 Known limits
 ===============
 
-The top's sign-off run of R16 gives SIGNOFF PASS on the layout that these
-notes describe: every check passed, including the lookup rate on hashed
-traffic (3.915 lookups per cycle against 3.9). The items that remain are
-listed below.
+The top's sign-off run of R21 gives SIGNOFF PASS on the layout that these
+notes describe. Every check passed, including the lookup rate with random
+slices (3.915 lookups per cycle against 3.9) and the hit latency (7 cycles
+against 9). The top has 71,066 cells of its own, buffers and ties aside,
+within the size check's 75,000 (1.5 times the planned 50,000). Every port
+has a buffer, and no pin exceeds the 0.2 ns slew limit at any corner (the
+worst is 166.3 ps at SS). The items that remain are listed below.
 
 =============================== =============================================
 Item                            State
 =============================== =============================================
-surviving mutants               5 at the top and 6 in the slice survive the
-                                bench, each listed with its reason in the
-                                level's sign-off configuration, argued and
-                                not proved
-scan test                       no fault simulation of the scan patterns is
-                                run
+surviving mutants               6 at the top (run R21) and 6 in the slice
+                                (run R13) survive the bench. The register
+                                test added after run R21 catches one of the
+                                top's, and the others are listed with their
+                                reasons in the level's sign-off
+                                configuration, argued and not proved.
+scan test                       the stuck-at fault simulation of section 6
+                                ran on the netlists of release 1.1 (run
+                                R17), not on the top of run R21
 =============================== =============================================
-
-The items that the top's sign-off run of R13 left open are listed below.
-
-=============================== =============================================
-Item                            State
-=============================== =============================================
-lookup rate                     3.683 lookups per cycle when each request's
-                                slice is random, against 3.9 (design plan,
-                                section 4.2.1); 3.998 with the slices in turn
-surviving mutants               4 at the top and 6 in the slice survive the
-                                bench, each listed with its reason in the
-                                level's sign-off configuration, argued and
-                                not proved
-scan test                       no fault simulation of the scan patterns is
-                                run
-=============================== =============================================
-
-Run R13 closed the items that runs R10 and R12 had left open. The top had
-60,063 own cells, within the size check's 75,000 (1.5 times the planned
-50,000). The static IR drop held its shares, every port had a buffer and no
-pin exceeded the 0.2 ns slew limit at any corner. The rows beside the sensor
-are kept (design plan, section 6.2), so the sign-off placement check indexes
-them. The M7 pattern left 33.7% of the tracks open over the whole height in
-the abstract of run R13, and leaves 33.8% open on the routed layout of run
-R16 (section 2).
 
 11 Hand-off files
 =================
@@ -540,17 +541,14 @@ R16 (section 2).
 levels into ``build/handoff``, and ends with ``build/handoff/MANIFEST``,
 which gives each file's size and SHA-256 sum and the commit that the views
 were built from, with whether the checkout matched it. The hand-off of run
-R13 holds 32 files, built from a clean checkout of commit 7ad8f13, and that
-of run R16 holds 32 files too, built in the working build folder (its
-manifest marks the tree as modified).
-``make handoff-load`` then loads the top's abstract and SS timing view in a fresh session as a
-parent design does (the kit's LEF and Liberty, ``atc_top.lef``,
-``atc_top_ss.lib`` and a one-instance parent netlist), links it and times a
-client input and a client output through the view. Its ``load:`` lines are
-written for the release record. On run R13 it linked all 1,563 signal pins
-and passed, with 328.5 ps of slack on ``cl_req_data[0]`` and 498.5 ps on
-``cl_rsp_data[0]`` at SS. On run R16 it linked all 1,563 and passed, with
-292.9 ps and 429.7 ps.
+R21 holds 32 files, built from a clean checkout of commit 68f82b3.
+``make handoff-load`` then loads the top's abstract and SS timing view in a
+fresh session as a parent design does (the kit's LEF and Liberty,
+``atc_top.lef``, ``atc_top_ss.lib`` and a one-instance parent netlist),
+links it and times a client input and a client output through the view. Its
+``load:`` lines are written for the release record. On run R21 it linked all
+1,563 signal pins and passed, with 281.5 ps of slack on ``cl_req_data[0]``
+and 450.9 ps on ``cl_rsp_data[0]`` at SS.
 
 The files are listed below, with ``LEVEL`` standing for ``atc_top`` and
 ``atc_slice``, ``CORNER`` for ``ss``, ``tt`` and ``ff``, and ``MODE`` for
