@@ -207,3 +207,36 @@ CI (``.ci/run``) passed 29 of 29 steps on a clean clone of commit 68f82b3
 with an empty home folder, in 31 minutes at three jobs and two threads
 beside this sign-off run; its time at its own default of twelve jobs was
 not measured.
+
+4 Release runs (R22)
+====================
+
+Each level's ``--release`` run read the build of section 3 with an output
+folder of its own. ``signoff run signoff/atc_slice.toml --release -j 3`` on
+commit 68f82b3, 20 minutes::
+
+   PASS  slack        54 of 54 items passed, 420 s
+   PASS  mutants      2 of 2 items passed, 1215 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS atc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/atc_top.toml --release -j 12`` on commit 70e182b,
+which holds the figures of section 3 and the register test of commit
+42dcec6, 66 minutes::
+
+   PASS  bench        16 of 16 items passed, 106 s
+   PASS  gatesim      24 of 24 items passed, 806 s
+   PASS  slack        63 of 63 items passed, 923 s
+   PASS  ir           3 of 3 items passed, 1476 s
+   PASS  drc          3 of 3 items passed, 1916 s
+   PASS  mutants      2 of 2 items passed, 1997 s
+   PASS  exceptions   3 of 3 items passed, 3971 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS atc_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Survivor 14 of section 3 is caught there: five mutants survive (28 of 30
+and 17 of 20 caught), those listed with their reasons in the top's sign-off
+configuration. The commits after 70e182b change only documents, run
+records and the comment of the release 1.2 ECO's configuration.

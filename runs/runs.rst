@@ -258,6 +258,17 @@ run did not measure the figure.
      - 0 (router and sign-off DRC)
      - 11,647 and 71,649 (sign-off's count)
      - 15,919 cells, die 89,769
+   * - R22
+     - 68f82b3 (slice), 70e182b (top)
+     - atc_slice, atc_top
+     - ``--release`` on the build of R21: SIGNOFF PASS at both levels, record 18 of 18 and 19 of 19
+     - as R21
+     - 0
+     - as R21
+     - as R21
+     - 0 (sign-off DRC)
+     - as R21
+     - as R21
 
 R01 and R02 ran with ``FILL_DEPTH`` = 8, R05 to R14 with 12. Hold of R01 to
 R06 is reported before the clock tree and without hold repair.
