@@ -54,17 +54,22 @@ and the 274th in test mode. Only ``ats_in_ready`` can rise later, while 32
 accepted Invalidate Requests wait to be completed.
 
 The following table lists what each reset does when it is asserted alone.
-"Both" means that the two resets overlap, as at power-on. Any overlap acts as
-both, because the both-resets signal is the AND of the two synchronized resets
-in ``core_clk``. The fabric reset reaches ``core_clk`` through two more flops,
-so its start and its end are seen there two ``core_clk`` edges late.
+"Both" means that the two resets overlap, as at power-on. The both-resets
+signal is the AND of the two synchronized resets in ``core_clk``. The fabric
+reset reaches ``core_clk`` through two more flops, so its start and its end are
+seen there two ``core_clk`` edges late. A core reset that outlasts the fabric
+reset acts alone from the end of the fabric reset, so the epoch bit then reads
+1.
 
-=============================================== ============= ============= ======
+=============================================== ============= ============= =============
 State                                           core alone    fabric alone  both
-=============================================== ============= ============= ======
+=============================================== ============= ============= =============
 Cache contents                                  cleared       kept          cleared
 Waiting lookups and outstanding requests        lost          kept          lost
-Epoch bit of Translation Request tags           toggled       kept          cleared
+Epoch bit of Translation Request tags           toggled       kept          cleared, or 1
+                                                                            if the core
+                                                                            reset ends
+                                                                            last
 Orphan bits of request tags (section 4.4)       set for every kept          cleared
                                                 outstanding
                                                 request
@@ -76,7 +81,7 @@ Inbound message in progress                     discarded up  kept          clea
                                                 beat
 CONFIG, counters, snapshot                      reset values  kept          reset values
 AHB-Lite slave, sensor registers, ``sns_alarm`` kept          reset         reset
-=============================================== ============= ============= ======
+=============================================== ============= ============= =============
 
 A core reset alone does not interrupt the AHB-Lite slave. An access to a
 core-domain register during the core reset is held with HREADYOUT low until

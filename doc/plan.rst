@@ -92,8 +92,9 @@ same reason. The both-resets signal is the synchronized core reset ANDed with
 the fabric reset synchronized into ``core_clk``.
 
 After a core reset each slice clears its 256 rows in 256 cycles. The top keeps
-every ready low until 272 cycles after its reset releases, which covers the
-clear, the slice's reset flop and the pipeline.
+every ready low until the 274th ``core_clk`` edge after its reset releases
+(interface specification, section 1.2), which covers the clear, the slice's
+reset flop and the pipeline.
 
 3 Slice
 =======
