@@ -294,12 +294,9 @@ section 1.2.
    * - During and after a fabric reset
      - HREADYOUT is 1 throughout the reset. A data phase of the block that is
        under way when a fabric reset alone falls ends with OKAY, a read
-       returning 0. A transfer whose address phase is sampled at the first or
-       second ``fabric_clk`` edge after ``fabric_rst_n`` rises has no effect,
-       so the master's first transfer to the block must start after the
-       second edge, as it does behind a two-flop reset synchronizer of its
-       own. A later transfer is held with HREADYOUT low until the register
-       handshake reads idle.
+       returning 0. A transfer may start in any cycle after ``fabric_rst_n``
+       rises. Its data phase is held with HREADYOUT low until the logic has
+       left reset and the register handshake reads idle.
 
 The stream ports hold every ready at 0 while the logic behind them is in
 reset, so a client or the PCIe controller can offer its first transfer in any

@@ -94,15 +94,14 @@ access that had started therefore finishes in the core domain, and a write that
 was in progress when the fabric reset was asserted takes effect completely or
 not at all.
 
-HREADYOUT is 1 from the edge at which a fabric reset takes effect until the
-logic leaves reset, and afterwards whenever no data phase of the slave is under
-way. A data phase of the slave that is under way when a fabric reset alone
-takes effect ends at the next ``fabric_clk`` edge with an OKAY response. A read
-then returns 0 and a fabric-register write is lost. A transfer whose address
-phase is sampled before the logic leaves reset, at the first or second edge
-after the port rises, ends with OKAY and has no effect. A transfer may start in
-any cycle after that. Until the register handshake reads idle, its data phase
-is held with HREADYOUT low.
+HREADYOUT is 1 throughout a fabric reset, while the master drives IDLE, and
+afterwards whenever no data phase of the slave is under way. A data phase of
+the slave that is under way when a fabric reset alone takes effect ends at the
+next ``fabric_clk`` edge with an OKAY response. A read then returns 0 and a
+fabric-register write is lost. A transfer may start in any cycle after the
+port rises. Its data phase is held with HREADYOUT low until the logic has left
+reset and the register handshake reads idle, and the transfer is then served
+as any other.
 
 2 Ports
 =======

@@ -88,7 +88,10 @@ core reset only through one registered copy of the synchronized reset, because
 that reset falls asynchronously and could reach two of them on different
 edges. The fabric half of the register handshake, which a fabric reset alone
 does not reset, sees that reset through a registered copy of its own for the
-same reason. The both-resets signal is the synchronized core reset ANDed with
+same reason. The AHB-Lite slave uses that copy to take a transfer whose address
+phase is sampled at the two edges between the release of the port and that of
+the logic, and holds its data phase with HREADYOUT low until it can be served.
+The both-resets signal is the synchronized core reset ANDed with
 the fabric reset synchronized into ``core_clk``.
 
 After a core reset each slice clears its 256 rows in 256 cycles. The top keeps
