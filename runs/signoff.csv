@@ -19,19 +19,19 @@ atc_top,bench_cycles,7886
 atc_top,bench_hit_latency_max,7
 atc_top,bench_lookups_per_cycle,4
 atc_top,bench_lookups_per_cycle_random,3.915
-atc_top,cell_area_um2,15918.5
+atc_top,cell_area_um2,16440.4
 atc_top,core_area_um2,88468.3
 atc_top,die_area_um2,89769.3
-atc_top,excepted_endpoints,7362
+atc_top,excepted_endpoints,7334
 atc_top,exceptions,12
-atc_top,hold_slack_ns,0.008203
+atc_top,hold_slack_ns,0.013652
 atc_top,max_delays_ns,4
 atc_top,period_ns,1
-atc_top,power_mw,146.945
-atc_top,setup_slack_ns,0.022426
-atc_top,synth_cells,71649
-atc_top,timed_endpoints,128493
-atc_top,wire_length_um,898591
+atc_top,power_mw,146.879
+atc_top,setup_slack_ns,0.022999
+atc_top,synth_cells,71255
+atc_top,timed_endpoints,128499
+atc_top,wire_length_um,919801
 atc_top_eco1,bench_cycles,7886
 atc_top_eco1,bench_hit_latency_max,7
 atc_top_eco1,bench_lookups_per_cycle,4
