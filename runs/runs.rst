@@ -269,6 +269,28 @@ run did not measure the figure.
      - 0 (sign-off DRC)
      - as R21
      - as R21
+   * - R23
+     - f3cba90
+     - atc_top
+     - AHB-Lite first-edge mend, laid out from the RTL; ``make signoff`` from an empty build: every check passed but the three pending rows, under which nothing failed; figures recorded
+     - +23.0 (sign-off)
+     - 0
+     - +13.7 (FF)
+     - 121 gcell edges one track over after global-route repair; router violations 0
+     - 0 (router and sign-off DRC)
+     - 71,255 at synthesis
+     - 16,440 cells, die 89,769
+   * - R24
+     - f3cba90 (slice), 2976dc3 (top)
+     - atc_slice, atc_top
+     - ``--release`` on the build of R23 (slice of R13): SIGNOFF PASS at both levels, record 18 of 18 and 19 of 19
+     - slice +81.0, top as R23
+     - 0
+     - slice +10.1, top as R23
+     - as R23
+     - 0 (sign-off DRC)
+     - as R23
+     - as R23
 
 R01 and R02 ran with ``FILL_DEPTH`` = 8, R05 to R14 with 12. Hold of R01 to
 R06 is reported before the clock tree and without hold repair.
