@@ -10,19 +10,25 @@ Kilikpass-ATC interface specification, and the structure in the Kilikpass-ATC
 design plan.
 
 The views that ``make handoff`` builds come from the top laid out in run
-R21 and from the slice of run R13. The top was laid out again from the RTL
-with the flow, floorplan and outline of release 1.1. The slice is the same,
-byte for byte, as in releases 1.0 and 1.1, so its figures are those of run
-R13. The top's figures below are those of run R21, and a figure that run
-R21 did not measure names the run that gave it.
+R23 and from the slice of run R13. The top was laid out again from the RTL
+with the flow, floorplan and outline of release 1.3 (run R21). The slice is
+the same, byte for byte, as in releases 1.0, 1.1 and 1.3, so its figures
+are those of run R13. The top's figures below are those of run R23, and a
+figure that run R23 did not measure names the run and the layout that gave
+it.
 
-The top is signed off (SIGNOFF PASS in run R21, commit 68f82b3), with
-+22.4 ps of setup slack at SS and +8.2 ps of hold slack at FF. The slice is
-signed off in run R13 and again in run R21 on the same layout. The layout
-of release 1.2, a functional ECO of the top of release 1.1, is no longer
-delivered, because its change is now part of the RTL.
+The top is signed off on the layout of run R23. The release run of the
+sign-off command on it (run R24, commit 2976dc3) gives SIGNOFF PASS, with
++23.0 ps of setup slack at SS and +13.7 ps of hold slack at FF, the figures
+of run R23. In run R23 itself (commit f3cba90) every check passed except
+bench, gatesim and mutants, which failed only because their pending rows
+had nothing left to excuse, and the rows were then removed. The slice is
+signed off in run R13 and again in its release run R24 on the same layout.
+The layout of release 1.2, a functional ECO of the top of release 1.1, is
+no longer delivered, because its change is now part of the RTL.
 
-The changes that an integrator sees since release 1.1 are listed below.
+The changes that an integrator sees since release 1.1 are listed below. The
+last one is also new since release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -44,10 +50,16 @@ The changes that an integrator sees since release 1.1 are listed below.
        registered copy of that reset, so one assertion reaches all of it at
        the same edge. No edge count at the ports changes.
      - design plan, section 2.2
+   * - An AHB-Lite transfer may start in any cycle after ``fabric_rst_n``
+       rises. A transfer whose address phase comes while the logic is still
+       in reset is held with HREADYOUT low until the logic has left reset,
+       and is then served.
+     - interface specification, section 1.2
 
 The signal pins keep their edges and spans, but the flow placed them again
 for the new netlist, so their positions and some of their layers (section
-1), the abstract and the timing views are new.
+1), the abstract and the timing views differ from those of releases 1.1 and
+1.3.
 
 1 Outline and pins
 ==================
@@ -62,7 +74,7 @@ centered on the north edge, and the south edge's pins within a span of
 
 The signal pins lie on the die edge on M3 and M5 (north and south edges) and
 on M4 and M6 (east and west edges), as listed below from the routed layout
-of run R21 (the hand-off abstract gives the same positions). Positions are
+of run R23 (the hand-off abstract gives the same positions). Positions are
 pin centers, measured along the edge from the south-west corner. The scan
 and test pins stand at the west end of the south band, beside the control
 region that holds their first buffers.
@@ -70,12 +82,12 @@ region that holds their first buffers.
 =========== ==================================== =========== ==================
 Edge        Pins                                 Layers      Span (um)
 =========== ==================================== =========== ==================
-north       ``cl_req_*``, ``cl_rsp_*``           M3, M5      24.4 to 253.9
-north       ``core_clk``, ``core_rst_n``         M3, M5      133.0, 159.2
-south       ``ats_in_*``, ``ats_out_*``          M3, M5      76.7 to 195.9
-south       ``ahb_*``                            M3, M5      77.6 to 196.6
-south       ``fabric_clk``, ``fabric_rst_n``     M5          170.2, 159.0
-east        ``sns_alarm``                        M6          5.5
+north       ``cl_req_*``, ``cl_rsp_*``           M3, M5      26.9 to 252.2
+north       ``core_clk``, ``core_rst_n``         M3, M5      139.9, 143.2
+south       ``ats_in_*``, ``ats_out_*``          M3, M5      76.7 to 196.6
+south       ``ahb_*``                            M3, M5      78.8 to 194.1
+south       ``fabric_clk``, ``fabric_rst_n``     M3          145.9, 142.9
+east        ``sns_alarm``                        M6          122.3
 west        ``scan_in``, ``scan_out``            M4, M6      1.6 to 12.4
 west        ``scan_en``, ``test_mode``           M6, M4      12.4, 11.5
 =========== ==================================== =========== ==================
@@ -111,8 +123,8 @@ spacing beside a strap this wide, between a 0.032 um wire on it and every
 strap. The free tracks are spread evenly over the open runs between the
 straps, two or three pitches apart, so the pattern repeats with the strap
 pitch away from the sensor. The resulting M7 tracks are listed below,
-counted on the routed layout of run R21 against its M7 track pattern and all
-of its M7 metal. The floorplan check of the placed layout of run R21 finds
+counted on the routed layout of run R23 against its M7 track pattern and all
+of its M7 metal. The floorplan check of the placed layout of run R23 finds
 the same 1,443 tracks.
 
 =============================================== ========== ========
@@ -184,7 +196,7 @@ feeds each rail at three points along each strap under each of its pads (216
 points on VDD, 210 on VSS and 3 on ``VDD_SNS``, in
 ``signoff/atc_top.bumps.toml``, which ``make bumps-top`` generates from the
 routed layout). The file was generated from the layout of release 1.1, and
-the layout of run R21 gives the same points. The center pad covers the
+the layout of run R23 gives the same points. The center pad covers the
 ``VDD_SNS`` strap at 143.1 um, so only that strap is fed from the bump.
 
 A bump pattern with a larger pitch, or single-point feeds, raises the drop.
@@ -201,19 +213,20 @@ and keeps its own limit.
 ============= ============== ======================== =========================
 Supply        Limit          Share                    Measured
 ============= ============== ======================== =========================
-VDD           3%             top 2.0%, slice 1.0%     top 1.74%, slice 0.21%
+VDD           3%             top 2.0%, slice 1.0%     top 1.75%, slice 0.21%
 VSS           3%             top 2.0%, slice 1.0%     top 1.87%, slice 0.27%
 ``VDD_SNS``   2%             top only                 0.35%
 ============= ============== ======================== =========================
 
-The top's figures are those of its sign-off IR check of run R21, and the
-slice's those of run R13, which the slice's sign-off of run R21 gave again.
-The top's drop peaks at the pins of ``u_slice_3`` on VDD (12.2 mV) and of
-``u_slice_1`` on VSS (13.1 mV), and at the sensor on ``VDD_SNS`` (2.47 mV). The analysis uses
-3.5 mW for each ``fakeram_256x128``, 1.5 mW for each ``fakeram7_128x64``
-and 1.5 mW for the sensor. The grid carries VDD and VSS across the sensor
-(design plan, section 6.2). The top drew 146.9 mW on the sustained workload
-at TT in the sign-off run of run R21, with 28.7 mW for each slice.
+The top's figures are those of the sign-off IR check of the run R23 layout
+(release run R24), and the slice's those of run R13, which the slice's
+release run R24 gave again. The top's drop peaks at the pins of
+``u_slice_3`` on VDD (12.3 mV) and of ``u_slice_1`` on VSS (13.1 mV), and
+at the sensor on ``VDD_SNS`` (2.47 mV). The analysis uses 3.5 mW for each
+``fakeram_256x128``, 1.5 mW for each ``fakeram7_128x64`` and 1.5 mW for
+the sensor. The grid carries VDD and VSS across the sensor (design plan,
+section 6.2). The top drew 146.9 mW on the sustained workload at TT in the
+sign-off of run R23 and again in run R24, with 28.7 mW for each slice.
 
 4 Clocks
 ========
@@ -221,35 +234,37 @@ at TT in the sign-off run of run R21, with 28.7 mW for each slice.
 ``core_clk`` (1.0 GHz) and ``fabric_clk`` (400 MHz) are asynchronous to each
 other, and the block needs no phase relation between them. Each has one pin
 (section 1) and a tree of its own inside the block. The insertion delays of
-the run R21 layout at SS are listed below from the flow's reports. The tree
+the run R23 layout at SS are listed below from the flow's reports. The tree
 figures are those of the clock tree builder, before routing. The range over
 all clock pins is that of the flow's final report, for the rising edge, with
 the 5% derate and extracted parasitics. The port reference is the late
 arrival, at SS with derates and extracted parasitics, at the register that
-the port budgets count from (section 7). The sign-off run of R21 takes it at
-``u_miss_table.orphan[29]`` for ``core_clk`` and
-``u_sensor_if.code_last[4]`` for ``fabric_clk``.
+the port budgets count from (section 7). The sign-off run R24 of this
+layout takes it at ``u_miss_table.g_slot_key[27].pasid[1]`` for
+``core_clk`` and ``u_reset_ctrl.u_fabric_reset.stage[1]`` for
+``fabric_clk``.
 
 ============== ================ ========== ========================== =========
 Clock          Tree latency     Tree skew  All clock pins (final)     Port
                                                                       reference
 ============== ================ ========== ========================== =========
-``core_clk``   225.2 to 457.7   232.5 ps   107.9 ps (slice pin) to    408.1 ps
-               ps                          479.9 ps (request pool
+``core_clk``   217.6 to 446.8   229.2 ps   107.1 ps (slice pin) to    417.4 ps
+               ps                          480.2 ps (miss table
+                                           SRAM)
+``fabric_clk`` 141.5 to 144.9   3.4 ps     68.7 ps to 161.9 ps        146.6 ps
+               ps                          (AHB-Lite read data
                                            register)
-``fabric_clk`` 97.2 to 105.1    7.9 ps     45.7 ps to 152.6 ps        97.0 ps
-               ps                          (sensor clock pin)
 ============== ================ ========== ========================== =========
 
 The tree skew includes the clock gates, which ``core_clk`` reaches up to
-247.8 ps before its last register (``fabric_clk`` 62.6 ps). Over the
-registers alone, the timer puts those of ``core_clk`` within 129.4 ps of
+225.5 ps before its last register (``fabric_clk`` 65.9 ps). Over the
+registers alone, the timer puts those of ``core_clk`` within 136.6 ps of
 each other after the clock tree, derates included. The flow's reports give
-no such figure for ``fabric_clk``. In the sign-off timing at SS, the clock
-reaches the top's registers within 88.0 ps of each other on ``core_clk``
-and 19.5 ps on ``fabric_clk``, and its port registers within 31.5 ps of the
-mean arrival on ``core_clk`` (1,622 registers) and 13.3 ps on
-``fabric_clk`` (63 registers). The port budgets count from the mean
+no such figure for ``fabric_clk``. In the sign-off timing at SS (run R24),
+the clock reaches the top's registers within 59.3 ps of each other on
+``core_clk`` and 11.2 ps on ``fabric_clk``, and its port registers within
+27.7 ps of the mean arrival on ``core_clk`` (1,622 registers) and 7.5 ps
+on ``fabric_clk`` (63 registers). The port budgets count from the mean
 arrival, which the sign-off command's helper takes at the register nearest
 the mean of all registers, so the chip must time its own registers against
 the block's clock pin plus that arrival.
@@ -313,7 +328,7 @@ replaced by 0 before any register or port sees them, so the sensor's analog
 state never reaches a chain.
 
 There are twelve chains, each inside one clock domain. Their lengths in the
-run R21 layout (``scan_chains.txt`` of each level, the slice's unchanged
+run R23 layout (``scan_chains.txt`` of each level, the slice's unchanged
 since run R13) are listed below.
 
 =============== =========================== ============== ==========
@@ -323,35 +338,35 @@ Chains          Path                        Clock          Flops
                 (0 and 1 through                           1,961
                 ``u_slice_0``, and so on)
 8, 9, 10        top                         ``core_clk``   6,739 each
-11              top                         ``fabric_clk`` 88
+11              top                         ``fabric_clk`` 89
 =============== =========================== ============== ==========
 
 The longest chain takes 6,739 shift cycles, 67.4 us at 100 MHz. The reset
 synchronizers are not scanned.
 
-Every chain of the run R21 layout is closed: ``make scan-shift-top``
-shifts a pattern through all twelve (section 3 of the run R21 record).
+Every chain of the run R23 layout is closed: ``make scan-shift-top``
+shifts a pattern through all twelve in run R23.
 
 A stuck-at fault simulation of 65,536 random capture patterns on the placed
 netlists of release 1.1 (run R17), with the SRAMs and the sensor as black
 boxes, detects 80.6% of the top's uncollapsed pin faults (86.0% of the
 testable ones) and 67.5% of the slice's (70.9%). It has not been run on the
-top of run R21, so the top's figures are those of the layout of release
+top of run R23, so the top's figures are those of the layout of release
 1.1. Because the test mode holds every clock gate open, no fault in the
 gates' enable logic is detected in capture. Memory test and deterministic
 patterns are left to the chip's test flow.
 
 Each test input (``scan_en``, ``test_mode`` and ``scan_in``) drives a
 BUFx8 buffer of its own, placed in the control region's south band next to
-the west edge, from which its tree is built. In run R21, measured in a
-straight line from the pin to the center of the cell, 8 of these 14 buffers
-lie within 3 um of their pin, 5 more within 10 um, and the last 27.2 um
-from it (``scan_in[0]``). The two reset inputs have such a buffer too,
-2.1 um (``core_rst_n``) and 3.4 um (``fabric_rst_n``) from the pin. The
-north slices' scan outputs lie 260 to 286 um from their pins in a straight
-line, and each reaches its pin through 16 buffers. Five of these are
-repeaters of the flow's ECO step, the last 1.7 to 3.2 um from the pin, and
-the others come from the flow's port buffering and slew repair.
+the west edge, from which its tree is built. In run R23, measured in a
+straight line from the pin to the center of the cell, 4 of these 14 buffers
+lie within 3 um of their pin, 3 more within 10 um, and the other 7 between
+10.3 and 27.0 um from it (the farthest for ``scan_in[6]``). The two reset
+inputs have such a buffer too, 1.2 um from the pin each. The north slices'
+scan outputs lie 260 to 286 um from their pins in a straight line, and each
+reaches its pin through 18 buffers. Five of these are repeaters of the
+flow's ECO step, the last 1.9 to 2.2 um from the pin, and the others come
+from the flow's port buffering, slew repair and timing repair.
 
 7 Port budgets
 ==============
@@ -509,26 +524,25 @@ take their layout from their owners, placed by their LEF views.
 10 Known limits
 ===============
 
-The top's sign-off run of R21 gives SIGNOFF PASS on the layout that these
-notes describe. Every check passed, including the lookup rate with random
-slices (3.915 lookups per cycle against 3.9) and the hit latency (7 cycles
-against 9). The top has 71,066 cells of its own, buffers and ties aside,
-within the size check's 75,000 (1.5 times the planned 50,000). Every port
-has a buffer, and no pin exceeds the 0.2 ns slew limit at any corner (the
-worst is 166.3 ps at SS). The items that remain are listed below.
+The release sign-off run R24 gives SIGNOFF PASS on the layout of run R23
+that these notes describe. Every check passed, including the lookup rate
+with random slices (3.915 lookups per cycle against 3.9) and the hit latency
+(7 cycles against 9). The top has 70,716 cells of its own, buffers and ties
+aside, within the size check's 75,000 (1.5 times the planned 50,000). Every
+port has a buffer, and no pin exceeds the 0.2 ns slew limit at any corner
+(the worst is 173.2 ps at SS). The items that remain are listed below.
 
 =============================== =============================================
 Item                            State
 =============================== =============================================
-surviving mutants               6 at the top (run R21) and 6 in the slice
-                                (run R13) survive the bench. The register
-                                test added after run R21 catches one of the
-                                top's, and the others are listed with their
-                                reasons in the level's sign-off
+surviving mutants               5 at the top (run R24 on the run R23
+                                layout) and 6 in the slice (run R13)
+                                survive the bench. They are listed with
+                                their reasons in the level's sign-off
                                 configuration, argued and not proved.
 scan test                       the stuck-at fault simulation of section 6
                                 ran on the netlists of release 1.1 (run
-                                R17), not on the top of run R21
+                                R17), not on the top of run R23
 =============================== =============================================
 
 11 Hand-off files
@@ -538,14 +552,14 @@ scan test                       the stuck-at fault simulation of section 6
 levels into ``build/handoff``, and ends with ``build/handoff/MANIFEST``,
 which gives each file's size and SHA-256 sum and the commit that the views
 were built from, with whether the checkout matched it. The hand-off of run
-R21 holds 32 files, built from a clean checkout of commit 68f82b3.
+R23 holds 32 files, built from a clean checkout of commit f3cba90.
 ``make handoff-load`` then loads the top's abstract and SS timing view in a
 fresh session as a parent design does (the kit's LEF and Liberty,
 ``atc_top.lef``, ``atc_top_ss.lib`` and a one-instance parent netlist),
 links it and times a client input and a client output through the view. Its
-``load:`` lines are written for the release record. On run R21 it linked all
-1,563 signal pins and passed, with 281.5 ps of slack on ``cl_req_data[0]``
-and 450.9 ps on ``cl_rsp_data[0]`` at SS.
+``load:`` lines are written for the release record. On run R23 it linked all
+1,563 signal pins and passed, with 383.9 ps of slack on ``cl_req_data[0]``
+and 478.6 ps on ``cl_rsp_data[0]`` at SS.
 
 The files are listed below, with ``LEVEL`` standing for ``atc_top`` and
 ``atc_slice``, ``CORNER`` for ``ss``, ``tt`` and ``ff``, and ``MODE`` for
