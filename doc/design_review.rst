@@ -173,8 +173,9 @@ The findings and their disposition are listed in the following table.
        the waiter SRAMs, nor where closed chains wait.
      - low
      - The answer engine wins, a miss is taken every other cycle at most
-       while a chain is answered, and four closed chains wait before the
-       inbound stream is held. The plan now states it.
+       while a chain is answered, and four closed chains wait, with three
+       more completions in registers, before the inbound stream is held. The
+       plan now states it.
      - bench ``test=full`` (32 chains of four waiters whose completions
        arrive together)
    * - T4

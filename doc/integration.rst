@@ -43,8 +43,9 @@ last one is also new since release 1.3.
    * - An inbound message of more than two beats is discarded and counted
        in CNT_UNEXPECTED.
      - interface specification, section 3.2
-   * - HREADYOUT is 1 throughout a fabric reset.
-     - section 5
+   * - HREADYOUT is 1 during a fabric reset, from its second ``fabric_clk``
+       edge at the latest.
+     - interface specification, section 1.2
    * - The state kept through a core reset alone (miss table and ITag
        queue) and through a fabric reset alone (register bridge) acts on a
        registered copy of that reset, so one assertion reaches all of it at
@@ -307,11 +308,14 @@ section 1.2.
        ``ats_out_valid`` stay 0 until the 276th ``core_clk`` edge after
        ``core_rst_n`` rises, while the slices clear their rows.
    * - During and after a fabric reset
-     - HREADYOUT is 1 throughout the reset. A data phase of the block that is
-       under way when a fabric reset alone falls ends with OKAY, a read
-       returning 0. A transfer may start in any cycle after ``fabric_rst_n``
-       rises. Its data phase is held with HREADYOUT low until the logic has
-       left reset and the register handshake reads idle.
+     - HREADYOUT is 1 during the reset, from its second ``fabric_clk`` edge
+       at the latest. A data phase of the block that is under way when a
+       fabric reset alone falls ends with OKAY, a read returning 0, at the
+       third edge of the reset at the latest. A transfer may start in any
+       cycle after ``fabric_rst_n`` rises. Its data phase is held with
+       HREADYOUT low until the logic has left reset and the register
+       handshake reads idle. Interface specification, section 1.2, gives the
+       edges.
 
 The stream ports hold every ready at 0 while the logic behind them is in
 reset, so a client or the PCIe controller can offer its first transfer in any

@@ -94,7 +94,7 @@ access that had started therefore finishes in the core domain, and a write that
 was in progress when the fabric reset was asserted takes effect completely or
 not at all.
 
-HREADYOUT is 1 throughout a fabric reset, while the master drives IDLE, and
+While the master drives IDLE, HREADYOUT is 1 during a fabric reset and
 afterwards whenever no data phase of the slave is under way. A data phase of
 the slave that is under way when a fabric reset alone takes effect ends at the
 next ``fabric_clk`` edge with an OKAY response. A read then returns 0 and a
@@ -102,6 +102,12 @@ fabric-register write is lost. A transfer may start in any cycle after the
 port rises. Its data phase is held with HREADYOUT low until the logic has left
 reset and the register handshake reads idle, and the transfer is then served
 as any other.
+
+HREADYOUT reaches 1 one edge later in two cases. At power-on it is 1 from the
+second ``fabric_clk`` edge of the reset, and unknown before. If the port
+falls again in the cycle after the edge that sampled such a held transfer's
+address phase, HREADYOUT is 0 after the first edge of the new reset and 1
+from the second, so the transfer ends at the third with OKAY and no effect.
 
 2 Ports
 =======

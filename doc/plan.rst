@@ -438,10 +438,13 @@ reads one waiter every two cycles and writes its response into the
 miss-answer queue. A waiter spans both SRAMs, so a read of the answer engine
 and a miss's insert cannot share a cycle. The answer engine wins, so while a
 chain is answered the table takes a miss every other cycle at most. Up to
-four closed chains wait for the answer engine. With four waiting, the
-inbound stream is held until one is done. A joining miss is put at the head of its chain, because the
-single-port SRAM cannot rewrite the old tail in the same cycle, so a chain is
-answered newest first. Unless the slot is marked no-fill or the completion is a
+four closed chains wait for the answer engine. With four waiting, the miss
+table takes no completion until one is done. The table's stage register, the
+ordering unit's completion register and the parser's message register then
+each hold one more, and ``ats_in_ready`` falls once these three completions
+and the next header have been taken. A joining miss is put at the head of
+its chain, because the single-port SRAM cannot rewrite the old tail in the
+same cycle, so a chain is answered newest first. Unless the slot is marked no-fill or the completion is a
 fault, one fill goes to the slice of the region, clipped to the requested
 2 MB region.
 
