@@ -13,7 +13,7 @@ include flow/platform.mk
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-slice floorplan-slice pdn-slice scan-slice gpl-slice place-slice abstract-slice \
+.PHONY: all cell-kinds synth-slice floorplan-slice pdn-slice scan-slice gpl-slice place-slice abstract-slice \
         cts-slice groute-slice route-slice final-slice gds-slice picture-slice \
         synth-top floorplan-top pdn-top scan-top gpl-top place-top cts-top groute-top route-top \
         eco-top final-top gds-top picture-top abstract-top handoff handoff-load \
@@ -654,6 +654,12 @@ model-bad:
 # Cycle models of the lookup rate on random slices
 rate-model:
 	@$(PYTHON) model/rate/rate_model.py
+
+# Cell count and area by kind and stage, and the hold repairs, of this
+# build's top against another build's (OLD, its atc_top folder)
+cell-kinds:
+	@test -n "$(OLD)" || (echo "cell-kinds: set OLD to another build's atc_top folder"; exit 1)
+	@PLATFORM_DIR="$(PLATFORM_DIR)" $(PYTHON) scripts/cell_kinds.py $(OLD) $(TOP)
 
 bench:
 	@SIM="$(SIM)" $(PYTHON) scripts/run_bench.py --out $(BUILD)/bench --jobs $(THREADS)

@@ -174,8 +174,33 @@ Wire length (um)               898,591       919,801
 Power on the workload (mW)     146.9         146.9
 ============================== ============= =============
 
-The cell area grew by 3.3% with 394 fewer cells at synthesis. It was not
-broken down by cell kind in this run.
+The cell area grew by 3.3% with 394 fewer cells at synthesis. ``make
+cell-kinds OLD=<build of run R21>/atc_top`` (``scripts/cell_kinds.py``),
+run after this record was first written on the builds of runs R21 and R23,
+breaks it down by cell kind and stage; its totals equal the sign-off figures
+above (15,918.5 and 16,440.4 um2, physical cells left out):
+
+=============================== ========== ========== ==========
+Stage, cells (um2)              R21        R23        Change
+=============================== ========== ========== ==========
+Synthesis, all                  11,453.6   11,435.8   -17.8
+Placement, all                  14,194.4   13,977.2   -217.2
+Placement, buffers              1,301.2    1,115.2    -186.0
+Final, all                      15,918.5   16,440.4   +521.9
+Final, buffers                  2,998.9    3,549.5    +550.5
+Final, flops, logic, inverters  12,838.4   12,809.8   -28.6
+=============================== ========== ========== ==========
+
+The growth is all in buffers added after placement: 34,228 against 27,997.
+The logs' hold repairs account for it. In run R21 the hold repair stopped
+short of its margin at the clock tree, at global route and in the ECO
+(RSZ-0064, with rows packed where 546 fixes wanted their cells at global
+route), and inserted 7,301, 2,386 and 2,743 hold buffers. In run R23 each
+reached its margin and inserted 6,401, 6,548 and 6,575; at global route its
+worst hold slack before repair was -0.1 ps against -29.3 ps in run R21, but
+it padded 2,015 endpoints to the margin. The hold slack at sign-off rose
+with it, from +8.2 to +13.7 ps. Why run R23's rows had room where run R21's
+had none was not traced beyond the 1,585 fewer buffers at placement.
 
 Own checks, all passed: scan shift of both levels (12 chains, longest
 6,739 stages), the four-state reset check, flat timing (13 of 13 at SS,
