@@ -292,5 +292,17 @@ run did not measure the figure.
      - as R23
      - as R23
 
+   * - R25
+     - 1674e77
+     - atc_slice, atc_top
+     - ``--release`` on the build of R23 with the bench's checks of two late HREADYOUT edges and of the held inbound stream: SIGNOFF PASS at both levels (the top's first attempt, started beside the slice's run, failed levels and record and was run again)
+     - as R23
+     - 0
+     - as R23
+     - as R23
+     - 0 (sign-off DRC)
+     - as R23
+     - as R23
+
 R01 and R02 ran with ``FILL_DEPTH`` = 8, R05 to R14 with 12. Hold of R01 to
 R06 is reported before the clock tree and without hold repair.
